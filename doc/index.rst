@@ -1,0 +1,12 @@
+Lookup engine
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   verification
+   testbench
+   design_review

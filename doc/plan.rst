@@ -1,0 +1,400 @@
+Plan of the lookup engine
+=========================
+
+The lookup engine takes a 256-bit key from the host, hashes it to a bucket of a hash table in remote memory and fetches that
+bucket with an RDMA READ. It scans the bucket's fingerprints, follows an item or overflow pointer, reads the item, checks it
+and returns the result to the host. Every remote access goes through the transport engine and takes a round trip of about
+2,000 cycles, so a lookup spends nearly all of its life waiting. The design is built around keeping 512 lookups in flight,
+each in its own context, while the logic that touches a lookup runs for only a few dozen cycles of it.
+
+The block is ``lookup_engine``, one flat design in ASAP7 at 1.0625 GHz (941 ps), with about 48,000 standard cells and 24 SRAM
+macros. We keep it flat because a placed-and-routed run of this size fits the machine, and a partition would add port
+budgets, abstracts and their correlation without shortening that run. The ports, formats, registers and the outcome of every
+case are given in Interface of the lookup engine. This document covers the inside of the block and its physical design.
+
+A lookup step by step
+---------------------
+
+Take a hit in the first bucket as an example.
+
+1. Intake takes the request, hashes the key with CRC-64 in four cycles, forms the bucket address, takes a free context,
+   writes the key, hash, address and state words into the context store and marks the context pending for issue.
+2. Issue picks the context, reads its address and state words, and sends a 64-byte READ for the bucket when a credit is held.
+3. The bucket returns as one beat on ``rsp_*``. The response ingress checks that the context has a READ outstanding, reads the
+   context and passes the beat to compare.
+4. Compare finds the first slot whose fingerprint matches. The decision writes the item pointer back to the context and,
+   once the write has landed, marks the context pending again.
+5. Issue sends the item READ (one to four beats). The item's beats pass the ingress into verify and into a slot of the item
+   buffer.
+6. Verify checks the CRC-32C, the version and the key. On a hit the record and the item's beats go to the completion stage
+   and leave on ``cpl_*``. The context is freed when its record enters the record queue.
+
+A miss, a chain of overflow buckets, a re-read or an error takes the same path and differs only in the decision at step 4
+or 6.
+
+Units
+-----
+
+Every unit is one module in its own file. The macros, clock gates and synchronizers sit behind wrappers (``sram_256x64``,
+``sram_128x64_2p``, ``sram_64x256``, ``clock_gate``, ``sync_2ff``, ``reset_sync``).
+
+Intake
+^^^^^^
+
+Intake hashes the key at 64 bits a cycle, which is why it takes at most one request every four cycles. Each bit of the hash
+loop is an XOR of at most 74 inputs. The context comes from a 512-bit free map through a two-level priority encoder. The
+context is then written to the seven fields of its bank and its pending bit is set. The conditions that hold ``hreq_ready``
+low are given in Interface of the lookup engine, Host request.
+
+Context store
+^^^^^^^^^^^^^
+
+The store holds 512 contexts in 14 ``sram_256x64`` macros. Each context has seven 64-bit fields: key words 0 to 3, the hash
+word (fingerprint and current bucket address), the address word (current READ address, and after a key mismatch the item
+pointer that failed) and the state word (tag, queue pair, phase, bucket depth, resume slot and retry count). The fields are
+split over two banks by context bit 0, and context bits 8:1 address the macro.
+
+Field *i* of bank 0 and field *i* of bank 1 form a facing pair, with one 64-bit bank mux and its output register in the
+channel between them. Because each pair has a single mux and output register, the store gives one read per cycle across both
+banks, never one per bank. Response reads go ahead of issue reads. Writes go per bank, and each bank decides in this order:
+
+1. a write-back, when its write-back queue holds two or more entries,
+2. the read of the cycle, if it falls in this bank,
+3. a write-back, when the bank is not read,
+4. the intake write.
+
+Each bank has a write-back queue of four entries. A response read refused by rule 1 waits in RSP0. A context is marked
+pending for its next READ only after its write-back has reached the macro, so a response never meets stale state.
+
+Beside the macros, a flop array holds three bits per context: READ outstanding, response kind (bucket or item) and pending
+issue. The ingress reads it on a beat's arrival, so a beat is checked and steered before the macros answer.
+
+Issue
+^^^^^
+
+Issue picks a pending context round robin, reads its address and state words, builds the READ and sends it when a credit is
+held. The pointer moves past each issued context, so a context that becomes pending again waits behind all those that were
+pending before it. Responses never wait for credits, because a context's next READ is a pending bit and not a request queued
+toward the transport engine. The credit counter counts ``rreq_credit`` only while ``rreq_active`` is high.
+
+Response ingress
+^^^^^^^^^^^^^^^^
+
+``rsp_tready`` is registered, so a beat can still arrive in the cycle after it falls. A two-entry skid buffer takes that beat.
+Beats are admitted by reservation. ``rsp_tready`` falls while any of these is short of what the beats in the skid buffer and
+in RSP0 to RSP4 could still need:
+
+- free item buffer slots,
+- unreserved completion stage entries,
+- free write-back queue entries,
+- free places in the record queue, one for each response in flight that can still produce a record.
+
+The last item matters because misses take no item slot and no write-back entry. Without it, nine back-to-back bucket
+responses that all miss while ``cpl_ready`` is low would overflow the record queue of eight.
+
+The pipeline has five stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - RSP0
+     - ingress register. Read of the flop array, drop of unexpected beats, context read started on a response's first beat.
+       A refused context read waits here.
+   * - RSP1
+     - macro read, first half of the CRC-32C data term
+   * - RSP2
+     - bank mux register, second half of the data term
+   * - RSP3
+     - compare (bucket) or verify (item)
+   * - RSP4
+     - decision, write-back, completion record, release of the item slot on any outcome but a hit
+
+Compare
+^^^^^^^
+
+Compare scans the slots of a bucket in one cycle by the rules in Interface of the lookup engine, Bucket, starting at the
+resume slot held in the state word. The outcome is an item READ, a READ of the next bucket, a miss or the chain limit after
+four buckets.
+
+After a key mismatch the bucket is read again and the scan resumes at the failed slot. The failed item pointer is kept in
+the address word, and the slot is skipped only if its pointer is unchanged. A changed slot is examined again and counts as a
+retry. This matters when a remote writer moves a key while we look it up. Suppose key K sits in slot 3 with pointer P1, and
+the writer moves K to P2 and reuses P1 for key J. Our item READ returns J, whole and valid. If we simply resumed after slot 3,
+an unoccupied slot 4 would end the lookup as a miss although K was in the table throughout. With the pointer check, slot 3
+now points at P2 and K is found.
+
+Verify
+^^^^^^
+
+Verify checks the CRC first, then the version and then the key. The running CRC-32C is split into a data term of the 512-bit
+beat, computed over RSP1 and RSP2 (up to 276 inputs per bit), and a one-cycle loop on the 32-bit state (up to 21 inputs). The
+whole item including its trailer is checked against the CRC-32C residue, so every beat uses the same matrix whatever the item
+length. Re-reads and the retry count follow Interface of the lookup engine, Item.
+
+Item buffer
+^^^^^^^^^^^
+
+Eight ``sram_128x64_2p`` macros side by side hold 32 slots of four 512-bit beats. A slot is taken at an item's first beat. On
+a hit it is freed when the last beat has left for the completion stage. On any other outcome (re-read, key mismatch,
+inconsistent, transport error) it is freed at the decision. At the target rate a slot is held for about ten cycles, so one or
+two slots are busy and the rest absorb bursts of item responses and stalls of ``cpl_ready``.
+
+Completion
+^^^^^^^^^^
+
+Completion assembles the record and streams the record and item beats through two ``sram_64x256`` macros, which together
+form a stage of 64 beats of 512 bits. Each decision reserves stage entries for its record and, on a hit, its item's beats.
+Records wait in a queue of eight in flops.
+
+The macros are single-ported. A beat that goes through them costs a write and a read, so the stage alone would give only
+half a beat per cycle, while four-beat hits at one lookup per eight cycles need 0.625. Beats therefore bypass the macros
+while the stage is empty and ``cpl_ready`` is high. Once the stage holds beats it only drains, one beat per cycle, and new
+beats wait in the item buffer and the record queue. A backlog of *B* beats clears in *B* cycles and the bypass resumes.
+
+Ring node
+^^^^^^^^^
+
+The ring node runs on ``ring_clk`` and serves the frames for its ``RING_NODE_ID`` (frame format and registers in Interface of
+the lookup engine, Configuration ring). The core keeps its own copy of the configuration in ``core_config``.
+
+Two four-phase handshakes with held data cross between the domains. The ring node sends the configuration (``enable``,
+``table_mask`` and ``retry_limit``, 51 bits) to the core, and the core returns a snapshot of the seven counters (224 bits). A
+third signal, ``cfg_needed``, is a core level that a core reset sets and a full configuration clears. It is synchronized into
+``ring_clk``, and the ring node sends the configuration while it is high. We use a level because a short core reset (three
+cycles, 2.8 ns) with the handshake idle may be missed by a synchronizer, and an idle handshake looks the same before and
+after the reset. Without the level the core would wait for a configuration that is never sent, with ``hreq_ready`` low.
+
+Throughput and latency
+----------------------
+
+A lookup that hits in its first bucket makes two READs. It holds its context for two round trips and about 34 cycles of
+pipeline and queueing, about 4,034 cycles in all. By Little's law, one lookup per eight cycles needs 4,034 / 8 = 505
+contexts, so the throughput target fixes the count at 512. With 512 contexts a lookup may hold its context for 4,096 cycles,
+which leaves 96 cycles for both passes through the pipeline, 62 more than the estimate. If trial synthesis is over size we
+correct the planned size and the outline, never the context count. With 448 or 384 contexts the interval would be 9.0 or
+10.5 cycles.
+
+==================================================  =================================================  ============
+resource                                            demand at one lookup per 8 cycles                  use
+==================================================  =================================================  ============
+context reads (one per cycle across both banks)     4: two issue reads, two response reads             0.5
+bank cycles (two banks, a read or a write each)     4 reads, 3 writes (intake and two write-backs)     7 of 16
+intake (one request per 4 cycles)                   1 request                                          0.5
+response beats (one per cycle)                      1 bucket beat and up to 4 item beats               up to 0.625
+completion beats in the bypass (one per cycle)      1 record and up to 4 item beats                    up to 0.625
+==================================================  =================================================  ============
+
+The testbench measures the interval in steady state and prints it as ``FIGURE lookup_interval``. The limit is 8.0 cycles.
+
+Twelve-cycle bound
+^^^^^^^^^^^^^^^^^^
+
+When the completion path is idle, the record of an item's lookup must reach ``cpl_valid`` within twelve cycles of the item's
+last beat on ``rsp_*``. The planned path takes about seven.
+
+=====  =============================================================
+cycle  register reached by the last beat or its result
+=====  =============================================================
+1      skid buffer at the ``rsp_*`` input
+2      RSP0
+3      RSP1
+4      RSP2
+5      RSP3, CRC loop and checks
+6      RSP4, decision and record
+7      completion output register, ``cpl_valid`` rises
+=====  =============================================================
+
+The other five cycles are the margin for a one-beat item whose context read has to wait in RSP0 for write-backs.
+
+Clocks, resets and test
+-----------------------
+
+Two clocks enter the block. ``clk`` (941 ps) drives everything but the ring node, and ``ring_clk`` (4 ns) is asynchronous to
+it. The only crossings are the two handshakes, ``cfg_needed`` and the reset synchronizers, each through ``sync_2ff`` or
+``reset_sync``. Every crossing is bounded in the constraints by a maximum delay with a written reason, never cut by a clock
+group.
+
+The specification's setup uncertainty is 28 ps and its hold uncertainty 8 ps. Timing is checked at SS (0.63 V, 100 C) with 5%
+OCV, and hold also at FF. The macros have typical views only, so their delays get a further 10% derate.
+
+Each reset is asserted asynchronously at its pin, synchronized by two flops in its own domain and used synchronously,
+because ASAP7 has no scan flop with an asynchronous reset. A reset of one domain leaves the other running. What each one
+does at the ports is given in Interface of the lookup engine, Resets.
+
+The design has full scan with 16 chains. Chains 0 to 14 hold ``clk`` registers and chain 15 the ``ring_clk`` registers, so no
+chain crosses clocks. Flops map to SDFH cells, whose inverted output the chains carry. Clock gates are ICG cells behind
+``clock_gate`` with their test enable on ``scan_en``. The block has two modes, ``func`` and ``shift``, with the port conditions
+given in Interface of the lookup engine, Test mode. In ``shift`` the constraints hold ``scan_en`` and ``test_mode`` at 1 by
+case analysis, so the reset synchronizers are bypassed.
+
+Floorplan
+---------
+
+Outline
+^^^^^^^
+
+Figures marked (estimate) rest on the typical-only views of the SRAM macros.
+
+============================================  ========================================================  ==============
+item                                          derivation                                                value
+============================================  ========================================================  ==============
+standard cells as placed                      about 48,000 cells, including repair, tree and hold       6,200 um2
+                                              buffers
+macros                                        14 x 16.72 x 42 + 8 x 8.36 x 33.6 + 2 x 33.25 x 46.8      15,191 um2
+core at 54% utilization                       (6,200 + 15,191) / 0.54                                   39,600 um2
+core at 1.6:1                                 width = 1.6 x height                                      252 x 157 um
+hold buffers at the macro inputs (estimate)   about 33 ps of padding at FF                              about 5,000
+============================================  ========================================================  ==============
+
+The outline is fixed at RTL freeze. Until then the synthesized area replaces the cell estimate and the outline follows it.
+
+Placement
+^^^^^^^^^
+
+The die holds two vertical streams with the context store between them. The request stream runs down the west side, from the
+host request pins through intake to issue and the READ pins. The response stream runs up the east side, from the response
+pins through the ingress, verify and the item buffer to the completion stage and the completion pins.
+
+.. code-block:: text
+
+           north:  hreq_* (west half)                 cpl_* (east half)
+          +----------------------------------------------------------------+
+          |  intake      |  context store           |  completion pair     |
+   west:  |              |  seven facing pairs      |  item buffer         |  east:
+   ring_* |  ring node   |  in three rows, with     |  (two rows)          |  clk, rst_n,
+          |              |  the bank muxes in the   |  verify              |  scan_*,
+          |  issue       |  channels                |  response ingress    |  test_mode
+          +----------------------------------------------------------------+
+           south:  rreq_* (west half)                 rsp_* (east half)
+
+The context store is seven facing pairs of 16.72 x 42 um macros in three rows, pins inward to the channel that holds each
+pair's bank mux. A row of three pairs is six macros (100 um), their 2 um halos (24 um) and three channels, about 142 um in
+all. That leaves 110 um of the core width for both streams, so the three-pair row goes where the east column is narrowest
+and the request stream keeps at least 30 um everywhere. The three rows take about 138 um of the 157 um core height with their
+halos.
+
+The item buffer sits just north of the response ingress as two rows of two facing pairs, each row about 60 um wide. A single
+row of four pairs beside the three-pair row would leave the request stream about 20 um. The completion macros sit as a facing
+pair below the completion pins, far enough from the edge for the output registers. The ring node sits by the west pins.
+
+Macros are placed by script from the data flow, in R0 or MY only (their pins are on one edge on M4, and MY turns them toward
+the logic), with 2 um halos and channels wide enough for their pins. A macro is flush with a core edge only where no row under
+14 um would be left, because such rows get no tap cells.
+
+Pins
+^^^^
+
+=====  ================================================  ====  =====  ====================
+edge   ports                                             pins  layer  length at two tracks
+=====  ================================================  ====  =====  ====================
+north  ``hreq_*`` west half, ``cpl_*`` east half         837   M5     80 um of 252
+south  ``rreq_*`` west half, ``rsp_*`` east half         656   M5     63 um of 252
+west   ``ring_*``                                        132   M4     13 um of 157
+east   ``clk``, ``rst_n``, ``scan_*``, ``test_mode``     36    M4     4 um of 157
+=====  ================================================  ====  =====  ====================
+
+Both layers have a 48 nm pitch, and we allow two tracks per pin. The widest half edge is ``cpl_*`` (515 pins, 49 um of
+126 um).
+
+Power grid and routing
+^^^^^^^^^^^^^^^^^^^^^^
+
+The grid has M1 and M2 rails, M5 and M6 straps that also reach the macros' M4 pins, and an M7 to M9 mesh. M8 and M9 carry the
+block's supply pins (``VDD``, ``VSS``). The static IR drop limit is 3% per rail, with 2.5 mW assumed for each 256x64 and
+128x64 macro and 4 mW for each 64x256 macro, 63 mW for the 24 macros. Signals route on M1 to M7 only.
+
+Clock tree
+^^^^^^^^^^
+
+The specification limits the insertion delay of ``clk`` to 350 ps and its skew to 80 ps. We aim at 320 ps and 60 ps, which
+leaves 30 ps and 20 ps for routing and extraction. The tree is built with the clock wire estimated on M5.
+
+The 32 macro clock pins (two on each item buffer macro) load the tree far more than flops do. Each is 25 fF (estimate), as
+much as about 54 flop clock pins at 0.46 fF. Hung on a finished tree, one such pin adds 17 to 32 ps to its leaf, and both
+pins of an item buffer macro on one leaf add 65 ps, which takes insertion to between 367 and 415 ps (estimates). The macro
+clock pins are therefore sinks of the register tree from the start, each on its own leaf buffer and balanced with the flops.
+Clock gates are placed so the gated branches can be balanced with the rest.
+
+Stage timing
+^^^^^^^^^^^^
+
+The tightest stages start at a macro. For the context read (RSP1 to RSP2) the budget at SS is as follows.
+
+======================================================  =====  ========
+item                                                    ps     note
+======================================================  =====  ========
+period                                                  941
+setup uncertainty                                       -28
+macro clock to output, 218 ps with the 10% derate       -240   estimate
+skew (aim)                                              -60
+flop setup                                              -25
+left for the bank mux, wire and the 5% derate           588    estimate
+======================================================  =====  ========
+
+Paths that start at a macro are kept to about 12 levels of logic, which leaves about half of this for wire and repair. A path
+into a macro has 941 - 28 - 60 - 50 (flop clock to output) - 50 (macro setup, estimate) = 753 ps, and a path between flops
+about 780 ps, for about 25 levels. Every 512-bit fanout (CRC-32C, fingerprint compares, buffer macros) starts from a register.
+
+Flow
+----
+
+The flow is OpenROAD-flow-scripts with our own Tcl hooks. A set-up script builds a run-time copy of the ASAP7 platform from
+the installed kit, which only removes cells or tightens limits, so the kit's decks apply unchanged. It sets the don't-use
+list, the clock-tree cells, the tie and filler lists and the Vt limit (LVT is the main flavour, SLVT at most 28% of
+instances).
+
+=================  ================================================================
+stage              work
+=================  ================================================================
+synthesis          flat synthesis at the slow corner and the real clock
+floorplan          outline, macro placement, pin placement, power grid
+placement          scan flop swap and stitching into 16 chains after global placement
+clock tree         clock tree with the macro clock pins as sinks, timing repair
+routing            repair after global routing, detailed routing
+finishing and ECO  fill and GDS, ECO scripts on the frozen database
+=================  ================================================================
+
+Per-layer R and C for M1 to M7, and via resistance, are fitted to the extraction of this block. On the final database the
+estimated wire capacitance of each layer must be within 5% of extraction, and the estimated delay of the 200 worst setup
+paths within 5%. Post-route WNS before extraction must be within 25 ps of the sign-off WNS.
+
+Margins
+^^^^^^^
+
+Each stage repairs to its own setup and hold margin. A figure that the flow has not set yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - stage
+     - setup
+     - hold
+     - reason
+   * - synthesis
+     - to be set
+     - to be set
+     - No wires and an ideal clock. The setup margin stands for wire delay on the macro and 512-bit fanout paths. Hold is not
+       repaired before the clock tree exists.
+   * - placement
+     - to be set
+     - to be set
+     - Wires are estimated from placement and the clock is still ideal. The setup margin covers the skew still to come (aim
+       60 ps) and detours in routing.
+   * - clock tree
+     - to be set
+     - to be set
+     - The clock is real. Hold is repaired here at FF, where the macro inputs need the most padding, with a margin for the
+       difference that routing and extraction will make.
+   * - global route
+     - to be set
+     - to be set
+     - Wires follow the global route. The margin covers the difference between the fitted RC and extraction, so that
+       post-route WNS lands within 25 ps of sign-off.
+   * - detailed route
+     - to be set
+     - to be set
+     - The last repair runs on extracted parasitics, and the margin covers what still differs from sign-off.
