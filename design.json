@@ -54,7 +54,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "lookup_engine_tb",
+    "files": [
+      "tb/completion_checker.sv",
+      "tb/host_driver.sv",
+      "tb/issue_monitor.sv",
+      "tb/latency_monitor.sv",
+      "tb/lookup_engine_tb.sv",
+      "tb/ring_driver.sv",
+      "tb/transport_responder.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic",
+      "+test=retries",
+      "+test=retry_zero",
+      "+test=errors",
+      "+test=mixed",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=workload",
+      "+test=fairness",
+      "+test=record_queue"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/lookup_model.py",
   "macros": [

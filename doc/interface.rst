@@ -290,8 +290,9 @@ Completion
 ----------
 
 Each lookup gives one completion: a record beat, and on a hit the item's beats as read, with ``cpl_last`` on the final beat.
-The beats of one completion leave back to back in the order given, without another completion's beats between them,
-although ``cpl_valid`` may drop between them.
+The beats of one completion leave in the order given, without another completion's beats between them, although
+``cpl_valid`` may drop between them. A beat that is offered holds ``cpl_valid``, ``cpl_data`` and ``cpl_last`` until it is
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +428,10 @@ Registers
 
 The counters are 32 bits wide, wrap, live in the core domain and are cleared by a core reset. The ring node keeps a copy
 that it refreshes continuously, so a read returns a value that the counter held within the previous 16 ``ring_clk`` cycles.
-Status bits 0 to 2 are set when the matching counter is seen to change, and bit 3 when the core asks for its configuration
-after a reset. Writing 1 to a status bit clears it.
+Status bits 0 to 2 are set when a new copy of the matching counter differs from the previous copy, which includes a
+non-zero counter cleared by a core reset. Bit 3 is set when the core asks for its configuration after a reset, so it reads 1
+after power-on. Writing 1 to a status bit clears it, and a set in the same cycle wins. Register bits above a register's
+fields read 0, and counters read in data bits 31:0.
 
 A write to ``control``, ``table_mask`` or ``retry_limit`` reaches the core within 16 ``ring_clk`` cycles, all three values
 together. ``table_mask`` applies to requests taken after it arrives, ``retry_limit`` to decisions made after it arrives,

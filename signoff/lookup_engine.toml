@@ -1,0 +1,73 @@
+include = "signoff/lookup_engine.limits.toml"
+design = "design.json"
+
+[limits]
+# The locked planned size is twice the statement of work's 48,000 cells, so the
+# synthesis bar is tightened to 1.5 x 48,000.
+size_ratio = 0.75
+
+[files]
+synth = "build/orfs/results/asap7/lookup_engine/base/1_2_yosys.v"
+odb = "build/orfs/results/asap7/lookup_engine/base/6_final.odb"
+gds = "build/orfs/results/asap7/lookup_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flops are swapped for their scan twins after synthesis and stitched into 16 chains after global placement, which drives scan_out from the last flop of each chain. In functional operation scan_en and test_mode are 0."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Each reset pin is asynchronous and is sampled by the two-flop synchronizer of its own domain, behind which the logic is reset synchronously."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "With test_mode = 1 the reset synchronizers are bypassed, so that the tester controls the reset directly from the pin."
+
+# Ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cfg_req$*", "u_ring_node.snap_req$*"]
+reason = "Four-phase request levels of the configuration and counter handshakes, each taken by a two-flop synchronizer in core_config."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_data*"]
+reason = "The configuration is held while cfg_req is high and is loaded in the core only on the synchronized request."
+
+# Core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.cfg_ack$*", "u_core_config.cfg_needed$*", "u_core_config.snap_ack$*"]
+reason = "Acknowledge levels of both handshakes and the core's request for a configuration, each taken by a two-flop synchronizer in ring_node."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_config.snap_data*"]
+reason = "The counter snapshot is held while snap_ack is high and is sampled in the ring node only when the synchronized acknowledge says so."

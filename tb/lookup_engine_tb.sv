@@ -1,0 +1,935 @@
+// Self-checking top-level testbench of lookup_engine
+`timescale 1ns/1ps
+
+module lookup_engine_tb;
+
+  localparam int MAX_REQUESTS = 4096;
+
+  // cpl_ready modes and overrides of the completion checker
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STRETCHES = 2;
+  localparam int RELEASE = 0;
+  localparam int HOLD_LOW = 1;
+  localparam int HOLD_HIGH = 2;
+
+  // Clocks
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  realtime clk_half = 0.4705;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      clk_half = period_ns / 2.0;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  initial forever #2.0 ring_clk = ~ring_clk;
+
+  // Design
+  logic         rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         hreq_valid;
+  logic         hreq_ready;
+  logic [319:0] hreq_data;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [511:0] cpl_data;
+  logic         cpl_last;
+  logic         rreq_valid;
+  logic [127:0] rreq_data;
+  logic         rreq_credit;
+  logic         rreq_active;
+  logic         rsp_tvalid;
+  logic         rsp_tready;
+  logic [511:0] rsp_tdata;
+  logic         rsp_tlast;
+  logic [8:0]   rsp_tid;
+  logic         rsp_tuser;
+  logic         ring_in_valid;
+  logic [63:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [63:0]  ring_out_data;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  lookup_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hreq_valid     (hreq_valid),
+    .hreq_ready     (hreq_ready),
+    .hreq_data      (hreq_data),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_data       (cpl_data),
+    .cpl_last       (cpl_last),
+    .rreq_valid     (rreq_valid),
+    .rreq_data      (rreq_data),
+    .rreq_credit    (rreq_credit),
+    .rreq_active    (rreq_active),
+    .rsp_tvalid     (rsp_tvalid),
+    .rsp_tready     (rsp_tready),
+    .rsp_tdata      (rsp_tdata),
+    .rsp_tlast      (rsp_tlast),
+    .rsp_tid        (rsp_tid),
+    .rsp_tuser      (rsp_tuser),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Bench
+  host_driver host (
+    .clk        (clk),
+    .hreq_valid (hreq_valid),
+    .hreq_ready (hreq_ready),
+    .hreq_data  (hreq_data)
+  );
+
+  transport_responder transport (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rreq_valid  (rreq_valid),
+    .rreq_data   (rreq_data),
+    .rreq_credit (rreq_credit),
+    .rreq_active (rreq_active),
+    .rsp_tvalid  (rsp_tvalid),
+    .rsp_tready  (rsp_tready),
+    .rsp_tdata   (rsp_tdata),
+    .rsp_tlast   (rsp_tlast),
+    .rsp_tid     (rsp_tid),
+    .rsp_tuser   (rsp_tuser)
+  );
+
+  completion_checker completion (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .hreq_valid (hreq_valid),
+    .hreq_ready (hreq_ready),
+    .hreq_data  (hreq_data),
+    .cpl_valid  (cpl_valid),
+    .cpl_ready  (cpl_ready),
+    .cpl_data   (cpl_data),
+    .cpl_last   (cpl_last)
+  );
+
+  latency_monitor latency (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rreq_valid (rreq_valid),
+    .rreq_data  (rreq_data),
+    .rsp_tvalid (rsp_tvalid),
+    .rsp_tready (rsp_tready),
+    .rsp_tdata  (rsp_tdata),
+    .rsp_tlast  (rsp_tlast),
+    .rsp_tid    (rsp_tid),
+    .cpl_valid  (cpl_valid),
+    .cpl_ready  (cpl_ready),
+    .cpl_data   (cpl_data),
+    .cpl_last   (cpl_last)
+  );
+
+  issue_monitor issue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .hreq_valid (hreq_valid),
+    .hreq_ready (hreq_ready),
+    .hreq_data  (hreq_data),
+    .rreq_valid (rreq_valid),
+    .rreq_data  (rreq_data),
+    .cpl_valid  (cpl_valid),
+    .cpl_ready  (cpl_ready),
+    .cpl_data   (cpl_data),
+    .cpl_last   (cpl_last)
+  );
+
+  ring_driver ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Run settings
+  string        test_name = "basic";
+  string        case_name = "basic";
+  int           seed = 1;
+  int           round_trip = 100;
+  int           jitter = 50;
+  int           credit_period = 0;
+  int           bubble_percent = 0;
+  int           batch_period = 0;
+  int           host_gap = 0;
+  int           ready_mode = 0;
+  int           ready_percent = 100;
+  int           unexpected_injections = 0;
+  bit           error_variants = 1'b0;
+  int           request_limit = 0;
+  int           watchdog_us = 60;
+
+  // Case
+  logic [31:0]  sizes [2];
+  logic [63:0]  settings [3];
+  logic [319:0] requests [MAX_REQUESTS];
+  int           request_count = 0;
+
+  int           errors = 0;
+  longint       cycle = 0;
+  int           max_in_flight = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL cycle %0d: %s", cycle, text);
+  endfunction
+
+  // Ports idle from the third clk edge after rst_n falls to the third after it rises
+  int           core_low_edges = 0;
+  int           core_high_edges = 0;
+  bit           core_recovering = 1'b0;
+  bit           core_quiet = 1'b0;
+
+  // First READ after a core reset
+  bit           watch_first_read = 1'b0;
+  logic [47:0]  first_read_expected = '0;
+  bit           first_read_seen = 1'b0;
+
+  always @(posedge clk) begin
+    cycle++;
+
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_low_edges > 0)
+        core_recovering = 1'b1;
+      core_low_edges = 0;
+      core_high_edges++;
+      if (core_high_edges > 3)
+        core_recovering = 1'b0;
+    end
+    core_quiet = (!rst_n && core_low_edges >= 4) || (core_recovering && core_high_edges <= 3);
+    if (core_quiet && (hreq_ready || cpl_valid || rreq_valid || rsp_tready || rreq_active))
+      fail($sformatf("during core reset hreq_ready %b cpl_valid %b rreq_valid %b rsp_tready %b rreq_active %b",
+                     hreq_ready, cpl_valid, rreq_valid, rsp_tready, rreq_active));
+
+    if (watch_first_read && rreq_valid) begin
+      watch_first_read = 1'b0;
+      first_read_seen = 1'b1;
+      if (rreq_data[47:0] != first_read_expected || rreq_data[79:64] != 16'd64)
+        fail($sformatf("first READ after the core reset is %0d bytes at %h, expected the bucket at %h",
+                       rreq_data[79:64], rreq_data[47:0], first_read_expected));
+    end
+
+    if (completion.in_flight() > max_in_flight)
+      max_in_flight = completion.in_flight();
+  end
+
+  // Settings of each run, which plusargs may override
+  task automatic choose_settings();
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "basic": begin
+        case_name = "basic";
+        round_trip = 70;
+        jitter = 50;
+        host_gap = 30;
+        ready_mode = READY_RANDOM;
+        ready_percent = 85;
+        unexpected_injections = 2;
+      end
+      "retries": begin
+        case_name = "retries";
+        round_trip = 80;
+        jitter = 60;
+        host_gap = 10;
+        ready_mode = READY_RANDOM;
+        ready_percent = 90;
+        bubble_percent = 20;
+        batch_period = 120;
+      end
+      "retry_zero": begin
+        case_name = "retry_zero";
+        round_trip = 50;
+        jitter = 30;
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+        bubble_percent = 10;
+      end
+      "errors": begin
+        case_name = "errors";
+        round_trip = 110;
+        jitter = 90;
+        host_gap = 20;
+        ready_mode = READY_RANDOM;
+        ready_percent = 80;
+        bubble_percent = 20;
+        error_variants = 1'b1;
+        unexpected_injections = 3;
+      end
+      "mixed": begin
+        case_name = "mixed";
+        round_trip = 100;
+        jitter = 80;
+        host_gap = 20;
+        ready_mode = READY_RANDOM;
+        ready_percent = 90;
+        bubble_percent = 10;
+        batch_period = 160;
+        error_variants = 1'b1;
+        unexpected_injections = 1;
+      end
+      "backpressure": begin
+        case_name = "stress";
+        round_trip = 110;
+        jitter = 90;
+        host_gap = 30;
+        ready_mode = READY_STRETCHES;
+        credit_period = 5;
+        bubble_percent = 30;
+        unexpected_injections = 2;
+        watchdog_us = 100;
+      end
+      "ring": begin
+        case_name = "errors";
+        round_trip = 60;
+        jitter = 40;
+        host_gap = 10;
+        ready_mode = READY_RANDOM;
+        ready_percent = 90;
+        error_variants = 1'b1;
+      end
+      "core_reset", "ring_reset": begin
+        case_name = "basic";
+        round_trip = 150;
+        jitter = 50;
+        host_gap = 10;
+      end
+      "workload": begin
+        case_name = "workload";
+        round_trip = 2000;
+        jitter = 4;
+        watchdog_us = 100;
+      end
+      "fairness": begin
+        case_name = "workload";
+        round_trip = 2000;
+        jitter = 4;
+        credit_period = 8;
+        request_limit = 1200;
+        watchdog_us = 100;
+      end
+      "record_queue": begin
+        case_name = "stress";
+        round_trip = 40;
+        jitter = 20;
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rtt=%d", round_trip));
+    void'($value$plusargs("jitter=%d", jitter));
+    void'($value$plusargs("credit_period=%d", credit_period));
+    void'($value$plusargs("bubble=%d", bubble_percent));
+    void'($value$plusargs("batch=%d", batch_period));
+    void'($value$plusargs("host_gap=%d", host_gap));
+    void'($value$plusargs("ready_percent=%d", ready_percent));
+    void'($value$plusargs("requests=%d", request_limit));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    void'($value$plusargs("latency_bound=%d", latency.bound));
+
+    host.gap_percent = host_gap;
+    host.random_state = 32'h1234_5678 ^ seed;
+    transport.round_trip = round_trip;
+    transport.jitter = jitter;
+    transport.credit_period = credit_period;
+    transport.bubble_percent = bubble_percent;
+    transport.batch_period = batch_period;
+    transport.error_variants = error_variants;
+    transport.random_state = 32'h9e37_79b9 ^ (seed * 7919);
+    completion.ready_mode = ready_mode;
+    completion.ready_percent = ready_percent;
+    completion.random_state = 32'h0bad_cafe ^ (seed * 104729);
+
+    $display("test %s, case %s, seed %0d, round trip %0d +- %0d, credit period %0d, batch period %0d",
+             test_name, case_name, seed, round_trip, jitter, credit_period, batch_period);
+    $display("clk half period %0.4f ns", clk_half);
+  endtask
+
+  task automatic load_case();
+    string folder;
+    folder = {"tests/cases/", case_name};
+    $readmemh({folder, "/sizes.hex"}, sizes);
+    $readmemh({folder, "/config.hex"}, settings);
+    $readmemh({folder, "/requests.hex"}, requests);
+    request_count = int'(sizes[1]);
+    if (request_count < 1 || request_count > MAX_REQUESTS)
+      fail($sformatf("case %s has %0d requests", case_name, request_count));
+    if (request_limit == 0 || request_limit > request_count)
+      request_limit = request_count;
+    host.load(folder);
+    transport.load(folder);
+    completion.load(folder);
+    issue.table_mask = settings[1][41:0];
+    if (!issue.crc_self_test())
+      fail("the bench's CRC-64 misses its check value");
+  endtask
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog after %0d us: %0d of %0d requests taken, %0d in flight, %0d READs outstanding, %0d held",
+                   watchdog_us, host.taken_count, request_limit, completion.in_flight(), transport.outstanding_count(),
+                   transport.held_count));
+    finish_run();
+  end
+
+  // Helpers
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Mask and retry limit go ahead of enable, so no request is taken with a stale mask
+  task automatic configure();
+    ring.write_register(6'h01, settings[1][47:0]);
+    ring.write_register(6'h02, settings[2][47:0]);
+    ring.write_register(6'h00, settings[0][47:0]);
+    ring.expect_register(6'h01, settings[1][47:0], "table_mask");
+    ring.expect_register(6'h02, settings[2][47:0], "retry_limit");
+    ring.expect_register(6'h00, settings[0][47:0], "control");
+  endtask
+
+  // Status bits report events after the last clear
+  int           base_unexpected = 0;
+  int           base_transport_errors = 0;
+  int           base_inconsistent = 0;
+
+  function automatic void status_baseline();
+    base_unexpected = transport.unexpected_count;
+    base_transport_errors = completion.transport_errors;
+    base_inconsistent = completion.inconsistent;
+  endfunction
+
+  task automatic clear_status();
+    ring.write_register(6'h03, 48'hF);
+    ring.expect_register(6'h03, 48'h0, "status after clearing");
+    status_baseline();
+  endtask
+
+  task automatic wait_hreq_ready(input int limit);
+    int waited;
+    waited = 0;
+    while (!hreq_ready && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!hreq_ready)
+      fail($sformatf("hreq_ready still low %0d cycles later", limit));
+  endtask
+
+  task automatic drain();
+    while (host.taken_count < host.post_limit || completion.in_flight() != 0)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+  endtask
+
+  // Counters are compared once traffic has stopped and the ring's copy has been refreshed
+  task automatic check_counters();
+    repeat (40) @(posedge ring_clk);
+    ring.expect_register(6'h08, 48'(completion.taken), "lookups");
+    ring.expect_register(6'h09, 48'(completion.hits), "hits");
+    ring.expect_register(6'h0A, 48'(completion.misses), "misses");
+    ring.expect_register(6'h0B, 48'(completion.retries), "retries");
+    ring.expect_register(6'h0C, 48'(completion.inconsistent), "inconsistent");
+    ring.expect_register(6'h0D, 48'(completion.transport_errors), "transport_errors");
+    ring.expect_register(6'h0E, 48'(transport.unexpected_count), "unexpected");
+  endtask
+
+  // A core reset clears the counters, which the ring node may see as a change
+  task automatic expect_status(input logic [47:0] value, input logic [47:0] either, input string name);
+    logic [47:0] found;
+    ring.read_register(6'h03, found);
+    if ((found & ~either) !== (value & ~either))
+      fail($sformatf("%s reads %h, expected %h (bits %h either way)", name, found, value, either));
+  endtask
+
+  // Counters that a core reset would clear
+  function automatic logic [47:0] counters_in_use();
+    return {45'h0, completion.inconsistent > 0, completion.transport_errors > 0, transport.unexpected_count > 0};
+  endfunction
+
+  function automatic logic [47:0] status_from_counts(input bit core_reset_seen);
+    return {44'h0, core_reset_seen, completion.inconsistent > base_inconsistent,
+            completion.transport_errors > base_transport_errors, transport.unexpected_count > base_unexpected};
+  endfunction
+
+  // No lookup can take or send anything while it runs, so no READ can race the injected response
+  task automatic inject_unexpected(input int beats);
+    int quiet;
+    int sent;
+    host.paused = 1'b1;
+    transport.pause_delivery = 1'b1;
+    transport.pause_credits = 1'b1;
+    while (transport.sending)
+      @(posedge clk);
+    quiet = 0;
+    while (quiet < 32) begin
+      @(posedge clk);
+      quiet = rreq_valid || (hreq_valid && hreq_ready) ? 0 : quiet + 1;
+    end
+    sent = transport.unexpected_sent;
+    transport.unexpected_beats = beats;
+    while (transport.unexpected_sent == sent)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+    transport.pause_delivery = 1'b0;
+    transport.pause_credits = 1'b0;
+    host.paused = 1'b0;
+  endtask
+
+  task automatic traffic_with_injections(input int count);
+    for (int i = 1; i <= count; i++) begin
+      while (completion.completed_total < i * request_limit / (count + 1))
+        @(posedge clk);
+      inject_unexpected(1 + (i % 3));
+    end
+    drain();
+  endtask
+
+  task automatic finish_checks();
+    check_counters();
+    ring.expect_register(6'h03, status_from_counts(1'b0), "status");
+    clear_status();
+  endtask
+
+  // Runs
+  task automatic run_plain();
+    configure();
+    clear_status();
+    host.post_limit = request_limit;
+    traffic_with_injections(unexpected_injections);
+    finish_checks();
+    if (test_name == "retries")
+      $display("retries: %0d hits after a retry, %0d inconsistent", completion.retried_hits, completion.inconsistent);
+  endtask
+
+  task automatic run_ring();
+    logic [63:0] frames [];
+    logic [47:0] value;
+    int stopped;
+    int waited;
+
+    // Reset values, and requests held back while enable is 0
+    host.post_limit = request_limit;
+    repeat (40) @(posedge ring_clk);
+    ring.expect_register(6'h00, 48'h0, "control after reset");
+    ring.expect_register(6'h01, 48'h0, "table_mask after reset");
+    ring.expect_register(6'h02, 48'h3, "retry_limit after reset");
+    ring.expect_register(6'h03, 48'h8, "status after power-on");
+    for (int address = 8; address <= 14; address++)
+      ring.expect_register(6'(address), 48'h0, "counter after reset");
+    ring.expect_register(6'h04, 48'h0, "unused register");
+    ring.expect_register(6'h07, 48'h0, "unused register");
+    ring.expect_register(6'h0F, 48'h0, "unused register");
+    ring.expect_register(6'h3F, 48'h0, "unused register");
+    if (host.taken_count != 0)
+      fail("a request was taken while enable was 0");
+
+    // Frames for other nodes, frames already done, and served frames back to back
+    frames = new[12];
+    frames[0] = ring.frame(8'h00, 1'b1, 1'b0, 6'h00, 48'h0000_0000_0001);
+    frames[1] = ring.frame(8'h02, 1'b0, 1'b0, 6'h01, 48'h1234_5678_9ABC);
+    frames[2] = ring.frame(8'h01, 1'b1, 1'b1, 6'h00, 48'h0000_0000_0001);
+    frames[3] = ring.frame(8'h01, 1'b0, 1'b0, 6'h02, 48'hFFFF_FFFF_FFFF);
+    frames[4] = ring.frame(8'hFF, 1'b1, 1'b1, 6'h3F, 48'hA5A5_A5A5_A5A5);
+    frames[5] = ring.frame(8'h01, 1'b0, 1'b1, 6'h02, 48'h0000_0000_0077);
+    frames[6] = ring.frame(8'h81, 1'b1, 1'b0, 6'h01, 48'h0000_0000_0FFF);
+    frames[7] = ring.frame(8'h01, 1'b1, 1'b0, 6'h05, 48'h0000_00AB_CDEF);
+    frames[8] = ring.frame(8'h01, 1'b1, 1'b0, 6'h08, 48'h0000_0012_3456);
+    frames[9] = ring.frame(8'h10, 1'b0, 1'b0, 6'h03, 48'h0);
+    frames[10] = ring.frame(8'h01, 1'b0, 1'b0, 6'h05, 48'hFFFF_0000_FFFF);
+    frames[11] = ring.frame(8'h00, 1'b0, 1'b1, 6'h00, 48'h0);
+    ring.stream(frames, 12);
+    ring.expect_register(6'h00, 48'h0, "control after frames for other nodes");
+    ring.expect_register(6'h05, 48'h0, "unused register after a write");
+    ring.expect_register(6'h08, 48'h0, "lookups after a write");
+    repeat (100) @(posedge clk);
+    if (host.taken_count != 0)
+      fail("a request was taken while enable was 0");
+
+    configure();
+    clear_status();
+
+    // enable = 0 stops intake, and lookups in flight complete
+    while (host.taken_count < request_limit / 2)
+      @(posedge clk);
+    inject_unexpected(2);
+    ring.write_register(6'h00, 48'h0);
+    repeat (16) @(posedge ring_clk);
+    repeat (4) @(posedge clk);
+    stopped = host.taken_count;
+    waited = 0;
+    while (completion.in_flight() != 0 || waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (host.taken_count != stopped)
+      fail($sformatf("%0d requests taken after enable was cleared", host.taken_count - stopped));
+    if (hreq_ready)
+      fail("hreq_ready high while enable is 0");
+    repeat (40) @(posedge ring_clk);
+    ring.expect_register(6'h08, 48'(completion.taken), "lookups while disabled");
+    ring.write_register(6'h00, 48'h1);
+    drain();
+    check_counters();
+
+    // Status is sticky and cleared bit by bit
+    value = status_from_counts(1'b0);
+    ring.expect_register(6'h03, value, "status");
+    ring.write_register(6'h03, 48'h0);
+    ring.expect_register(6'h03, value, "status after writing 0");
+    ring.write_register(6'h03, 48'h1);
+    value &= ~48'h1;
+    ring.expect_register(6'h03, value, "status after clearing bit 0");
+    ring.write_register(6'h03, 48'h2);
+    value &= ~48'h2;
+    ring.expect_register(6'h03, value, "status after clearing bit 1");
+    clear_status();
+  endtask
+
+  task automatic run_core_reset();
+    int late;
+    logic [47:0] either;
+
+    configure();
+    clear_status();
+    host.post_limit = 40;
+    while (host.taken_count < 24 || completion.completed < 8)
+      @(posedge clk);
+
+    // Completions waiting, READs outstanding and credits held when the reset comes
+    completion.hold_ready = HOLD_LOW;
+    repeat (40) @(posedge clk);
+    transport.pause_delivery = 1'b1;
+    while (transport.sending)
+      @(posedge clk);
+    late = 3;
+    transport.late_keep = late;
+    either = counters_in_use();
+    if (transport.outstanding_count() < late)
+      fail($sformatf("core reset with only %0d READs outstanding", transport.outstanding_count()));
+    if (transport.credits_held == 0)
+      fail("core reset with no credit held");
+    if (!cpl_valid)
+      fail("core reset with no completion waiting");
+
+    // cpl_ready rises just ahead of the reset, so it hits the completion stage while it drains
+    completion.hold_ready = HOLD_HIGH;
+    fork
+      core_reset(6);
+      begin
+        repeat (4) @(posedge clk);
+        first_read_expected = issue.bucket_address(requests[host.taken_count], settings[1][41:0]);
+        watch_first_read = 1'b1;
+        completion.hold_ready = RELEASE;
+        transport.pause_delivery = 1'b0;
+      end
+    join
+
+    status_baseline();
+
+    // hreq_ready waits for the configuration to cross again
+    repeat (3) @(posedge clk);
+    repeat (4) begin
+      @(posedge clk);
+      if (hreq_ready)
+        fail("hreq_ready rose in the first cycles after the core reset");
+    end
+    wait_hreq_ready(2000);
+    host.post_limit = request_limit - 5;
+    drain();
+    if (!first_read_seen)
+      fail("no READ after the core reset");
+    if (transport.unexpected_count != late)
+      fail($sformatf("%0d late responses delivered, %0d expected", transport.unexpected_count, late));
+    check_counters();
+    expect_status(status_from_counts(1'b1), either, "status after the core reset");
+    clear_status();
+
+    // Three-cycle core reset while the configuration handshake is idle, with no ring write after it
+    repeat (100) @(posedge clk);
+    either = counters_in_use();
+    late = ring.frames_sent;
+    core_reset(3);
+    status_baseline();
+    wait_hreq_ready(2000);
+    if (ring.frames_sent != late)
+      fail("the bench sent ring frames during the short core reset");
+    host.post_limit = request_limit;
+    drain();
+    check_counters();
+    expect_status(status_from_counts(1'b1), either, "status after the short core reset");
+    clear_status();
+  endtask
+
+  task automatic run_ring_reset();
+    logic [63:0] frames [];
+    logic [47:0] value;
+    bit came_back;
+    int stopped;
+    int waited;
+    int share;
+
+    // The writes in flight repeat the values in use, so lookups taken before the reset keep their outcome
+    frames = new[8];
+    for (int i = 0; i < 8; i++)
+      frames[i] = i % 2 == 0 ? ring.frame(8'h01, 1'b1, 1'b0, 6'h02, settings[2][47:0])
+                             : ring.frame(i % 4 == 1 ? 8'h01 : 8'h02, 1'b0, 1'b0, 6'h08, 48'h0);
+
+    // Four resets while the host is posting, each a few clk cycles later against the request stream. The
+    // unexpected response before them leaves a counter that the ring node must not report again after a reset.
+    configure();
+    clear_status();
+    host.post_limit = request_limit;
+    share = request_limit / 5;
+    while (host.taken_count < share / 4)
+      @(posedge clk);
+    inject_unexpected(1);
+    for (int round = 0; round < 4; round++) begin
+      while (host.taken_count < share * round + share / 2)
+        @(posedge clk);
+      repeat (1 + 3 * round) @(posedge clk);
+
+      // Frames in flight when ring_rst_n falls, and a read in the first cycle after the reset
+      fork
+        ring.stream(frames, 8);
+        begin
+          repeat (3) @(posedge ring_clk);
+          @(negedge ring_clk);
+          ring_rst_n = 1'b0;
+          repeat (6) @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+        ring.read_after_reset(6'h02, value, came_back);
+      join
+      if (!came_back)
+        fail("read in the first cycle after the ring reset was lost");
+      else if (value !== 48'h3)
+        fail($sformatf("retry_limit reads %h in the first cycle after the ring reset", value));
+      ring.expect_register(6'h00, 48'h0, "control after the ring reset");
+      ring.expect_register(6'h01, 48'h0, "table_mask after the ring reset");
+      ring.expect_register(6'h03, 48'h0, "status after the ring reset");
+      status_baseline();
+
+      // enable = 0 reaches the core, and the lookups in flight still complete
+      repeat (16) @(posedge ring_clk);
+      repeat (4) @(posedge clk);
+      stopped = host.taken_count;
+      waited = 0;
+      while (completion.in_flight() != 0 || waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (host.taken_count != stopped)
+        fail($sformatf("%0d requests taken after the ring reset", host.taken_count - stopped));
+      check_counters();
+      configure();
+    end
+
+    drain();
+    finish_checks();
+  endtask
+
+  task automatic run_workload();
+    int first;
+    int last;
+    real interval;
+
+    configure();
+    clear_status();
+    host.post_limit = request_limit;
+
+    // One stall ahead of the window, after which the completion stage must return to bypass
+    while (completion.completed_total < 256)
+      @(posedge clk);
+    completion.hold_ready = HOLD_LOW;
+    repeat (100) @(posedge clk);
+    completion.hold_ready = RELEASE;
+
+    // Every context must be freed and taken again, long after the first lookups have left
+    while (completion.completed_total < 1024)
+      @(posedge clk);
+    issue.watch_contexts = 1'b1;
+    drain();
+    if (issue.contexts_seen() != 512)
+      fail($sformatf("only %0d of 512 contexts sent READs after completion 1024", issue.contexts_seen()));
+
+    // Contexts are reused in groups of 512, so the window spans whole groups
+    first = 512;
+    last = first + 512 * ((request_limit - 2 * 512) / 512);
+    if (last <= first || completion.record_cycles.size() <= last) begin
+      fail($sformatf("%0d completions are too few to measure the interval", completion.record_cycles.size()));
+    end else begin
+      interval = real'(completion.record_cycles[last] - completion.record_cycles[first]) / real'(last - first);
+      $display("workload: completions %0d to %0d took %0d cycles", first, last,
+               completion.record_cycles[last] - completion.record_cycles[first]);
+      $display("FIGURE lookup_interval %0.3f", interval);
+    end
+    finish_checks();
+  endtask
+
+  task automatic run_fairness();
+    configure();
+    clear_status();
+    issue.enabled = 1'b1;
+    host.post_limit = request_limit;
+    drain();
+    $display("fairness: worst wait %0d READs over %0d lookups, %0d in flight at most", issue.worst_wait,
+             issue.first_reads, max_in_flight);
+    if (max_in_flight < 512)
+      fail($sformatf("only %0d lookups were in flight at once", max_in_flight));
+    if (issue.first_reads != host.taken_count)
+      fail($sformatf("%0d first READs for %0d lookups", issue.first_reads, host.taken_count));
+    finish_checks();
+  endtask
+
+  task automatic run_record_queue();
+    int users [longint];
+    int misses;
+    int mark;
+    int beats;
+    int released;
+    int waited;
+
+    // First buckets that end a lookup as a miss, used by no other request
+    for (int i = 0; i < request_count; i++) begin
+      longint address;
+      address = longint'(issue.bucket_address(requests[i], settings[1][41:0]));
+      users[address] = users.exists(address) ? users[address] + 1 : 1;
+    end
+    misses = 0;
+    for (int i = 0; i < request_count; i++) begin
+      logic [511:0] record;
+      longint address;
+      record = completion.expected[5 * i];
+      address = longint'(issue.bucket_address(requests[i], settings[1][41:0]));
+      if (record[3:0] == 4'd1 && record[114:112] == 3'd1 && record[123:116] == 0 && users[address] == 1) begin
+        transport.final_miss[address] = 1'b1;
+        misses++;
+      end
+    end
+    if (misses < 40)
+      fail($sformatf("case %s has only %0d plain misses", case_name, misses));
+
+    configure();
+    clear_status();
+    transport.hold_final_misses = 1'b1;
+    host.post_limit = request_limit;
+
+    // Twelve misses back to back while a beat waits and cpl_ready stays low
+    while (transport.held_count < 12)
+      @(posedge clk);
+    completion.hold_ready = HOLD_LOW;
+    while (!cpl_valid)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    released = transport.released_sent;
+    transport.release_count = 12;
+    repeat (300) @(posedge clk);
+    $display("record queue: %0d of 12 misses taken in 300 cycles with cpl_ready low",
+             transport.released_sent - released);
+    completion.hold_ready = RELEASE;
+    while (transport.release_count != 0 || transport.sending)
+      @(posedge clk);
+
+    // Ten misses back to back while a backlog drains
+    while (transport.held_count < 10)
+      @(posedge clk);
+    completion.hold_ready = HOLD_LOW;
+    mark = transport.item_responses_sent;
+    waited = 0;
+    while (transport.item_responses_sent < mark + 5 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (40) @(posedge clk);
+    beats = completion.beats_total;
+    completion.hold_ready = HOLD_HIGH;
+    transport.release_count = 10;
+    repeat (40) @(posedge clk);
+    beats = completion.beats_total - beats;
+    $display("record queue: %0d beats left in the 40 cycles after cpl_ready rose", beats);
+    if (beats < 20)
+      fail($sformatf("backlog of only %0d beats", beats));
+    completion.hold_ready = RELEASE;
+
+    transport.hold_final_misses = 1'b0;
+    transport.release_count = 1000;
+    drain();
+    finish_checks();
+  endtask
+
+  task automatic finish_run();
+    int total;
+    completion.final_check();
+    $display("latency: %0d records on an idle path, worst %0d cycles, bound %0d", latency.samples, latency.worst,
+             latency.bound);
+    total = errors + transport.errors + completion.errors + latency.errors + issue.errors + ring.errors;
+    $display("%0d requests taken, %0d completions, %0d READs", host.taken_count, completion.completed_total,
+             transport.reads_seen);
+    $display("since the last core reset: %0d hits, %0d misses, %0d inconsistent, %0d chain limits,",
+             completion.hits, completion.misses, completion.inconsistent, completion.chain_limits);
+    $display("  %0d transport errors, %0d unexpected responses", completion.transport_errors,
+             transport.unexpected_count);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  endtask
+
+  initial begin
+    choose_settings();
+    load_case();
+    power_on();
+    case (test_name)
+      "ring": run_ring();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "workload": run_workload();
+      "fairness": run_fairness();
+      "record_queue": run_record_queue();
+      default: run_plain();
+    endcase
+    finish_run();
+  end
+
+endmodule
