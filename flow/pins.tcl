@@ -1,0 +1,99 @@
+# Pin placement of lookup_engine
+
+proc bus {name width} {
+  set pins {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend pins "$name\[$bit\]"
+  }
+  return $pins
+}
+
+# Spread pins evenly over a stretch of one edge, given as fractions of the edge from its west or
+# south end, each pin on a track of its layer.
+proc place_side {side layer from to pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  set width [$tech_layer getWidth]
+  set length [expr {8 * $width}]
+
+  if {$side in {north south}} {
+    set tracks [$grid getGridX]
+    set start [expr {[$die xMin] + $from * [$die dx]}]
+    set end [expr {[$die xMin] + $to * [$die dx]}]
+    set size [list [expr {double($width) / $dbu}] [expr {double($length) / $dbu}]]
+  } else {
+    set tracks [$grid getGridY]
+    set start [expr {[$die yMin] + $from * [$die dy]}]
+    set end [expr {[$die yMin] + $to * [$die dy]}]
+    set size [list [expr {double($length) / $dbu}] [expr {double($width) / $dbu}]]
+  }
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  set step [expr {double($end - $start) / [llength $pins]}]
+  if {$step < $pitch} {
+    error "[llength $pins] pins do not fit on $side between $from and $to"
+  }
+
+  set index 0
+  foreach pin $pins {
+    if {[$block findBTerm $pin] eq "NULL"} {
+      error "no port $pin"
+    }
+    set position [expr {$start + ($index + 0.5) * $step}]
+    set position [expr {$first + round(($position - $first) / $pitch) * $pitch}]
+    switch $side {
+      north { set location [list $position [$die yMax]] }
+      south { set location [list $position [$die yMin]] }
+      west { set location [list [$die xMin] $position] }
+      east { set location [list [$die xMax] $position] }
+    }
+    set location [list [expr {double([lindex $location 0]) / $dbu}] \
+      [expr {double([lindex $location 1]) / $dbu}]]
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary
+    incr index
+  }
+  return $pins
+}
+
+set placed {}
+
+# Host links, north
+lappend placed {*}[place_side north M5 0.02 0.48 \
+  [list hreq_valid hreq_ready {*}[bus hreq_data 320]]]
+lappend placed {*}[place_side north M5 0.52 0.98 \
+  [list cpl_valid cpl_ready cpl_last {*}[bus cpl_data 512]]]
+
+# Transport links, south
+lappend placed {*}[place_side south M5 0.02 0.48 \
+  [list rreq_valid rreq_credit rreq_active {*}[bus rreq_data 128]]]
+lappend placed {*}[place_side south M5 0.52 0.98 \
+  [list rsp_tvalid rsp_tready rsp_tlast rsp_tuser {*}[bus rsp_tid 9] {*}[bus rsp_tdata 512]]]
+
+# Configuration ring, west
+lappend placed {*}[place_side west M4 0.30 0.70 \
+  [list ring_clk ring_rst_n ring_in_valid {*}[bus ring_in_data 64] \
+    ring_out_valid {*}[bus ring_out_data 64]]]
+
+# Clock, reset and test, east. Each chain's scan_in and scan_out sit side by side, and the clock
+# enters in the middle of the edge.
+set east_pins {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend east_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+lappend east_pins rst_n clk scan_en test_mode
+for {set chain 8} {$chain < 16} {incr chain} {
+  lappend east_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+lappend placed {*}[place_side east M4 0.25 0.75 $east_pins]
+
+# Every signal port must have a side
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $placed} {
+    error "port [$bterm getName] has no side"
+  }
+}
