@@ -29,7 +29,7 @@ Structure
    * - ``latency_monitor``
      - the twelve-cycle bound from an item's last response beat to its record
    * - ``issue_monitor``
-     - queue pairs of READs in every run, and in the fairness run the first READ of each lookup
+     - queue pairs of READs in every run, and in the fairness run the first READ of each lookup and the issue order
    * - ``ring_driver``
      - reads and writes registers, and checks every frame that comes back, including around a ring reset
 
@@ -41,12 +41,14 @@ How a run goes
 --------------
 
 We write ``table_mask`` and ``retry_limit`` first and ``control`` last, because the three values cross to the core
-together and a request must never be taken with ``enable`` set and a stale mask. Each register is read back. Status
-is cleared, the requests are posted, and the run waits until every request taken has completed. After traffic has
-stopped we wait 40 ``ring_clk`` cycles, which is more than the 16 in which the ring's copy is refreshed, and read every
-counter. The counts we expect are the requests taken, the statuses and retries of the expected records, and the
-unexpected responses that the bench sent, all since the last core reset. The status register must then show exactly
-the bits whose events happened, and it is cleared by writing ones.
+together and a request must never be taken with ``enable`` set and a stale mask. Each register is read back and
+compared on all 48 data bits. Status is cleared, the requests are posted, and the run waits until every request taken
+has completed. After traffic has stopped we wait 40 ``ring_clk`` cycles, which is more than the 16 in which the ring's
+copy is refreshed, and read every counter. The counts we expect are the requests taken, the statuses and retries of
+the expected records, and the unexpected responses that the bench sent, all since the last core reset. The status
+register must then show exactly the bits whose events happened, and it is cleared by writing ones.
+
+Status must read 8 (bit 3 alone) straight after power-on, in every run.
 
 A run ends with ``BENCH PASS`` when no check failed. Every failed check prints a line starting ``BENCH FAIL``, and the
 last line then says how many failed. A watchdog (60 us, 100 us for the long runs) ends a run that hangs.
@@ -61,11 +63,13 @@ Checks
    * - where
      - what is checked
    * - ``hreq_*``
-     - every request taken belongs to the case and is taken once, and none is taken while ``enable`` is 0
+     - every request taken belongs to the case and is taken once, none is taken while ``enable`` is 0, and a
+       waiting request is not refused for long while a context is free (see below)
    * - ``rreq_*``
      - a READ needs a credit that the bench granted while ``rreq_active`` was high, a context has at most one READ
        outstanding, the address is 48-bit and 64-byte aligned, bits 127:99 are zero, a bucket READ asks for 64 bytes,
-       an item READ for the length that the slot pointer gives, and the queue pair belongs to a lookup in flight
+       an item READ for the length that the slot pointer gives, the queue pair belongs to a lookup in flight, and
+       credits held are used (see below)
    * - ``rsp_*``
      - the bench offers beats under AXI4-Stream rules, so only the outcome of each response is judged
    * - ``cpl_*``
@@ -80,6 +84,21 @@ Checks
        ``clk`` edge after ``rst_n`` falls to the third after it rises
    * - ring reset
      - ``ring_out_valid`` is low from the third ``ring_clk`` edge after ``ring_rst_n`` falls to the third after it rises
+
+A lookup counts as in flight from the cycle its request is taken until the last beat of its completion leaves.
+While fewer than 512 are in flight, at least one context is free, and ``hreq_ready`` may then stay low for a few cycles
+only (one request every four cycles, and a context write that waits for its bank). A waiting request that sees
+``hreq_ready`` low for more than 64 such cycles fails the run. The longest wait on the RTL is 14 cycles, in
+``mixed``. The check is off in ``ring``, ``core_reset`` and ``ring_reset``, where ``enable`` is cleared on purpose,
+and ``+intake_stall=N`` changes the limit. It was seen to fail in ``workload`` and ``fairness`` on an RTL copy in
+which one context is never free after reset.
+
+In the same way, while the engine holds a credit and no completion beat is offered, a lookup that has no READ
+outstanding is either deciding, which takes a few cycles, or waiting to send a READ. If that state lasts 200 cycles
+with no READ sent, the run fails and ends at once. The longest such stretch on the RTL is under 20 cycles in every
+run, and ``+credit_idle=N`` changes the limit. In ``basic`` the engine gets its credits in bursts of 12 and the next
+burst only once it has used them all, so it often holds a handful with work waiting. An RTL copy that ignored
+exactly 8 credits failed there within 400 cycles.
 
 Nothing is judged before the power-on reset has acted, from the fourth ``clk`` edge after ``rst_n`` falls, so the
 bench also runs on a netlist that starts from random values.
@@ -97,7 +116,8 @@ beat, a single beat with ``rsp_tuser``, or the full length with ``rsp_tuser`` on
 In a run with batches, responses that fall due wait for the last quarter of each period and then leave back to back,
 so the engine sees runs of one-beat bucket responses for contexts of both banks.
 
-Credits are granted one per cycle while the engine holds fewer than 512 (ample), or one every *n* cycles (scarce).
+Credits are granted one per cycle while the engine holds fewer than 512 (ample), one every *n* cycles (scarce), or
+in bursts of *n* once the engine holds none (``+credit_burst``).
 When ``rreq_active`` falls, the responder drops every outstanding READ and forgets the credits it granted, and it
 grants again only once ``rreq_active`` is high.
 
@@ -120,9 +140,9 @@ Runs
 
 Every run but the two long ones uses round trips between 20 and 200 cycles. A run is selected by ``+test=NAME``, and
 the settings below are its defaults. They can be overridden with ``+case``, ``+seed``, ``+rtt``, ``+jitter``,
-``+credit_period``, ``+bubble`` (percent of beats followed by a bubble), ``+batch`` (period of response batches),
-``+host_gap`` (percent of idle cycles),
-``+ready_percent`` and ``+requests`` (how many of the case's requests are posted).
+``+credit_period``, ``+credit_burst``, ``+bubble`` (percent of beats followed by a bubble), ``+batch`` (period of
+response batches), ``+host_gap`` (percent of idle cycles), ``+ready_percent`` and ``+requests`` (how many of the
+case's requests are posted).
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +157,7 @@ the settings below are its defaults. They can be overridden with ``+case``, ``+s
    * - ``basic``
      - basic
      - 70 ± 50
-     - ample
+     - bursts of 12
      - 85% random
      - host gaps, two unexpected responses
    * - ``retries``
@@ -151,7 +171,7 @@ the settings below are its defaults. They can be overridden with ``+case``, ``+s
      - 50 ± 30
      - ample
      - 70% random
-     - ``retry_limit`` 0
+     - ``retry_limit`` 0, then 96 moved keys of the bench's own
    * - ``errors``
      - errors
      - 110 ± 90
@@ -175,7 +195,8 @@ the settings below are its defaults. They can be overridden with ``+case``, ``+s
      - 60 ± 40
      - ample
      - 90% random
-     - reset values, unused and read-only registers, pass-through, ``enable`` cleared in mid-traffic, status bit by bit
+     - reset values, unused and read-only registers, bits above the fields, pass-through, ``enable`` cleared in
+       mid-traffic, status bit by bit
    * - ``core_reset``
      - basic
      - 150 ± 50
@@ -199,7 +220,7 @@ the settings below are its defaults. They can be overridden with ``+case``, ``+s
      - 2000 ± 4
      - one per 8 cycles
      - high
-     - worst issue wait over the first 1,200 requests
+     - issue order over 200 sparse lookups, then worst issue wait over 1,200 more
    * - ``record_queue``
      - stress
      - 40 ± 20
@@ -217,7 +238,9 @@ completion stage while it drains. Three of the outstanding READs are answered la
 the reset ends, and must be counted as unexpected. The request that the host had on ``hreq_*`` stays there through the
 reset. ``hreq_ready`` must stay low for the first four cycles after the reset and rise without any ring write, and
 that request's first READ must go to the bucket that the configured ``table_mask`` gives. No abandoned lookup may
-complete, and the counters afterwards hold only what happened after the reset.
+complete, and the counters afterwards hold only what happened after the reset. Status must then read bit 3 and the
+bits of new events, and also bits 0 to 2 of every counter that the reset cleared from a non-zero value. No run lets
+such a counter climb back to its old value before the ring node copies it again.
 
 The run then waits until the engine is idle, holds ``rst_n`` low for exactly three cycles and checks again that
 ``hreq_ready`` returns without a ring write and that the last five requests complete.
@@ -247,12 +270,43 @@ completion 256, before the window, so the figure also shows that the completion 
 Issue fairness
 ^^^^^^^^^^^^^^
 
-The ``fairness`` run computes the first bucket address of every request as it is taken (CRC-64/XZ of the key, the
-configured mask and the base). A READ for a context that has no lookup bound to it must start a waiting lookup with
-that bucket, and it binds the oldest such lookup to the context until that lookup's record leaves. The wait is the
-number of READs issued after the lookup was taken and before its first READ. It must stay at or below 600, and the run
-prints the worst wait. The run also checks that 512 lookups were in flight at once. Two waiting lookups with the same
-first bucket would be told apart by age only, which the workload case avoids.
+The ``fairness`` run has two parts. The first posts 200 requests with at most 64 lookups in flight, a credit every 62
+cycles and round trips of 2,000 ± 1,500 cycles, so about half of the contexts in use are pending at any time and in no
+particular order. The pointer then often finds nothing left in its own group of 32 contexts and must go on to a later
+group or wrap. This part comes first because credits pile up in the engine while it drains. The second part posts the
+next 1,200 requests with the settings in the table.
+
+The run computes the first bucket address of every request as it is taken (CRC-64/XZ of the key, the configured mask
+and the base). A READ for a context that has no lookup bound to it must start a waiting lookup with that bucket, and
+it binds the oldest such lookup to the context until that lookup's record leaves. The wait is the number of READs
+issued after the lookup was taken and before its first READ. It must stay at or below 512, and the run prints the
+worst wait (261 on the RTL). The run also checks that 512 lookups were in flight at once. Two waiting lookups with the
+same first bucket would be told apart by age only, which the workload case avoids.
+
+The wait bound is loose, so the run also checks the issue order itself. Round robin never passes over a pending
+context, so for each pair of consecutive READs (contexts *a* then *b*) no context between *a* and *b*, counting up
+from *a* and wrapping at 511, may have been pending. The bench cannot see when a context becomes pending, so it takes
+a context as pending from 64 cycles after its lookup was taken (first READ) or after the last beat of its previous
+response (every later READ), provided its next READ proves that it was. The check also passes on the RTL with a
+margin of 0, and ``+pending_margin=N`` changes it. On RTL copies whose picker took the wrong pointer group for
+every group or for group 1 alone, this check failed while the worst wait stayed at 261.
+
+Moved keys at the retry limit
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When a moved key ends a lookup at the retry limit, the record carries the version of the item read before the bucket
+re-read, so that version has passed through a context write-back. Few vectors reach this, and their versions leave
+most bits untested, so the ``retry_zero`` run adds 96 lookups of its own once the case has completed. Each has a
+random key and a table base of its own (0x2_0000_0000 plus 0x400 per lookup), a bucket whose slot 0 holds the key's
+fingerprint and an item of one to four beats, and a second copy of the bucket, served from the second READ on, in
+which slot 0 points elsewhere. Most items hold the key with one byte changed, so with ``retry_limit`` 0 the lookup
+ends inconsistent with depth 1, the item's pointer and its version. The rest (21 of the 96 with the default seed) hold
+the key and hit. Versions are even and come in complementary pairs, the items carry a correct CRC-32C trailer, and the
+bench checks its CRC-32C on ``123456789`` first. The lookups go in groups of one to four, each group posted when the
+engine is idle, so the write-backs fall in different entries of both banks' queues.
+
+On an RTL copy that forced one version bit in one write-back queue entry, the run failed in all 64 cases tried
+(version bits 3, 10, 15 and 31, two banks, four entries, stuck at 0 and at 1).
 
 Design review cases
 -------------------
@@ -265,9 +319,10 @@ Design review cases
      - run
      - how
    * - DR1
-     - ``retries``, ``mixed``, ``record_queue``
+     - ``retries``, ``mixed``, ``record_queue``, ``retry_zero``
      - One-beat responses come back to back for contexts of both banks, in batches in ``retries`` and ``mixed``. A
-       lost write-back leaves a request that never completes or a wrong record.
+       lost write-back leaves a request that never completes or a wrong record. The moved keys of ``retry_zero``
+       carry versions through every queue entry.
    * - DR2
      - ``workload``, ``fairness``
      - Responses and issue compete for the context store at full rate. A READ built from another context's state
@@ -293,7 +348,7 @@ Design review cases
        and complete as expected.
    * - DR8
      - ``workload``, ``fairness``
-     - The interval figure, and 512 lookups in flight at once.
+     - The interval figure, 512 lookups in flight at once, and no request refused while a context is free.
    * - DR9, DR10
      - flow runs
      - Physical cases, covered by the clock tree and floorplan runs.
@@ -309,7 +364,7 @@ Design review cases
      - ``rst_n`` is low for exactly three cycles with the handshake idle.
    * - issue fairness
      - ``fairness``
-     - The worst wait is held to 600 READs.
+     - The worst wait is held to 512 READs, and no pending context is passed over.
 
 For the record queue case the bench holds back the responses to every READ of a first bucket that belongs to exactly
 one request whose expected record is a miss at depth 1 with no retry, so each released response ends its lookup.
@@ -319,13 +374,10 @@ Decisions
 
 *Interface of the lookup engine* leaves a few points open, and the bench takes them as follows.
 
-* A core reset clears the counters, and the ring node may see that as a change. Status bits 0 to 2 whose counter was
-  not zero before a core reset are therefore accepted either way after it.
-* A ring reset leaves the core's counters as they were, so no status bit may be set after it until a new event.
-* A completion beat that is offered must not change until it is taken, as on any valid and ready link.
-* Registers are compared on all 48 data bits, so a counter reads as its 32-bit value with zeros above.
-* Bits outside the fields of ``control``, ``table_mask`` and ``retry_limit`` are not written, since their read value
-  is not specified.
+* A ring reset leaves the core's counters as they were, so no status bit may be set after it until a new event. The
+  ``ring_reset`` run reads status right after each reset and again once the counters have been copied.
+* A lookup is in flight until the last beat of its completion leaves, and its context is free again by then.
+* A context is pending within 64 cycles of its lookup being taken or of the last beat of its response.
 * A frame presented in the cycle that ends a ring reset may be served or dropped. The bench presents its frame one
   cycle later and requires a reply.
 
@@ -335,9 +387,30 @@ Not covered
 A response without ``rsp_tuser`` that is shorter or longer than its READ is never sent. ``table_mask`` is not changed
 while lookups are in flight, because the vectors hold one mask per case. Scan shift is left to its own simulation.
 
+Surviving mutants
+-----------------
+
+The mutation check of sign-off leaves two control mutants that we judge no test through the ports can catch.
+
+``rtl/completion.sv:137: u_context_store.queues[0].queue.rst stuck at 0 as the condition of 'if (rst) begin', in the
+logic of u_completion.stage_read_done``
+
+The flag then takes its next value instead of 0 in the first cycle of a core reset. That value comes from the stage
+count, which the same edge clears, so the flag is 0 from the second reset cycle on, while the port and the
+reservation count are still held in reset. A difference would need an internal reset of one cycle, and ``rst_n`` must
+be held low for at least three.
+
+``rtl/ring_node.sv:115: u_ring_node.settled stuck at 1``
+
+The ring node waits three ``ring_clk`` cycles after a ring reset before it starts a handshake, so that an acknowledge
+for a request cut short by the reset cannot pass for a new one. The core answers a request change within three
+``clk`` cycles (under 3 ns), inside one ``ring_clk`` cycle, so by the first cycle after even a one-cycle ring reset
+any such acknowledge has dropped or is still seen high, and the node starts only on a low acknowledge. Without the
+wait, the configuration and the counter copies start two cycles earlier, well inside the 16-cycle rules.
+
 Running
 -------
 
 ``tb/run.sh build`` builds the bench with Verilator into ``build/bench/``, ``tb/run.sh NAME [PLUSARGS]`` runs one run
 and ``tb/run.sh all`` builds and runs all twelve. Each run leaves ``build/bench/run.NAME.log``. All twelve take about
-five seconds of simulation on the RTL.
+six seconds of simulation on the RTL, ``fairness`` the longest at about two.

@@ -105,6 +105,21 @@ module completion_checker (
     end
   endtask
 
+  // Request added by the bench after the case, with its record and item beats
+  function automatic void add_request(input logic [511:0] beats [5]);
+    int tag;
+    tag = int'(beats[0][19:8]);
+    if (request_count >= MAX_REQUESTS || request_of_tag[tag] >= 0) begin
+      fail($sformatf("cannot add a request with tag %0d", tag));
+      return;
+    end
+    for (int b = 0; b < 5; b++)
+      expected[5 * request_count + b] = beats[b];
+    state[request_count] = NOT_TAKEN;
+    request_of_tag[tag] = request_count;
+    request_count++;
+  endfunction
+
   function automatic int in_flight();
     return taken - completed - abandoned;
   endfunction

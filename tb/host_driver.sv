@@ -35,6 +35,11 @@ module host_driver (
     $readmemh({folder, "/requests.hex"}, requests);
   endtask
 
+  function automatic void add_request(input logic [319:0] request);
+    if (request_count < MAX_REQUESTS)
+      requests[request_count++] = request;
+  endfunction
+
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;

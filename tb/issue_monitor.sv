@@ -9,6 +9,10 @@ module issue_monitor (
   input  logic [319:0] hreq_data,
   input  logic         rreq_valid,
   input  logic [127:0] rreq_data,
+  input  logic         rsp_tvalid,
+  input  logic         rsp_tready,
+  input  logic         rsp_tlast,
+  input  logic [8:0]   rsp_tid,
   input  logic         cpl_valid,
   input  logic         cpl_ready,
   input  logic [511:0] cpl_data,
@@ -16,16 +20,19 @@ module issue_monitor (
 );
 
   localparam int MAX_LOOKUPS = 8192;
+  localparam int ORDER_HISTORY = 4096;
 
   // Set by the test
   bit           enabled = 1'b0;
   bit           watch_contexts = 1'b0;
   logic [41:0]  table_mask = '0;
-  int           wait_limit = 600;
+  int           wait_limit = 512;
+  int           pending_margin = 64;
 
   logic [47:0]  first_address [MAX_LOOKUPS];
   logic [9:0]   queue_pair [MAX_LOOKUPS];
   longint       reads_before [MAX_LOOKUPS];
+  longint       taken_cycle [MAX_LOOKUPS];
   int           lookup_of_tag [4096];
   int           bound_lookup [512];
   int           waiting [$];
@@ -36,6 +43,15 @@ module issue_monitor (
   bit           in_completion = 1'b0;
   int           pairs_in_flight [1024];
   bit           context_seen [512];
+
+  // Issue order, and when each context's last response ended
+  int           order_context [ORDER_HISTORY];
+  longint       order_cycle [ORDER_HISTORY];
+  longint       order_count = 0;
+  bit           read_outstanding [512];
+  longint       response_end [512];
+  int           order_checks = 0;
+
   int           low_edges = 0;
   bit           started = 1'b0;
   longint       cycle = 0;
@@ -48,8 +64,11 @@ module issue_monitor (
       bound_lookup[c] = -1;
     for (int q = 0; q < 1024; q++)
       pairs_in_flight[q] = 0;
-    for (int c = 0; c < 512; c++)
+    for (int c = 0; c < 512; c++) begin
       context_seen[c] = 1'b0;
+      read_outstanding[c] = 1'b0;
+      response_end[c] = 0;
+    end
   end
 
   function automatic void fail(input string text);
@@ -93,11 +112,34 @@ module issue_monitor (
     return crc64({184'h0, 72'h39_38_37_36_35_34_33_32_31}, 9) == 64'h995D_C9BB_DF19_39FA;
   endfunction
 
+  // Round robin never passes over a pending context. A context counts as pending from pending_margin cycles
+  // after its lookup was taken or its last response ended, which leaves room for hashing and the decision.
+  function automatic void check_order(input int context_id, input longint since);
+    for (longint m = order_count - 1; m >= 1 && m > order_count - ORDER_HISTORY; m--) begin
+      int from_context;
+      int to_context;
+      int distance;
+      if (order_cycle[m % ORDER_HISTORY] <= since + pending_margin)
+        break;
+      from_context = order_context[(m - 1) % ORDER_HISTORY];
+      to_context = order_context[m % ORDER_HISTORY];
+      distance = (context_id - from_context + 512) % 512;
+      if (distance != 0 && (to_context == from_context || distance < (to_context - from_context + 512) % 512)) begin
+        fail($sformatf("context %0d, pending since cycle %0d, was passed over from context %0d to %0d at cycle %0d",
+                       context_id, since, from_context, to_context, order_cycle[m % ORDER_HISTORY]));
+        break;
+      end
+    end
+    order_checks++;
+  endfunction
+
   function automatic void first_read(input logic [127:0] request);
     int context_id;
     int lookup;
     context_id = int'(request[88:80]);
     lookup = bound_lookup[context_id];
+    if (lookup >= 0)
+      check_order(context_id, response_end[context_id]);
     if (lookup < 0) begin
       // A READ on a free context starts the oldest waiting lookup of its bucket
       for (int w = 0; w < waiting.size(); w++) begin
@@ -113,6 +155,7 @@ module issue_monitor (
         longint wait_reads;
         wait_reads = reads_issued - reads_before[lookup];
         bound_lookup[context_id] = lookup;
+        check_order(context_id, taken_cycle[lookup]);
         first_reads++;
         if (wait_reads > worst_wait)
           worst_wait = wait_reads;
@@ -156,6 +199,7 @@ module issue_monitor (
           first_address[lookup_count] = bucket_address(hreq_data, table_mask);
           queue_pair[lookup_count] = hreq_data[307:298];
           reads_before[lookup_count] = reads_issued;
+          taken_cycle[lookup_count] = cycle;
           lookup_of_tag[hreq_data[319:308]] = lookup_count;
           waiting.push_back(lookup_count);
           lookup_count++;
@@ -165,11 +209,24 @@ module issue_monitor (
       if (rreq_valid) begin
         if (pairs_in_flight[rreq_data[98:89]] == 0)
           fail($sformatf("READ carries queue pair %0d, which no lookup in flight has", rreq_data[98:89]));
-        if (enabled)
+        if (enabled) begin
           first_read(rreq_data);
+          order_context[order_count % ORDER_HISTORY] = int'(rreq_data[88:80]);
+          order_cycle[order_count % ORDER_HISTORY] = cycle;
+          order_count++;
+        end
+        read_outstanding[rreq_data[88:80]] = 1'b1;
         if (watch_contexts)
           context_seen[rreq_data[88:80]] = 1'b1;
         reads_issued++;
+      end
+
+      // Last beat of an expected response
+      if (rsp_tvalid && rsp_tready) begin
+        if (rsp_tlast && read_outstanding[rsp_tid]) begin
+          read_outstanding[rsp_tid] = 1'b0;
+          response_end[rsp_tid] = cycle;
+        end
       end
 
       if (cpl_valid && cpl_ready) begin
@@ -191,6 +248,9 @@ module issue_monitor (
         bound_lookup[c] = -1;
       waiting.delete();
       in_completion = 1'b0;
+      order_count = 0;
+      for (int c = 0; c < 512; c++)
+        read_outstanding[c] = 1'b0;
     end
   end
 

@@ -146,6 +146,10 @@ module lookup_engine_tb;
     .hreq_data  (hreq_data),
     .rreq_valid (rreq_valid),
     .rreq_data  (rreq_data),
+    .rsp_tvalid (rsp_tvalid),
+    .rsp_tready (rsp_tready),
+    .rsp_tlast  (rsp_tlast),
+    .rsp_tid    (rsp_tid),
     .cpl_valid  (cpl_valid),
     .cpl_ready  (cpl_ready),
     .cpl_data   (cpl_data),
@@ -168,6 +172,7 @@ module lookup_engine_tb;
   int           round_trip = 100;
   int           jitter = 50;
   int           credit_period = 0;
+  int           credit_burst = 0;
   int           bubble_percent = 0;
   int           batch_period = 0;
   int           host_gap = 0;
@@ -177,6 +182,7 @@ module lookup_engine_tb;
   bit           error_variants = 1'b0;
   int           request_limit = 0;
   int           watchdog_us = 60;
+  int unsigned  directed_random = 32'h2545_f491;
 
   // Case
   logic [31:0]  sizes [2];
@@ -199,6 +205,17 @@ module lookup_engine_tb;
   int           core_high_edges = 0;
   bit           core_recovering = 1'b0;
   bit           core_quiet = 1'b0;
+
+  // A waiting request must be taken soon while fewer than 512 lookups are in flight
+  bit           intake_watch = 1'b0;
+  bit           intake_open = 1'b0;
+  int           intake_stall = 0;
+  int           worst_intake_stall = 0;
+  int           intake_stall_limit = 64;
+
+  // With a credit held and the completion port idle, a lookup with no READ outstanding must send one soon
+  int           credit_idle = 0;
+  int           credit_idle_limit = 200;
 
   // First READ after a core reset
   bit           watch_first_read = 1'b0;
@@ -232,6 +249,29 @@ module lookup_engine_tb;
                        rreq_data[79:64], rreq_data[47:0], first_read_expected));
     end
 
+    if (intake_open && hreq_valid && !hreq_ready && completion.in_flight() < 512)
+      intake_stall++;
+    else
+      intake_stall = 0;
+    intake_open = intake_watch && (intake_open || (hreq_valid && hreq_ready));
+    if (intake_stall > worst_intake_stall)
+      worst_intake_stall = intake_stall;
+    if (intake_stall == intake_stall_limit + 1)
+      fail($sformatf("hreq_ready low for %0d cycles with a request waiting and only %0d lookups in flight",
+                     intake_stall_limit, completion.in_flight()));
+
+    if (rst_n && !rreq_valid && !cpl_valid && transport.credits_held > 0
+        && completion.in_flight() > transport.outstanding_count())
+      credit_idle++;
+    else
+      credit_idle = 0;
+    if (credit_idle == credit_idle_limit) begin
+      fail($sformatf("no READ for %0d cycles with %0d credits held and %0d of %0d lookups without a READ outstanding",
+                     credit_idle_limit, transport.credits_held, completion.in_flight() - transport.outstanding_count(),
+                     completion.in_flight()));
+      finish_run();
+    end
+
     if (completion.in_flight() > max_in_flight)
       max_in_flight = completion.in_flight();
   end
@@ -247,6 +287,7 @@ module lookup_engine_tb;
         host_gap = 30;
         ready_mode = READY_RANDOM;
         ready_percent = 85;
+        credit_burst = 12;
         unexpected_injections = 2;
       end
       "retries": begin
@@ -343,6 +384,7 @@ module lookup_engine_tb;
     void'($value$plusargs("rtt=%d", round_trip));
     void'($value$plusargs("jitter=%d", jitter));
     void'($value$plusargs("credit_period=%d", credit_period));
+    void'($value$plusargs("credit_burst=%d", credit_burst));
     void'($value$plusargs("bubble=%d", bubble_percent));
     void'($value$plusargs("batch=%d", batch_period));
     void'($value$plusargs("host_gap=%d", host_gap));
@@ -350,12 +392,16 @@ module lookup_engine_tb;
     void'($value$plusargs("requests=%d", request_limit));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     void'($value$plusargs("latency_bound=%d", latency.bound));
+    void'($value$plusargs("pending_margin=%d", issue.pending_margin));
+    void'($value$plusargs("intake_stall=%d", intake_stall_limit));
+    void'($value$plusargs("credit_idle=%d", credit_idle_limit));
 
     host.gap_percent = host_gap;
     host.random_state = 32'h1234_5678 ^ seed;
     transport.round_trip = round_trip;
     transport.jitter = jitter;
     transport.credit_period = credit_period;
+    transport.credit_burst = credit_burst;
     transport.bubble_percent = bubble_percent;
     transport.batch_period = batch_period;
     transport.error_variants = error_variants;
@@ -363,9 +409,10 @@ module lookup_engine_tb;
     completion.ready_mode = ready_mode;
     completion.ready_percent = ready_percent;
     completion.random_state = 32'h0bad_cafe ^ (seed * 104729);
+    directed_random = 32'h2545_f491 ^ (seed * 65537);
 
-    $display("test %s, case %s, seed %0d, round trip %0d +- %0d, credit period %0d, batch period %0d",
-             test_name, case_name, seed, round_trip, jitter, credit_period, batch_period);
+    $display("test %s, case %s, seed %0d, round trip %0d +- %0d, credit period %0d, credit burst %0d, batch period %0d",
+             test_name, case_name, seed, round_trip, jitter, credit_period, credit_burst, batch_period);
     $display("clk half period %0.4f ns", clk_half);
   endtask
 
@@ -473,15 +520,7 @@ module lookup_engine_tb;
     ring.expect_register(6'h0E, 48'(transport.unexpected_count), "unexpected");
   endtask
 
-  // A core reset clears the counters, which the ring node may see as a change
-  task automatic expect_status(input logic [47:0] value, input logic [47:0] either, input string name);
-    logic [47:0] found;
-    ring.read_register(6'h03, found);
-    if ((found & ~either) !== (value & ~either))
-      fail($sformatf("%s reads %h, expected %h (bits %h either way)", name, found, value, either));
-  endtask
-
-  // Counters that a core reset would clear
+  // A counter that a core reset clears from a non-zero value sets its status bit
   function automatic logic [47:0] counters_in_use();
     return {45'h0, completion.inconsistent > 0, completion.transport_errors > 0, transport.unexpected_count > 0};
   endfunction
@@ -530,12 +569,129 @@ module lookup_engine_tb;
     clear_status();
   endtask
 
+  // Moved keys at the retry limit
+  function automatic int unsigned directed_next();
+    directed_random ^= directed_random << 13;
+    directed_random ^= directed_random >> 17;
+    directed_random ^= directed_random << 5;
+    return directed_random;
+  endfunction
+
+  // CRC-32C, byte 0 first
+  function automatic logic [31:0] crc32c(input logic [2047:0] data, input int bytes);
+    logic [31:0] value;
+    value = '1;
+    for (int i = 0; i < 8 * bytes; i++) begin
+      logic feedback;
+      feedback = value[0] ^ data[i];
+      value = value >> 1;
+      if (feedback)
+        value ^= 32'h82F6_3B78;
+    end
+    return ~value;
+  endfunction
+
+  // Each lookup finds the key's fingerprint in slot 0 and an item that holds another key. The bucket re-read
+  // shows slot 0 with a new pointer, which at retry limit 0 ends the lookup as inconsistent with the version of
+  // the item read. A quarter of the lookups find their key instead and hit. Versions come in complementary
+  // pairs, so every version bit is carried as 0 and as 1 through the context write-back.
+  task automatic directed_moved_keys(input int count);
+    logic [2047:0] item;
+    logic [511:0]  bucket;
+    logic [511:0]  beats [5];
+    logic [255:0]  key;
+    logic [319:0]  request;
+    logic [63:0]   hash;
+    logic [47:0]   bucket_line;
+    logic [47:0]   item_line;
+    logic [47:0]   pointer;
+    logic [31:0]   version;
+    logic [31:0]   trailer;
+    logic [11:0]   tag;
+    logic [9:0]    queue_pair;
+    int            length;
+    int            first;
+    int            posted;
+    bit            hit;
+
+    if (crc32c({1976'h0, 72'h39_38_37_36_35_34_33_32_31}, 9) != 32'hE306_9283)
+      fail("the bench's CRC-32C misses its check value");
+
+    first = host.request_count;
+    for (int n = 0; n < count; n++) begin
+      for (int w = 0; w < 8; w++)
+        key[32 * w +: 32] = directed_next();
+      hit = directed_next() % 4 == 0;
+      length = 1 + n % 4;
+      version = n % 2 == 0 ? directed_next() & ~32'h1 : ~version & ~32'h1;
+      tag = 12'hF00 + 12'(n);
+      queue_pair = 10'(directed_next());
+      request = {tag, queue_pair, 42'h2_0000_0000 + 42'(n) * 42'h400, key};
+      hash = issue.crc64(key, 32);
+      bucket_line = issue.bucket_address(request, settings[1][41:0]);
+      item_line = 48'h5000_0000_0000 + 48'(n) * 48'h400;
+      pointer = item_line | 48'(length - 1);
+
+      // Item with its trailer
+      item = '0;
+      for (int w = 0; w < 64; w++)
+        item[32 * w +: 32] = directed_next();
+      item[31:0] = version;
+      item[63:32] = '0;
+      item[64 +: 256] = key;
+      if (!hit)
+        item[64 + 8 * (n % 32) +: 8] = ~key[8 * (n % 32) +: 8];
+      trailer = crc32c(item, 64 * length - 4);
+      item[8 * (64 * length - 4) +: 32] = trailer;
+      for (int b = length; b < 4; b++)
+        item[512 * b +: 512] = '0;
+
+      // Bucket as read first and as read again
+      bucket = '0;
+      bucket[63:0] = {1'b1, 1'b0, hash[63:50], pointer};
+      if (transport.first_entry.exists(longint'(bucket_line)) || transport.first_entry.exists(longint'(item_line)))
+        fail($sformatf("directed lookup %0d lands on data of the case", n));
+      transport.add_entry(bucket_line, 0, bucket);
+      bucket[47:0] = pointer + 48'h100;
+      transport.add_entry(bucket_line, 1, bucket);
+      for (int b = 0; b < length; b++)
+        transport.add_entry(item_line + 48'(64 * b), 0, item[512 * b +: 512]);
+
+      // Expected record and item beats
+      beats[0] = '0;
+      beats[0][3:0] = hit ? 4'd0 : 4'd2;
+      beats[0][7:4] = hit ? 4'(length) : 4'd0;
+      beats[0][19:8] = tag;
+      beats[0][29:20] = queue_pair;
+      beats[0][79:32] = pointer;
+      beats[0][111:80] = version;
+      beats[0][114:112] = 3'd1;
+      for (int b = 0; b < 4; b++)
+        beats[b + 1] = hit && b < length ? item[512 * b +: 512] : '0;
+      host.add_request(request);
+      completion.add_request(beats);
+    end
+
+    // Groups of one to four lookups, each group alone in the engine
+    posted = first;
+    while (posted < host.request_count) begin
+      posted += 1 + int'(directed_next() % 4);
+      if (posted > host.request_count)
+        posted = host.request_count;
+      host.post_limit = posted;
+      drain();
+    end
+  endtask
+
   // Runs
   task automatic run_plain();
+    intake_watch = 1'b1;
     configure();
     clear_status();
     host.post_limit = request_limit;
     traffic_with_injections(unexpected_injections);
+    if (test_name == "retry_zero")
+      directed_moved_keys(96);
     finish_checks();
     if (test_name == "retries")
       $display("retries: %0d hits after a retry, %0d inconsistent", completion.retried_hits, completion.inconsistent);
@@ -553,7 +709,6 @@ module lookup_engine_tb;
     ring.expect_register(6'h00, 48'h0, "control after reset");
     ring.expect_register(6'h01, 48'h0, "table_mask after reset");
     ring.expect_register(6'h02, 48'h3, "retry_limit after reset");
-    ring.expect_register(6'h03, 48'h8, "status after power-on");
     for (int address = 8; address <= 14; address++)
       ring.expect_register(6'(address), 48'h0, "counter after reset");
     ring.expect_register(6'h04, 48'h0, "unused register");
@@ -581,6 +736,16 @@ module lookup_engine_tb;
     ring.expect_register(6'h00, 48'h0, "control after frames for other nodes");
     ring.expect_register(6'h05, 48'h0, "unused register after a write");
     ring.expect_register(6'h08, 48'h0, "lookups after a write");
+
+    // Bits above the fields read 0, and writing 0 to status clears nothing
+    ring.write_register(6'h00, 48'hFFFF_FFFF_FFFE);
+    ring.write_register(6'h01, 48'hFFFF_FFFF_FFFF);
+    ring.write_register(6'h02, 48'hFFFF_FFFF_FFFF);
+    ring.write_register(6'h03, 48'hFFFF_FFFF_FFF0);
+    ring.expect_register(6'h00, 48'h0, "control after writing ones above enable");
+    ring.expect_register(6'h01, 48'h3FF_FFFF_FFFF, "table_mask after writing ones");
+    ring.expect_register(6'h02, 48'hFF, "retry_limit after writing ones");
+    ring.expect_register(6'h03, 48'h8, "status after writing ones above its bits");
     repeat (100) @(posedge clk);
     if (host.taken_count != 0)
       fail("a request was taken while enable was 0");
@@ -627,7 +792,7 @@ module lookup_engine_tb;
 
   task automatic run_core_reset();
     int late;
-    logic [47:0] either;
+    logic [47:0] cleared;
 
     configure();
     clear_status();
@@ -643,7 +808,7 @@ module lookup_engine_tb;
       @(posedge clk);
     late = 3;
     transport.late_keep = late;
-    either = counters_in_use();
+    cleared = counters_in_use();
     if (transport.outstanding_count() < late)
       fail($sformatf("core reset with only %0d READs outstanding", transport.outstanding_count()));
     if (transport.credits_held == 0)
@@ -681,12 +846,12 @@ module lookup_engine_tb;
     if (transport.unexpected_count != late)
       fail($sformatf("%0d late responses delivered, %0d expected", transport.unexpected_count, late));
     check_counters();
-    expect_status(status_from_counts(1'b1), either, "status after the core reset");
+    ring.expect_register(6'h03, status_from_counts(1'b1) | cleared, "status after the core reset");
     clear_status();
 
     // Three-cycle core reset while the configuration handshake is idle, with no ring write after it
     repeat (100) @(posedge clk);
-    either = counters_in_use();
+    cleared = counters_in_use();
     late = ring.frames_sent;
     core_reset(3);
     status_baseline();
@@ -696,7 +861,7 @@ module lookup_engine_tb;
     host.post_limit = request_limit;
     drain();
     check_counters();
-    expect_status(status_from_counts(1'b1), either, "status after the short core reset");
+    ring.expect_register(6'h03, status_from_counts(1'b1) | cleared, "status after the short core reset");
     clear_status();
   endtask
 
@@ -761,6 +926,7 @@ module lookup_engine_tb;
       if (host.taken_count != stopped)
         fail($sformatf("%0d requests taken after the ring reset", host.taken_count - stopped));
       check_counters();
+      ring.expect_register(6'h03, 48'h0, "status once the counters have been copied again");
       configure();
     end
 
@@ -773,6 +939,7 @@ module lookup_engine_tb;
     int last;
     real interval;
 
+    intake_watch = 1'b1;
     configure();
     clear_status();
     host.post_limit = request_limit;
@@ -807,13 +974,32 @@ module lookup_engine_tb;
   endtask
 
   task automatic run_fairness();
+    int window_end;
+
+    intake_watch = 1'b1;
     configure();
     clear_status();
     issue.enabled = 1'b1;
-    host.post_limit = request_limit;
+
+    // At most 64 lookups in flight, a credit every 62 cycles and round trips from 500 to 3,500 cycles leave
+    // about half their contexts pending in no particular order, so the search often finds nothing left in
+    // the pointer's group of 32 and must pick the next group. This part comes first, because credits pile up
+    // while the engine drains.
+    transport.credit_period = 62;
+    transport.jitter = 1500;
+    window_end = 200;
+    while (host.post_limit < window_end) begin
+      host.post_limit = completion.completed_total + 64 < window_end ? completion.completed_total + 64 : window_end;
+      @(posedge clk);
+    end
     drain();
-    $display("fairness: worst wait %0d READs over %0d lookups, %0d in flight at most", issue.worst_wait,
-             issue.first_reads, max_in_flight);
+
+    transport.credit_period = credit_period;
+    transport.jitter = jitter;
+    host.post_limit = window_end + request_limit;
+    drain();
+    $display("fairness: worst wait %0d READs over %0d lookups, %0d in flight at most, %0d READs checked for order",
+             issue.worst_wait, issue.first_reads, max_in_flight, issue.order_checks);
     if (max_in_flight < 512)
       fail($sformatf("only %0d lookups were in flight at once", max_in_flight));
     if (issue.first_reads != host.taken_count)
@@ -849,6 +1035,7 @@ module lookup_engine_tb;
     if (misses < 40)
       fail($sformatf("case %s has only %0d plain misses", case_name, misses));
 
+    intake_watch = 1'b1;
     configure();
     clear_status();
     transport.hold_final_misses = 1'b1;
@@ -902,6 +1089,7 @@ module lookup_engine_tb;
     completion.final_check();
     $display("latency: %0d records on an idle path, worst %0d cycles, bound %0d", latency.samples, latency.worst,
              latency.bound);
+    $display("intake: longest wait of a request with fewer than 512 lookups in flight %0d cycles", worst_intake_stall);
     total = errors + transport.errors + completion.errors + latency.errors + issue.errors + ring.errors;
     $display("%0d requests taken, %0d completions, %0d READs", host.taken_count, completion.completed_total,
              transport.reads_seen);
@@ -920,6 +1108,7 @@ module lookup_engine_tb;
     choose_settings();
     load_case();
     power_on();
+    ring.expect_register(6'h03, 48'h8, "status after power-on");
     case (test_name)
       "ring": run_ring();
       "core_reset": run_core_reset();

@@ -46,6 +46,7 @@ module transport_responder (
   int           round_trip = 100;
   int           jitter = 0;
   int           credit_period = 0;
+  int           credit_burst = 0;
   int           bubble_percent = 0;
   int           batch_period = 0;
   bit           error_variants = 1'b0;
@@ -79,6 +80,7 @@ module transport_responder (
   // Progress
   longint       cycle = 0;
   int           credits_held = 0;
+  int           burst_left = 0;
   bit           was_active = 1'b0;
   int           reads_seen = 0;
   int           item_responses_sent = 0;
@@ -157,6 +159,35 @@ module transport_responder (
     end
   endtask
 
+  // Entry added by the bench after the case, for READ number `number` of its line and later ones
+  function automatic void add_entry(input logic [47:0] address, input int number, input logic [511:0] data);
+    int last;
+    if (entry_count >= MAX_ENTRIES) begin
+      fail("no room for another memory entry");
+      return;
+    end
+    memory[entry_count] = {8'h0, 8'(number), address, data};
+    next_entry[entry_count] = -1;
+    if (!first_entry.exists(longint'(address))) begin
+      first_entry[longint'(address)] = entry_count;
+    end else begin
+      last = first_entry[longint'(address)];
+      while (next_entry[last] >= 0)
+        last = next_entry[last];
+      next_entry[last] = entry_count;
+    end
+    for (int s = 0; s < 7; s++) begin
+      logic [63:0] slot;
+      longint item;
+      slot = data[64 * s +: 64];
+      if (slot[63]) begin
+        item = longint'({slot[47:6], 6'b0});
+        item_lengths[item] = (item_lengths.exists(item) ? item_lengths[item] : 8'h0) | (8'h1 << slot[1:0]);
+      end
+    end
+    entry_count++;
+  endfunction
+
   function automatic int entry_for(input longint address, input int number);
     int best;
     int e;
@@ -234,6 +265,7 @@ module transport_responder (
   // At a core reset the transport engine forgets this engine's READs
   function automatic void drop_reads();
     credits_held = 0;
+    burst_left = 0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (state[c] == WAITING || state[c] == HELD) begin
         if (late_left < late_keep) begin
@@ -467,11 +499,21 @@ module transport_responder (
         present_beat();
     end
 
-    // Credits, only while rreq_active is high and no stale response is on its way
-    if (rreq_active && !pause_credits && late_left == 0 && credits_held < CREDIT_LIMIT)
-      rreq_credit <= credit_period == 0 || cycle % longint'(credit_period) == 0;
-    else
+    // Credits, only while rreq_active is high and no stale response is on its way. In bursts, the next burst
+    // starts once the engine has used every credit it was given.
+    if (rreq_active && !pause_credits && late_left == 0 && credits_held < CREDIT_LIMIT) begin
+      if (credit_burst > 0) begin
+        if (credits_held == 0 && burst_left == 0)
+          burst_left = credit_burst;
+        rreq_credit <= burst_left > 0;
+        if (burst_left > 0)
+          burst_left--;
+      end else begin
+        rreq_credit <= credit_period == 0 || cycle % longint'(credit_period) == 0;
+      end
+    end else begin
       rreq_credit <= 1'b0;
+    end
   endtask
 
 endmodule
