@@ -450,7 +450,9 @@ From the third rising edge of ``clk`` after ``rst_n`` falls until the third risi
 ``cpl_valid``, ``rreq_valid``, ``rsp_tready`` and ``rreq_active`` are low. Hold ``rst_n`` low for at least three ``clk``
 cycles. A core reset abandons every lookup in flight, and none of them completes. Credits are cleared. The transport engine
 drops this engine's outstanding READs and takes back every credit when ``rreq_active`` falls, and grants credits only while
-it is high. A response that still arrives for a READ from before the reset is unexpected.
+it is high. Before it grants the first credit after ``rreq_active`` rises, it must have delivered or dropped every response to
+a READ from before the reset, because ``rsp_tid`` cannot tell an old READ of a context from a new one. A response that
+arrives for a READ from before the reset while the context has no READ outstanding is unexpected.
 
 After a core reset the core has no configuration. It asks the ring node for one, and ``hreq_ready`` stays low until the
 configuration has arrived and ``enable`` is 1. Counters restart at 0, and status bit 3 is set.
@@ -459,7 +461,7 @@ Ring reset
 ^^^^^^^^^^
 
 From the third rising edge of ``ring_clk`` after ``ring_rst_n`` falls until the third after it rises, ``ring_out_valid`` is
-low and frames on ``ring_in_*`` are dropped. The registers return to their reset values, and that configuration (with
+low and frames on ``ring_in_*`` are dropped. Hold ``ring_rst_n`` low for at least three ``ring_clk`` cycles. The registers return to their reset values, and that configuration (with
 ``enable`` = 0) is sent to the core, which then stops taking requests. Lookups in flight complete, and counters are kept.
 
 Where requests meet

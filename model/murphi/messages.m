@@ -50,14 +50,12 @@ type
     waited: credit_t;
   end;
 
-  channel_state: enum { Empty, Requested, Responding };
+  channel_state: enum { Empty, Requested };
   kind_t: enum { Bucket, Item };
   channel_t: record
     state: channel_state;
     kind: kind_t;
     item: item_t;
-    bucket: bucket_t;
-    data: item_entry;
     late: boolean;
   end;
 
@@ -79,17 +77,16 @@ var
   credits: credit_t;
   pointer: context_t;
   core_in_reset: boolean;
-  unexpected: 0..1;
 
   -- transport engine
   granted: credit_t;
-  pulses: credit_t;
   channels: array [context_t] of channel_t;
 
   -- configuration handshake
   ring_enable: boolean;
   ring_in_reset: boolean;
   ring_writes: 0..1;
+  ring_resets: 0..1;
   dirty: boolean;
   request: boolean;
   held_enable: boolean;
@@ -144,8 +141,6 @@ begin
   channels[c].state := Empty;
   undefine channels[c].kind;
   undefine channels[c].item;
-  undefine channels[c].bucket;
-  undefine channels[c].data;
   undefine channels[c].late;
 end;
 
@@ -278,13 +273,12 @@ ruleset first_script: script_t do
     credits := 0;
     pointer := 0;
     core_in_reset := false;
-    unexpected := 0;
     granted := 0;
-    pulses := 0;
 
     ring_enable := false;
     ring_in_reset := false;
     ring_writes := 1;
+    ring_resets := 1;
     dirty := true;
     request := false;
     held_enable := false;
@@ -390,36 +384,18 @@ end;
 
 rule "grant a credit"
   !core_in_reset & granted < CONTEXTS
-  & (!LATE_BEFORE_CREDIT | !exists k: context_t do channels[k].state = Responding & channels[k].late endexists)
+  & (!LATE_BEFORE_CREDIT | !exists k: context_t do channels[k].state = Requested & channels[k].late endexists)
 ==>
 begin
   granted := granted + 1;
-  pulses := pulses + 1;
-end;
-
-rule "credit pulse taken"
-  !core_in_reset & pulses > 0
-==>
-begin
-  pulses := pulses - 1;
   credits := credits + 1;
 end;
 
 ruleset c: context_t do
-  rule "remote memory answers"
-    channels[c].state = Requested
-  ==>
-  begin
-    channels[c].state := Responding;
-    if channels[c].kind = Bucket then
-      channels[c].bucket := bucket;
-    else
-      channels[c].data := items[channels[c].item];
-    endif;
-  end;
-
+  -- Remote memory is read as the response arrives. The writer's steps
+  -- interleave with every response, so no ordering is lost.
   rule "response arrives"
-    !core_in_reset & channels[c].state = Responding
+    !core_in_reset & channels[c].state = Requested
   ==>
   var bucket_copy: bucket_t;
   var item_copy: item_entry;
@@ -429,9 +405,9 @@ ruleset c: context_t do
     kind := channels[c].kind;
     late := channels[c].late;
     if kind = Bucket then
-      bucket_copy := channels[c].bucket;
+      bucket_copy := bucket;
     else
-      item_copy := channels[c].data;
+      item_copy := items[channels[c].item];
     endif;
     clear_channel(c);
 
@@ -446,7 +422,6 @@ ruleset c: context_t do
         verify_item(c, item_copy);
       else
         assert late "response for a context with no READ outstanding";
-        unexpected := 1;
     endswitch;
   end;
 end;
@@ -466,7 +441,7 @@ ruleset keep: 0..3 do
       undefine host[c].write_seen;
       -- The transport engine drops outstanding READs, but a response
       -- already on its way may still be delivered after the reset.
-      if channels[c].state = Responding & ((keep / (c + 1)) % 2 = 1) then
+      if channels[c].state = Requested & ((keep / (c + 1)) % 2 = 1) then
         channels[c].late := true;
       else
         clear_channel(c);
@@ -474,9 +449,7 @@ ruleset keep: 0..3 do
     endfor;
     credits := 0;
     granted := 0;
-    pulses := 0;
     pointer := 0;
-    unexpected := 0;
 
     core_has_config := false;
     core_enable := false;
@@ -562,11 +535,14 @@ begin
   acknowledge := false;
 end;
 
+-- One ring write and one ring reset at most, so that neither can stand in
+-- for the configuration that the core must ask for.
 rule "ring reset asserted"
-  !ring_in_reset
+  !ring_in_reset & ring_resets > 0
 ==>
 begin
   ring_in_reset := true;
+  ring_resets := ring_resets - 1;
   ring_enable := false;
   request := false;
   acknowledge_sync := false;
@@ -589,9 +565,9 @@ end;
 -- checks
 
 invariant "credits agree while active"
-  core_in_reset | granted = credits + pulses;
+  core_in_reset | granted = credits;
 
-invariant "idle context has no READ"
+invariant "outstanding READ held by the transport"
   forall c: context_t do
     (lookups[c].phase = ReadBucket | lookups[c].phase = ReadItem) -> channels[c].state != Empty
   end;
@@ -600,5 +576,5 @@ liveness "every lookup can finish"
   forall c: context_t do lookups[c].phase = Free end;
 
 liveness "core gets the ring configuration"
-  ring_in_reset | core_in_reset
-  | (core_has_config & core_enable = ring_enable & !dirty);
+  !ring_in_reset & !core_in_reset
+  & core_has_config & core_enable = ring_enable & !dirty;
