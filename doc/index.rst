@@ -10,3 +10,4 @@ Lookup engine
    verification
    testbench
    design_review
+   targets
