@@ -8,6 +8,7 @@ Lookup engine
    interface
    integration
    verification
+   models
    testbench
    design_review
    targets
