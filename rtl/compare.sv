@@ -38,23 +38,54 @@ module compare (
   end
 
   // Resume slot unchanged since the key mismatch
-  logic unchanged;
+  // Every slot's pointer is compared with the resume pointer in parallel, to keep the resume slot's
+  // 8-to-1 mux out of the path to the slot search.
+  logic [7:0] same_pointer;
+  logic [7:0] unchanged_at;
+  logic       unchanged;
 
-  assign unchanged = occupied[resume_slot] && !deleted[resume_slot]
-                     && slot_pointer[resume_slot] == resume_pointer;
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      same_pointer[s] = slot_pointer[s] == resume_pointer;
+      unchanged_at[s] = resume_slot == 3'(s) && occupied[s] && !deleted[s] && same_pointer[s];
+    end
+  end
+
+  assign unchanged = |unchanged_at;
 
   // First deciding slot
-  logic [6:0] deciding;
-  logic       decided;
-  logic [2:0] deciding_slot;
+  logic [6:0]  deciding;
+  logic [6:0]  first;
+  logic        earlier;
+  logic        decided;
+  logic [2:0]  deciding_slot;
+  logic        first_occupied;
+  logic [47:0] first_pointer;
 
   assign decided = |deciding;
 
   always_comb begin
     for (int s = 0; s < 7; s++) begin
       deciding[s] = !deleted[s] && (!occupied[s] || slot_fingerprint[s] == fingerprint);
-      if (3'(s) < resume_slot || (3'(s) == resume_slot && resume && unchanged))
+      if (3'(s) < resume_slot || (resume && unchanged_at[s]))
         deciding[s] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    earlier = 1'b0;
+    for (int s = 0; s < 7; s++) begin
+      first[s] = deciding[s] && !earlier;
+      earlier  = earlier || deciding[s];
+    end
+  end
+
+  always_comb begin
+    first_occupied = 1'b0;
+    first_pointer  = '0;
+    for (int s = 0; s < 7; s++) begin
+      first_occupied = first_occupied | (first[s] && occupied[s]);
+      first_pointer  = first_pointer | ({48{first[s]}} & slot_pointer[s]);
     end
   end
 
@@ -73,8 +104,8 @@ module compare (
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      match_3    <= decided && occupied[deciding_slot];
-      miss_3     <= decided && !occupied[deciding_slot];
+      match_3    <= first_occupied;
+      miss_3     <= decided && !first_occupied;
       changed_3  <= resume && !unchanged;
       overflow_3 <= occupied[7] && !deleted[7];
       slot_3     <= deciding_slot;
@@ -91,7 +122,7 @@ module compare (
   );
 
   always_ff @(posedge pointer_clk)
-    pointer_3 <= decided ? slot_pointer[deciding_slot] : slot_pointer[7];
+    pointer_3 <= decided ? first_pointer : slot_pointer[7];
 
   // RSP4 register
   always_ff @(posedge clk) begin

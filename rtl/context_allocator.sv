@@ -19,9 +19,24 @@ module context_allocator (
     .select     (allocate_select)
   );
 
+  // Releases come from the decision at the far side of the die, so they are registered before the
+  // decoder and land one cycle later.
+  logic       release_pending;
+  logic [8:0] release_pending_context;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      release_pending <= 1'b0;
+    else
+      release_pending <= release_valid;
+  end
+
+  always_ff @(posedge clk)
+    release_pending_context <= release_context;
+
   context_decoder release_decoder (
-    .enable     (release_valid),
-    .context_id (release_context),
+    .enable     (release_pending),
+    .context_id (release_pending_context),
     .select     (release_select)
   );
 

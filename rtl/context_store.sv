@@ -7,7 +7,14 @@ module context_store (
   input  logic                       rst,
   input  logic                       scan_en,
 
+  input  logic [8:0]                 port_context,
+  input  logic [15:0]                port_group,
+  input  logic [31:0]                port_member,
+  input  logic [8:0]                 skid_context,
+  input  logic                       skid_load,
   input  logic [8:0]                 lookup_context,
+  input  logic                       lookup_load,
+  input  logic                       lookup_from_skid,
   output logic                       lookup_outstanding,
   output logic                       lookup_item,
   input  logic                       response_read,
@@ -15,6 +22,8 @@ module context_store (
 
   output logic [511:0]               pending,
   input  logic [8:0]                 issue_context,
+  input  logic [15:0]                issue_group,
+  input  logic [31:0]                issue_member,
   output logic                       issue_item,
   input  logic                       issue_read,
   output logic                       issue_grant,
@@ -50,7 +59,10 @@ module context_store (
   logic       drain           [2];
 
   for (genvar b = 0; b < 2; b++) begin : queues
+    // The head's context and kind come from the queue's own flops.
+    /* verilator lint_off UNUSEDSIGNAL */
     writeback_t head;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     write_back_queue queue (
       .clk          (clk),
@@ -62,11 +74,10 @@ module context_store (
       .not_empty    (queue_not_empty[b]),
       .urgent       (queue_urgent[b]),
       .free_entries (queue_free[b]),
-      .head         (head)
+      .head         (head),
+      .head_context (drain_context[b]),
+      .head_item    (drain_item[b])
     );
-
-    assign drain_context[b] = head.context_id;
-    assign drain_item[b]    = head.item;
   end
 
   assign writeback_free_bank0 = queue_free[0];
@@ -241,8 +252,87 @@ module context_store (
     end
   end
 
-  assign lookup_outstanding = outstanding[lookup_context];
-  assign lookup_item        = item_kind[lookup_context];
-  assign issue_item         = item_kind[issue_context];
+  // Flags of the beats at the response port, in the skid entry and in RSP0
+  // The 512-to-1 read is made once, for the beat in the port register, and the flags then travel
+  // with the beat. Each held copy is corrected for this cycle's updates of its own context, so it
+  // always equals the array. This keeps the read out of the RSP0 arbitration and out of the skid
+  // select. The read takes the port context in one-hot group and member form.
+  logic [15:0]     port_group_outstanding;
+  logic [15:0]     port_group_item;
+  logic [2:0][8:0] held_context;
+  logic [2:0]      held_outstanding;
+  logic [2:0]      held_item;
+  logic [2:0]      fresh_outstanding;
+  logic [2:0]      fresh_item;
+  logic            skid_outstanding;
+  logic            skid_item;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      port_group_outstanding[g] = port_group[g] && |(outstanding[32 * g +: 32] & port_member);
+      port_group_item[g]        = port_group[g] && |(item_kind[32 * g +: 32] & port_member);
+    end
+  end
+
+  assign held_context[0]     = port_context;
+  assign held_outstanding[0] = |port_group_outstanding;
+  assign held_item[0]        = |port_group_item;
+  assign held_context[1]     = skid_context;
+  assign held_outstanding[1] = skid_outstanding;
+  assign held_item[1]        = skid_item;
+  assign held_context[2]     = lookup_context;
+  assign held_outstanding[2] = lookup_outstanding;
+  assign held_item[2]        = lookup_item;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      fresh_outstanding[k] = held_outstanding[k];
+      if (response_grant && lookup_context == held_context[k])
+        fresh_outstanding[k] = 1'b0;
+      if (sent && sent_context == held_context[k])
+        fresh_outstanding[k] = 1'b1;
+
+      fresh_item[k] = held_item[k];
+      if (write_grant && write_context == held_context[k])
+        fresh_item[k] = 1'b0;
+      else if (drain[0] && drain_context[0] == held_context[k])
+        fresh_item[k] = drain_item[0];
+      else if (drain[1] && drain_context[1] == held_context[k])
+        fresh_item[k] = drain_item[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_outstanding   <= 1'b0;
+      skid_item          <= 1'b0;
+      lookup_outstanding <= 1'b0;
+      lookup_item        <= 1'b0;
+    end else begin
+      skid_outstanding <= skid_load ? fresh_outstanding[0] : fresh_outstanding[1];
+      skid_item        <= skid_load ? fresh_item[0] : fresh_item[1];
+
+      if (!lookup_load) begin
+        lookup_outstanding <= fresh_outstanding[2];
+        lookup_item        <= fresh_item[2];
+      end else if (lookup_from_skid) begin
+        lookup_outstanding <= fresh_outstanding[1];
+        lookup_item        <= fresh_item[1];
+      end else begin
+        lookup_outstanding <= fresh_outstanding[0];
+        lookup_item        <= fresh_item[0];
+      end
+    end
+  end
+
+  // Kind of the context that issue read in the previous cycle, from its one-hot group and member
+  logic [15:0] issue_group_item;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++)
+      issue_group_item[g] = issue_group[g] && |(item_kind[32 * g +: 32] & issue_member);
+  end
+
+  assign issue_item = |issue_group_item;
 
 endmodule

@@ -93,7 +93,15 @@ module core_config (
   logic [COUNTERS-1:0] count_strobe;
   logic [31:0]         event_count [COUNTERS];
 
-  assign count_strobe = {count_unexpected, count_transport_error, count_inconsistent, count_retry, count_miss, count_hit, count_lookup};
+  // The strobes are registered first, because they come from decisions all over the die. A count
+  // lands one cycle late, well inside the 16 ring_clk cycles of a snapshot.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_strobe <= '0;
+    end else begin
+      count_strobe <= {count_unexpected, count_transport_error, count_inconsistent, count_retry, count_miss, count_hit, count_lookup};
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin

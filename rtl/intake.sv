@@ -1,7 +1,8 @@
 // Intake takes one host request at a time, hashes the key with CRC-64/XZ over four cycles and forms
 // the first bucket address. A context is taken from the free map in the first hash cycle. The finished
-// context goes to a write register that waits for a free cycle of its bank in the context store, and
-// the next request is accepted as soon as its hash can finish without overtaking that write.
+// context goes to a write register, gets its bucket address in the next cycle and then waits for a free
+// cycle of its bank in the context store. The next request is accepted as soon as its hash can finish
+// without overtaking that write.
 module intake (
   input  logic                      clk,
   input  logic                      rst,
@@ -82,18 +83,32 @@ module intake (
   logic [63:0] hash_state;
   logic [63:0] hash_chunk;
   logic [63:0] hash_next;
+  logic        write_adding;
+  logic        write_free;
   logic        finish;
   logic        take;
 
-  assign hash_chunk = request[64 * hash_step +: 64];
-  assign finish     = hashing && hash_step == 2'd3 && (!write_valid || write_grant);
+  assign write_free = (!write_valid && !write_adding) || write_grant;
+  assign finish     = hashing && hash_step == 2'd3 && write_free;
   assign take       = hreq_valid && hreq_ready;
 
   crc64_step hash_update (
-    .state      (hash_step == 2'd0 ? {64{1'b1}} : hash_state),
+    .state      (hash_state),
     .data       (hash_chunk),
     .next_state (hash_next)
   );
+
+  // The chunk and the start value are loaded a cycle ahead, so the hash loop is the XOR alone.
+  logic [1:0] chunk_next;
+
+  assign chunk_next = hash_step + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (take)
+      hash_chunk <= hreq_data[63:0];
+    else if (hashing && hash_step != 2'd3)
+      hash_chunk <= request[64 * chunk_next +: 64];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,9 +124,12 @@ module intake (
     end
   end
 
-  always_ff @(posedge clk)
-    if (hashing && hash_step != 2'd3)
+  always_ff @(posedge clk) begin
+    if (take)
+      hash_state <= {64{1'b1}};
+    else if (hashing && hash_step != 2'd3)
       hash_state <= hash_next;
+  end
 
   // Context fields
   state_fields_t first_state;
@@ -122,8 +140,7 @@ module intake (
     first_state.tag        = request[319:308];
   end
 
-  // Context write register. The bucket index is added to the base after this register, to keep the
-  // adder out of the hash cycle.
+  // Context write register
   logic         write_clk;
   logic [13:0]  write_fingerprint;
   logic [41:0]  write_index;
@@ -145,25 +162,36 @@ module intake (
     write_state       <= first_state;
   end
 
+  // Bucket address
+  // The index is added to the base in the cycle after the write register is loaded, and the write is
+  // offered to the store only then. This keeps the 42-bit adder out of the hash cycle and away from
+  // the macro pins.
+  logic [41:0] write_bucket;
+
+  always_ff @(posedge clk)
+    if (write_adding)
+      write_bucket <= write_base + write_index;
+
   always_comb begin
     write_hash             = '0;
     write_hash.fingerprint = write_fingerprint;
-    write_hash.bucket      = write_base + write_index;
+    write_hash.bucket      = write_bucket;
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
-      write_valid <= 1'b0;
-    else if (finish)
-      write_valid <= 1'b1;
-    else if (write_grant)
-      write_valid <= 1'b0;
+    if (rst) begin
+      write_adding <= 1'b0;
+      write_valid  <= 1'b0;
+    end else begin
+      write_adding <= finish;
+      if (write_adding)
+        write_valid <= 1'b1;
+      else if (write_grant)
+        write_valid <= 1'b0;
+    end
   end
 
   // A new request may arrive as the current hash takes its last chunk, never earlier.
-  logic write_free;
-
-  assign write_free = !write_valid || write_grant;
   assign ready_next = enable && config_valid && context_available && write_free && !take
                       && (!hashing || hash_step == 2'd2 || finish);
 

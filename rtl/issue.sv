@@ -8,7 +8,9 @@ module issue (
 
   input  logic [511:0]              pending,
   output logic [8:0]                pick_context,
-  input  logic                      pick_item,
+  output logic [15:0]               read_group,
+  output logic [31:0]               read_member,
+  input  logic                      read_kind,
   output logic                      read_request,
   input  logic                      read_grant,
 
@@ -28,53 +30,62 @@ module issue (
 
   // Round-robin pick
   logic       pick_valid;
-  logic [8:0] pointer;
   logic       search_found;
   logic [8:0] search_index;
 
   round_robin_picker picker (
+    .clk     (clk),
+    .rst     (rst),
     .request (pending),
-    .pointer (pointer),
+    .advance (read_grant),
+    .passed  (pick_context),
     .found   (search_found),
     .index   (search_index)
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       pick_valid <= 1'b0;
-      pointer    <= '0;
-    end else begin
+    else
       pick_valid <= search_found && !read_grant;
-      if (read_grant)
-        pointer <= pick_context + 9'd1;
-    end
   end
 
   always_ff @(posedge clk)
     pick_context <= search_index;
 
   // Credits
+  // A flag for a nonzero count is kept beside the count, so the read request into the store's
+  // arbitration comes straight from flops.
   logic       credit;
   logic [9:0] credits;
+  logic [9:0] credits_next;
+  logic       credit_held;
+
+  assign credits_next = credits + 10'(credit) - 10'(read_grant);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rreq_active <= 1'b0;
       credit      <= 1'b0;
       credits     <= '0;
+      credit_held <= 1'b0;
     end else begin
       rreq_active <= 1'b1;
       credit      <= rreq_credit && rreq_active;
-      credits     <= credits + 10'(credit) - 10'(read_grant);
+      credits     <= credits_next;
+      credit_held <= credits_next != 10'd0;
     end
   end
 
-  assign read_request = pick_valid && credits != 10'd0;
+  assign read_request = pick_valid && credit_held;
 
   // Context read in flight
+  // The response kind is read from the flop array one cycle after the grant, from a one-hot copy of
+  // the context, to keep the 512-to-1 read off the heavily loaded pick register. The kind cannot change
+  // in that cycle, because a context that is being issued has no write-back or intake write waiting.
   logic       read_valid [2];
   logic [8:0] read_context [2];
-  logic       read_item [2];
+  logic       read_item;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,9 +99,12 @@ module issue (
 
   always_ff @(posedge clk) begin
     read_context[0] <= pick_context;
-    read_item[0]    <= pick_item;
+    for (int g = 0; g < 16; g++)
+      read_group[g] <= pick_context[8:5] == 4'(g);
+    for (int m = 0; m < 32; m++)
+      read_member[m] <= pick_context[4:0] == 5'(m);
     read_context[1] <= read_context[0];
-    read_item[1]    <= read_item[0];
+    read_item       <= read_kind;
   end
 
   // READ request
@@ -98,7 +112,7 @@ module issue (
 
   always_comb begin
     request = '0;
-    if (read_item[1]) begin
+    if (read_item) begin
       request[47:6]  = read_item_address;
       request[79:64] = 16'({read_item_length, 6'b0} + 9'd64);
     end else begin

@@ -156,14 +156,23 @@ module lookup_engine #(
   );
 
   // Context store
+  logic [8:0]    port_context;
+  logic [15:0]   port_group;
+  logic [31:0]   port_member;
+  logic [8:0]    skid_context;
+  logic          skid_load;
   logic [8:0]    lookup_context;
+  logic          lookup_load;
+  logic          lookup_from_skid;
   logic          lookup_outstanding;
   logic          lookup_item;
   logic          response_read;
   logic          response_grant;
   logic [511:0]  pending;
   logic [8:0]    pick_context;
-  logic          pick_item;
+  logic [15:0]   issue_group;
+  logic [31:0]   issue_member;
+  logic          issue_item;
   logic          issue_read;
   logic          issue_grant;
   logic          sent;
@@ -181,14 +190,23 @@ module lookup_engine #(
     .clk                  (clk),
     .rst                  (rst),
     .scan_en              (scan_en),
+    .port_context         (port_context),
+    .port_group           (port_group),
+    .port_member          (port_member),
+    .skid_context         (skid_context),
+    .skid_load            (skid_load),
     .lookup_context       (lookup_context),
+    .lookup_load          (lookup_load),
+    .lookup_from_skid     (lookup_from_skid),
     .lookup_outstanding   (lookup_outstanding),
     .lookup_item          (lookup_item),
     .response_read        (response_read),
     .response_grant       (response_grant),
     .pending              (pending),
     .issue_context        (pick_context),
-    .issue_item           (pick_item),
+    .issue_group          (issue_group),
+    .issue_member         (issue_member),
+    .issue_item           (issue_item),
     .issue_read           (issue_read),
     .issue_grant          (issue_grant),
     .sent                 (sent),
@@ -216,7 +234,9 @@ module lookup_engine #(
     .scan_en      (scan_en),
     .pending      (pending),
     .pick_context (pick_context),
-    .pick_item    (pick_item),
+    .read_group   (issue_group),
+    .read_member  (issue_member),
+    .read_kind    (issue_item),
     .read_request (issue_read),
     .read_grant   (issue_grant),
     .read_bucket       (read_hash.bucket),
@@ -257,7 +277,14 @@ module lookup_engine #(
     .rsp_tlast             (rsp_tlast),
     .rsp_tid               (rsp_tid),
     .rsp_tuser             (rsp_tuser),
+    .port_context          (port_context),
+    .port_group            (port_group),
+    .port_member           (port_member),
+    .skid_context          (skid_context),
+    .skid_load             (skid_load),
     .lookup_context        (lookup_context),
+    .lookup_load           (lookup_load),
+    .lookup_from_skid      (lookup_from_skid),
     .lookup_outstanding    (lookup_outstanding),
     .lookup_item           (lookup_item),
     .response_read         (response_read),

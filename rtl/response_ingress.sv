@@ -15,7 +15,14 @@ module response_ingress (
   input  logic [8:0]                rsp_tid,
   input  logic                      rsp_tuser,
 
+  output logic [8:0]                port_context,
+  output logic [15:0]               port_group,
+  output logic [31:0]               port_member,
+  output logic [8:0]                skid_context,
+  output logic                      skid_load,
   output logic [8:0]                lookup_context,
+  output logic                      lookup_load,
+  output logic                      lookup_from_skid,
   input  logic                      lookup_outstanding,
   input  logic                      lookup_item,
   output logic                      response_read,
@@ -91,6 +98,17 @@ module response_ingress (
     port_tid  <= rsp_tid;
   end
 
+  // rsp_tid is also kept decoded, as a one-hot group of 32 contexts and a one-hot member, for the flag
+  // read in the context store. This spares the read the fanout tree of a binary index.
+  always_ff @(posedge clk) begin
+    if (rsp_tready) begin
+      for (int g = 0; g < 16; g++)
+        port_group[g] <= rsp_tid[8:5] == 4'(g);
+      for (int m = 0; m < 32; m++)
+        port_member[m] <= rsp_tid[4:0] == 5'(m);
+    end
+  end
+
   // Skid entry
   logic         skid_clk;
   logic         skid_valid;
@@ -152,8 +170,22 @@ module response_ingress (
     .gated_clk (rsp0_clk)
   );
 
+  // Eight copies of skid_valid, one for each 64-bit lane of the RSP0 data select. Each copy runs on
+  // its own state, so synthesis keeps them apart and each can be placed beside its lane.
+  logic [7:0] skid_lane;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (rst)
+        skid_lane[lane] <= 1'b0;
+      else
+        skid_lane[lane] <= (skid_lane[lane] && !rsp0_load) || port_to_skid;
+    end
+  end
+
   always_ff @(posedge rsp0_clk) begin
-    rsp0_data <= skid_valid ? skid_data : port_data;
+    for (int lane = 0; lane < 8; lane++)
+      rsp0_data[64 * lane +: 64] <= skid_lane[lane] ? skid_data[64 * lane +: 64] : port_data[64 * lane +: 64];
     rsp0_last <= skid_valid ? skid_last : port_last;
     rsp0_user <= skid_valid ? skid_user : port_user;
     rsp0_tid  <= skid_valid ? skid_tid : port_tid;
@@ -170,7 +202,14 @@ module response_ingress (
   logic [2:0] index_0;
   logic       advance_0;
 
-  assign lookup_context = rsp0_tid;
+  // Flag reads in the context store
+  assign port_context     = port_tid;
+  assign skid_context     = skid_tid;
+  assign skid_load        = port_to_skid;
+  assign lookup_context   = rsp0_tid;
+  assign lookup_load      = rsp0_load;
+  assign lookup_from_skid = skid_valid;
+
   assign first_0        = !open;
   assign expected_0     = first_0 ? lookup_outstanding : open_expected;
   assign item_0         = first_0 ? lookup_item : open_item;
@@ -344,6 +383,17 @@ module response_ingress (
     state_4   <= state_3;
   end
 
+  // The retry limit check is registered beside state_4, because retry_limit comes from core_config at
+  // the far side of the die. It compares the retries that state_4 will hold with the current limit, so
+  // a new limit applies one cycle later than it would otherwise.
+  logic [7:0] retries_next;
+  logic       at_limit;
+
+  assign retries_next = (rsp3_valid && rsp3.first) ? state_3.retries : state_4.retries;
+
+  always_ff @(posedge clk)
+    at_limit <= retries_next >= retry_limit;
+
   logic user_so_far;
 
   assign user_so_far = (!rsp4.first && user_seen) || rsp4.user;
@@ -402,7 +452,6 @@ module response_ingress (
   logic          decide;
   logic          transport_error;
   logic [2:0]    last_index;
-  logic          at_limit;
   logic          complete;
   logic          retry;
   logic          hit;
@@ -418,7 +467,6 @@ module response_ingress (
   assign decide          = rsp4_valid && rsp4.last;
   assign last_index      = rsp4.item ? {1'b0, pointer_4[1:0]} : 3'd0;
   assign transport_error = user_so_far || rsp4.index != last_index;
-  assign at_limit        = state_4.retries >= retry_limit;
   assign item_beats      = {2'b0, pointer_4[1:0]} + 4'd1;
 
   always_comb begin
