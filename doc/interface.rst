@@ -9,7 +9,9 @@ to ``ring_clk``.
 Ports
 -----
 
-Every data, valid and ready output is driven by a flip-flop, and every input is sampled by one. Transfers happen at a rising
+Every output comes from flip-flops with no combinational path from an input, and every input is sampled by a flip-flop.
+``cpl_data`` and ``cpl_last`` pass a 2:1 select between the two entries of the completion skid buffer, so that
+``cpl_ready`` moves only the buffer's pointers and never a 512-bit enable. Transfers happen at a rising
 edge at which both valid and ready are high.
 
 .. list-table::
