@@ -42,13 +42,7 @@ reason = "The flops are swapped for their scan twins after synthesis and stitche
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "Each reset pin is asynchronous and is sampled by the two-flop synchronizer of its own domain, behind which the logic is reset synchronously."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "With test_mode = 1 the reset synchronizers are bypassed, so that the tester controls the reset directly from the pin."
+reason = "Each reset pin is asynchronous and is sampled by the two-flop synchronizer of its own domain, behind which the logic is reset synchronously. In shift mode test_mode bypasses the synchronizers, which is why the entry is for the functional mode only."
 
 # Ring to core
 [[crossing]]

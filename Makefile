@@ -1,0 +1,131 @@
+# lookup_engine: implementation flow and checks
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+PLATFORM_DIR := $(abspath $(BUILD)/platform/asap7)
+WORK_HOME := $(abspath $(BUILD)/orfs)
+RESULTS := $(WORK_HOME)/results/asap7/lookup_engine/base
+STAMPS := $(BUILD)/stamps
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) PLATFORM_DIR=$(PLATFORM_DIR)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Inputs of each stage. A stage reruns when the content of its inputs changes,
+# which a hash file records: it is rewritten only when the hash differs, so
+# make sees a new date only then.
+PLATFORM_INPUTS := flow/setup_platform.sh $(FLOW_HOME)/platforms/asap7/config.mk
+YOSYS_INPUTS := $(RTL) flow/config.mk
+SYNTH_INPUTS := $(wildcard constraints/*.sdc) flow/post_synth.tcl flow/scan_swap.tcl flow/checks.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+	flow/post_floorplan.tcl flow/check_supply.tcl flow/checks.tcl
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/pre_resize.tcl flow/post_resize.tcl flow/post_place.tcl flow/checks.tcl
+
+define content_hash
+$(STAMPS)/$(1).hash: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ cat $(2); $(3) } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Only the top, the files and the include folders of design.json reach synthesis.
+DESIGN_FIELDS := python3 -c 'import json; d = json.load(open("design.json")); print(d["top"], d["files"], d["inc"])';
+
+$(eval $(call content_hash,platform,$(PLATFORM_INPUTS)))
+$(eval $(call content_hash,yosys,$(STAMPS)/platform.hash $(YOSYS_INPUTS),$(DESIGN_FIELDS)))
+$(eval $(call content_hash,synth,$(STAMPS)/yosys.hash $(SYNTH_INPUTS)))
+$(eval $(call content_hash,floorplan,$(STAMPS)/synth.hash $(FLOORPLAN_INPUTS)))
+$(eval $(call content_hash,place,$(STAMPS)/floorplan.hash $(PLACE_INPUTS)))
+
+.PHONY: FORCE
+FORCE:
+
+# Stages
+.PHONY: platform synth floorplan place
+
+platform: $(PLATFORM_DIR)/config.mk
+
+$(PLATFORM_DIR)/config.mk: $(STAMPS)/platform.hash
+	flow/setup_platform.sh $(PLATFORM_DIR)
+
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/yosys.hash | $(PLATFORM_DIR)/config.mk
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# The netlist is read with the constraints as they are now, and the scan swap
+# follows, so a change to either leaves the Yosys run alone. The swap replaces
+# every flop, which strips the exceptions of their register pins in the SDC that
+# ORFS writes next. The floorplan therefore reads our own SDC again.
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash | $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp constraints/func.sdc $(RESULTS)/1_synth.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(RESULTS)/1_synth.odb
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
+	$(ORFS) clean_place
+	$(ORFS) do-place
+
+# Everything CI runs of the flow
+.PHONY: ci-flow check-floorplan early
+
+ci-flow: place check-floorplan early
+
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
+
+early: place
+	signoff run signoff/lookup_engine.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff-early
+
+# Model and bench
+.PHONY: model cases bench
+
+model:
+	model/murphi/run.sh
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run signoff/lookup_engine.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+.PHONY: clean
+clean:
+	rm -rf $(WORK_HOME) $(BUILD)/platform $(STAMPS) $(BUILD)/signoff-early $(BUILD)/signoff-bench
+
+# Continuous integration: the model's tests, the function checks, the flow through placement with
+# its checks, and the four-state reset simulation. Any failure stops make before the summary line.
+CI_STEPS := 7
+
+.PHONY: ci function floorplan-bad reset-x
+
+ci:
+	/usr/bin/python3 -m pytest -q tests/test_model.py
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory floorplan-bad
+	$(MAKE) --no-print-directory reset-x
+	@echo "ci: $(CI_STEPS) passed, 0 failed"
+
+function:
+	signoff run signoff/lookup_engine.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-function
+
+floorplan-bad: place
+	tests/cases/floorplan_bad/run.sh
+
+reset-x:
+	scripts/sim_reset_x.sh

@@ -1,0 +1,105 @@
+# Checks and limits used by the hooks
+
+# Constraints as the timer sees them. An endpoint without a constraint, a
+# register without a clock or a combinational loop fails the stage.
+proc check_constraints {stage} {
+    with_output_to_variable report {
+        check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    }
+    if {[string trim $report] ne ""} {
+        puts $report
+        utl::error FLW 910 "$stage: check_setup is not clean."
+    }
+    utl::info FLW 911 "$stage: check_setup is clean."
+}
+
+# SLVT cells against the limit of the platform, in percent of the standard
+# cells. With repair, the SLVT cells with the most slack go back to LVT until
+# the share is within the limit. Without it, a share over the limit fails.
+proc slvt_cells {} {
+    set cells 0
+    set slvt {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            lappend slvt $inst
+        }
+    }
+    return [list $cells $slvt]
+}
+
+proc slvt_share {stage {repair 0}} {
+    set limit $::env(SLVT_LIMIT_PCT)
+    lassign [slvt_cells] cells slvt
+    set allowed [expr {int(floor($limit / 100.0 * $cells))}]
+    set excess [expr {[llength $slvt] - $allowed}]
+
+    if {$repair && $excess > 0} {
+        set ranked {}
+        foreach inst $slvt {
+            set slack 1e30
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {$pin eq ""} continue
+                set slack [expr {min($slack, [get_property $pin slack_max])}]
+            }
+            lappend ranked [list $slack $inst]
+        }
+        set least 1e30
+        foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+            lassign $entry slack inst
+            set master [$inst getMaster]
+            set twin [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+            if {$twin eq "NULL"} {
+                utl::error FLW 914 "$stage: no LVT twin of [$master getName]."
+            }
+            $inst swapMaster $twin
+            set least [expr {min($least, $slack)}]
+        }
+        utl::info FLW 915 [format "%s: %d SLVT cells back to LVT, the tightest with %.1f ps of slack." \
+            $stage $excess $least]
+        lassign [slvt_cells] cells slvt
+    }
+
+    set share [expr {$cells ? 100.0 * [llength $slvt] / $cells : 0.0}]
+    utl::info FLW 912 [format "%s: %d of %d cells are SLVT (%.1f%%, limit %s%%)." \
+        $stage [llength $slvt] $cells $share $limit]
+    if {$share > $limit} {
+        utl::error FLW 913 "$stage: SLVT share over its limit."
+    }
+}
+
+# Supply pins and grid. Every supply pin of every instance must sit on VDD or
+# VSS, and the grid must reach every placed instance. Before placement only the
+# grid itself is checked, because the ties that the floorplan adds sit wherever
+# their loads were then.
+proc check_supply {stage {floorplanning 0}} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        utl::error FLW 920 "$stage: [llength $open] supply pins are not connected, for example [lrange $open 0 4]."
+    }
+
+    # The kit gives M8 and M9 no resistance, which stops the grid analysis
+    # (PSM-0021), so they get the extraction rules' values first.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set options [expr {$floorplanning ? "-floorplanning" : ""}]
+    foreach supply {VDD VSS} {
+        if {![check_power_grid -net $supply {*}$options]} {
+            utl::error FLW 922 "$stage: the $supply grid is not connected."
+        }
+    }
+    utl::info FLW 921 "$stage: supply pins and grid connected."
+}

@@ -1,0 +1,87 @@
+# ORFS design configuration of lookup_engine
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# Design
+export DESIGN_NAME := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(PROJECT_DIR)/design.json)
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform/asap7
+
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES = 6
+
+# LVT first: it gives the flops, ties, fillers and clock buffers. RVT and SLVT
+# are there for sizing, and SLVT is held to its share after each repair.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Macros
+MACROS = fakeram_256x64 fakeregfile_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Corners. The macros have one typical view, which serves both corners and is
+# derated by 10% in the constraints.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Stage margins, in ps. Before the tree the clock is ideal and wires are only
+# estimated, so the floorplan repairs setup to zero slack and no further, and
+# hold is left alone until the tree exists.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0
+
+#
+# Synthesis
+#
+
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"]))' $(PROJECT_DIR)/design.json))
+export SYNTH_HDL_FRONTEND = slang
+
+# The stock adder map (FAx1, HAxp5) gives slow ripple adders at this size. Without it
+# and without ABC's generic pass in synth, ABC maps the adders for delay.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Checks the constraints as read, then swaps every flop for its scan twin.
+export POST_SYNTH_TCL = $(FLOW_DIR)/post_synth.tcl
+
+#
+# Floorplan
+#
+
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+
+# Pins are placed with the floorplan. As a footprint script they also keep
+# ORFS from running its own pin placer again during placement.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
+
+#
+# Placement
+#
+
+# The cells need 39% of the free area. At 0.62 they stay close to their macros
+# and ports and leave a third of each bin for the tree, repair and hold buffers.
+export PLACE_DENSITY = 0.62
+
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+
+# The stock metrics time every path at every stage. Our hooks write the reports
+# we read, so the stock ones are skipped.
+export SKIP_REPORT_METRICS = 1
