@@ -7,8 +7,9 @@ R1 to R4 come from a second reading of the plan, and their fixes are in Interfac
 also recomputed the macro area, the outline, the pin counts, the stage timing, the CRC-32C terms and the twelve-cycle bound,
 and found no fault there.
 
-Each case is covered by a testbench run (``test=NAME``) or a flow run. None of them has been run yet, and the status column
-says so for each row.
+Each case is covered by a testbench run (``test=NAME``), a Murphi model (see Protocol models) or a flow
+run. The status column says what has been run. "bench passes" means that the run passed in signoff's bench check on the RTL
+of the commit named in the README, together with the other eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ says so for each row.
      - Each bank has a write-back queue of four entries. It drains when the bank is not read and goes ahead of the response
        read once it holds two. A refused context read waits in RSP0.
      - ``test=workload``, ``test=backpressure``
-     - not run
+     - bench passes
    * - DR2
      - A response read in bank 0 and an issue read in bank 1 in the same cycle share each field pair's bank mux and output
        register. One of them gets the other's words, and a READ leaves with another context's address.
@@ -36,14 +37,14 @@ says so for each row.
      - The store gives one read per cycle across both banks, response reads first. Writes stay per bank. Four reads per
        lookup use half of the read rate at the target.
      - ``test=basic``, ``test=workload``
-     - not run
+     - bench passes
    * - DR3
      - An item slot was released only when a hit's last beat left. Key mismatches and torn items each keep their slot, so
        after 32 of them ``rsp_tready`` stays low for good.
      - high
      - On any outcome but a hit, the slot is freed at the verify decision.
      - ``test=retries``, ``test=errors``
-     - not run
+     - bench passes
    * - DR4
      - With ``cpl_ready`` low while lookups miss, records fill the 64-beat completion stage while ``rsp_tready``, which
        watched only item slots, stays high. The next record is lost with its context. Being registered, ``rsp_tready`` also
@@ -52,7 +53,7 @@ says so for each row.
      - Beats are admitted by reservation. ``rsp_tready`` falls while free item slots, unreserved stage entries or free
        write-back entries are fewer than the accepted beats could need, and each decision reserves its record and item beats.
      - ``test=backpressure``
-     - not run
+     - bench passes
    * - DR5
      - Four-beat hits at one lookup per eight cycles need 0.625 completion beats per cycle. After one stall the single-ported
        stage holds beats, each beat then costs a write and a read, and the engine settles at ten cycles per lookup.
@@ -60,7 +61,7 @@ says so for each row.
      - While the stage holds beats it only drains. New beats wait in the item buffer and a record queue of eight, so a
        backlog of *B* beats clears in *B* cycles and the bypass resumes.
      - ``test=record_queue``, ``test=workload``
-     - not run
+     - bench passes
    * - DR6
      - A core reset alone with credits held and READs outstanding clears the credits, and pulses sent while the
        synchronized reset is still active are lost. Issue stops once none are left and the contexts fill, with no error.
@@ -69,7 +70,7 @@ says so for each row.
        low the transport engine takes back every credit and drops the engine's READs, and it grants credits only while it
        is high.
      - ``test=core_reset``
-     - not run
+     - bench passes
    * - DR7
      - After a core reset alone with ``table_mask`` set, ``hreq_ready`` rises in the first cycle, before the configuration
        has crossed again. That lookup is hashed with a cleared mask and completes with a wrong status.
@@ -77,14 +78,14 @@ says so for each row.
      - ``hreq_ready`` stays low after a core reset until a full configuration has arrived from the ring, and while
        ``enable`` is 0.
      - ``test=core_reset``
-     - not run
+     - bench passes
    * - DR8
      - Trial synthesis comes out large and the context count is cut to 448 or 384. A lookup then takes 9.0 or 10.5 cycles
        against the limit of 8.0, because at 2 x 2,000 + 34 cycles per lookup Little's law needs 505 contexts.
      - medium
      - The count is fixed at 512 by throughput. A size miss corrects the planned size and the outline instead.
      - ``test=workload``
-     - not run
+     - bench passes
    * - DR9
      - The macro clock pins are hung on the register tree after it is built. Each 25 fF pin adds 17 to 32 ps to its leaf,
        and both pins of an item buffer macro on one leaf add 65 ps. Insertion reaches 367 to 415 ps, skew uses most of its
@@ -93,7 +94,7 @@ says so for each row.
      - The macro clock pins are sinks of the register tree from the start, each on its own leaf buffer. The tree aims at
        320 ps and 60 ps, and the size estimate counts about 5,000 hold buffers at the macro inputs.
      - the clock-tree run, not yet made
-     - not run
+     - not run, the clock tree is not built yet
    * - DR10
      - A row of three context pairs (about 142 um with halos) beside a single item buffer row leaves 20 um for the whole
        request stream.
@@ -101,7 +102,7 @@ says so for each row.
      - The item buffer goes in two rows of two pairs, the three-pair row goes where the east column is narrowest, and the
        request stream keeps at least 30 um.
      - the floorplan run
-     - not run
+     - placed (runs 011 and 012): the request column is 30 um of rows, and the floorplan check passes
    * - R1
      - ``cpl_ready`` is low and the stage holds a beat. Nine bucket responses arrive back to back and all end as misses.
        Misses take no item slot and no write-back entry, so ``rsp_tready`` stays high, the records wait in the queue of eight
@@ -110,7 +111,7 @@ says so for each row.
      - ``rsp_tready`` also reserves record-queue places, one for each response in the skid buffer and RSP0 to RSP4 that
        can still produce a record.
      - ``test=record_queue``
-     - not run
+     - bench passes, and the seeded fault fails its Murphi model
    * - R2
      - Key K sits in slot 3 with pointer P1. A remote writer moves K to P2 and reuses P1 for key J. The item READ returns J
        intact, verify re-reads the bucket and resumes after slot 3, and an unoccupied slot 4 ends the lookup as a miss
@@ -119,7 +120,7 @@ says so for each row.
      - The failed pointer is kept. After the re-read the slot is skipped only if its pointer is unchanged, otherwise it is
        examined again and counts as a retry against ``retry_limit`` (Interface of the lookup engine, Item).
      - ``test=retries`` (moved-key vector)
-     - not run
+     - bench passes, and the seeded fault fails its Murphi model
    * - R3
      - A core reset alone of three cycles with the configuration handshake idle. The core loses its configuration and holds
        ``hreq_ready`` low, but the idle handshake looks the same before and after, and the synchronizer into ``ring_clk``
@@ -128,7 +129,7 @@ says so for each row.
      - ``cfg_needed``, a core level set by the core reset and cleared when a full configuration arrives, is synchronized
        into ``ring_clk``, and the ring node sends the configuration while it is high.
      - ``test=core_reset`` (three-cycle reset)
-     - not run
+     - bench passes, and the seeded fault fails its Murphi model
    * - R4
      - All 512 contexts are pending, credits come one per eight cycles and the round trip is 2,000 cycles. With a
        lowest-first pick, low contexts keep becoming pending again and outrank contexts 250 to 511, which starve.
@@ -136,4 +137,4 @@ says so for each row.
      - Pending contexts are picked round robin, the pointer moving past each issued context (Interface of the lookup
        engine, READ request).
      - ``test=fairness``
-     - not run
+     - bench passes, and the seeded fault fails its Murphi model
