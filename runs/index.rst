@@ -1,0 +1,43 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) against 941 ps, with 5%
+derates, 28 ps of setup uncertainty and 10% on the macros. Before the clock tree the clocks are ideal and hold is only
+indicative. Overflow is the global placer's final overflow, since nothing has been globally routed yet, and the DRC
+count needs a routed database, so it is not available for any run below. A dash means that the figure was not recorded.
+
+=======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
+record   run                                     stage        WNS (ps)    TNS (ps)     hold (ps)  overflow  DRC    area (um2)
+=======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
+001      first synthesis, 57,885 cells           synthesis    -           -            -          -         -      7,870 cells
+011      floorplan, first real placement         placement    -282        -            -          0.10      -      -
+012      floorplan, wider response room          placement    -311        -            -          0.10      -      -
+004      run A, first flow placement             placement    -108.8      -7,623.8     -0.9       0.10      -      24,204
+004      run B, shorter RTL paths                placement    +27.6       0.0          -2.2       0.10      -      24,103
+006      run C, scan_en timed at 941 ps (failed) placement    -948.1      -2,798,625   -1.9       -         -      24,182
+006      run D, scan_en bounded by the shift     placement    -53.0       -272.0       -1.7       -         -      24,306
+021      RTL timing, before                      placement    -261.8      -319,859.6   -          -         -      -
+021      RTL timing, after                       placement    +8.6        0.0          -          -         -      -
+007      run E, test_mode repaired               placement    -47.2       -485.9       -1.5       -         -      24,230
+007      run F, make ci-flow                     placement    +42.3       0.0          -2.1       -         -      24,166
+=======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
+
+Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
+with the flow runs around them. Run F is the reference for the README. Its database repeats bit for bit at the pinned
+thread count (record 007).
+
+The records
+-----------
+
+- 001: First synthesis of the complete RTL
+- 002: Crossing exceptions lost in the scan swap
+- 003: Supply check at the power grid step
+- 004: First placements of the real netlist
+- 005: Flow checks seen failing
+- 006: Scan enable left free in the flow
+- 007: Test mode net, and the CI flow end to end
+- 011: First placement of the real netlist on the scripted floorplan
+- 012: Second placement, room for the response stream
+- 013: Power grid, M5 pitch and the upper mesh
+- 021: RTL timing at the slow corner
+- 031: Scan shift through the placed chains
