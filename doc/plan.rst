@@ -43,7 +43,8 @@ Intake
 
 Intake hashes the key at 64 bits a cycle, which is why it takes at most one request every four cycles. Each bit of the hash
 loop is an XOR of at most 74 inputs. The context comes from a 512-bit free map through a two-level priority encoder. The
-context is then written to the seven fields of its bank and its pending bit is set. The conditions that hold ``hreq_ready``
+42-bit bucket add has a cycle of its own after the hash, and the context is then written to the seven fields of its bank
+and its pending bit is set. The conditions that hold ``hreq_ready``
 low are given in Interface of the lookup engine, Host request.
 
 Context store
@@ -364,7 +365,8 @@ paths within 5%. Post-route WNS before extraction must be within 25 ps of the si
 Margins
 ^^^^^^^
 
-Each stage repairs to its own setup and hold margin. A figure that the flow has not set yet says so.
+Each stage repairs to its own setup and hold margin, set in ``flow/config.mk`` with the same reason. A figure that the flow
+has not set yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -375,15 +377,15 @@ Each stage repairs to its own setup and hold margin. A figure that the flow has 
      - hold
      - reason
    * - synthesis
-     - to be set
-     - to be set
-     - No wires and an ideal clock. The setup margin stands for wire delay on the macro and 512-bit fanout paths. Hold is not
-       repaired before the clock tree exists.
+     - 0 ps
+     - none
+     - ABC maps for delay at the real period (941 ps). There are no wires and the clock is ideal, so a margin here would
+       only grow the logic. Hold is not repaired before the clock tree exists.
    * - placement
-     - to be set
-     - to be set
-     - Wires are estimated from placement and the clock is still ideal. The setup margin covers the skew still to come (aim
-       60 ps) and detours in routing.
+     - 0 ps
+     - none
+     - Wires are estimated from placement and the clock is still ideal. Setup is repaired to zero slack and no further,
+       because the tree and the routing change the paths again. Hold is left alone until the tree exists.
    * - clock tree
      - to be set
      - to be set
