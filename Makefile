@@ -25,6 +25,10 @@ SYNTH_INPUTS := $(wildcard constraints/*.sdc) flow/post_synth.tcl flow/scan_swap
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl flow/check_supply.tcl flow/checks.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/pre_resize.tcl flow/post_resize.tcl flow/post_place.tcl flow/checks.tcl
+CTS_INPUTS := flow/config.mk flow/wire_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/cts_repair.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
+GRT_INPUTS := flow/config.mk flow/pre_grt.tcl flow/post_grt.tcl flow/checks.tcl
+ROUTE_INPUTS := flow/config.mk
+FINAL_INPUTS := flow/config.mk flow/pre_final.tcl flow/post_final.tcl flow/checks.tcl
 
 define content_hash
 $(STAMPS)/$(1).hash: $(2) FORCE
@@ -41,12 +45,16 @@ $(eval $(call content_hash,yosys,$(STAMPS)/platform.hash $(YOSYS_INPUTS),$(DESIG
 $(eval $(call content_hash,synth,$(STAMPS)/yosys.hash $(SYNTH_INPUTS)))
 $(eval $(call content_hash,floorplan,$(STAMPS)/synth.hash $(FLOORPLAN_INPUTS)))
 $(eval $(call content_hash,place,$(STAMPS)/floorplan.hash $(PLACE_INPUTS)))
+$(eval $(call content_hash,cts,$(STAMPS)/place.hash $(CTS_INPUTS)))
+$(eval $(call content_hash,grt,$(STAMPS)/cts.hash $(GRT_INPUTS)))
+$(eval $(call content_hash,route,$(STAMPS)/grt.hash $(ROUTE_INPUTS)))
+$(eval $(call content_hash,final,$(STAMPS)/route.hash $(FINAL_INPUTS)))
 
 .PHONY: FORCE
 FORCE:
 
 # Stages
-.PHONY: platform synth floorplan place
+.PHONY: platform synth floorplan place cts grt route final
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -80,6 +88,34 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
 	$(ORFS) clean_place
 	$(ORFS) do-place
 
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
+	$(ORFS) clean_cts
+	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_repair.tcl) RUN_LOG_NAME_STEM=4_2_cts_repair
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash | $(RESULTS)/4_cts.odb
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+# Detailed routing, then the filler cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report on the extracted design, then the GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 # Everything CI runs of the flow
 .PHONY: ci-flow check-floorplan early
 
@@ -90,6 +126,39 @@ check-floorplan: place
 
 early: place
 	signoff run signoff/lookup_engine.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff-early
+
+# Full sign-off
+# Every result is rebuilt from a clean start. The sign-off run and each of our
+# own checks run whatever the others gave, and the last step fails if any of
+# them did, naming them.
+SIGNOFF_OUT := $(BUILD)/signoff/lookup_engine
+FAILED_CHECKS := $(BUILD)/signoff/failed_checks.txt
+
+.PHONY: signoff signoff-run
+
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(FAILED_CHECKS)
+	signoff run signoff/lookup_engine.toml --out $(SIGNOFF_OUT) \
+		|| echo "signoff run" >> $(FAILED_CHECKS)
+	CLOCK_TREE_ODB=$(RESULTS)/4_cts.odb $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) \
+		RUN_LOG_NAME_STEM=check_clock_tree_cts || echo "check_clock_tree.tcl on 4_cts.odb" >> $(FAILED_CHECKS)
+	CLOCK_TREE_ODB=$(RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) \
+		RUN_LOG_NAME_STEM=check_clock_tree_final || echo "check_clock_tree.tcl on 6_final.odb" >> $(FAILED_CHECKS)
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_vt_share.tcl) RUN_LOG_NAME_STEM=check_vt_share \
+		|| echo "check_vt_share.tcl" >> $(FAILED_CHECKS)
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_correlation.tcl) RUN_LOG_NAME_STEM=check_correlation \
+		|| echo "check_correlation.tcl" >> $(FAILED_CHECKS)
+	FLOORPLAN_CHECK_ODB=$(RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+		RUN_LOG_NAME_STEM=check_floorplan_final || echo "check_floorplan.tcl on 6_final.odb" >> $(FAILED_CHECKS)
+	scripts/scan_shift_sim.sh $(RESULTS)/6_final.odb || echo "scan_shift_sim.sh on 6_final.odb" >> $(FAILED_CHECKS)
+	@if [ -s $(FAILED_CHECKS) ]; then echo "signoff: failed:"; sed 's/^/  /' $(FAILED_CHECKS); exit 1; fi
+	@echo "signoff: the sign-off run and every own check passed"
 
 # Model and bench
 .PHONY: model cases bench
@@ -105,7 +174,7 @@ bench:
 
 .PHONY: clean
 clean:
-	rm -rf $(WORK_HOME) $(BUILD)/platform $(STAMPS) $(BUILD)/signoff-early $(BUILD)/signoff-bench
+	rm -rf $(WORK_HOME) $(BUILD)/platform $(STAMPS) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/signoff
 
 # Continuous integration: the model's tests, the function checks, the flow through placement with
 # its checks, and the four-state reset simulation. Any failure stops make before the summary line.

@@ -103,3 +103,40 @@ proc check_supply {stage {floorplanning 0}} {
     }
     utl::info FLW 921 "$stage: supply pins and grid connected."
 }
+
+# Scan enable free in the flow
+# The functional constraints hold scan_en at 0, and repair skips a constant
+# net. The flow lets it switch so that it gets its buffer tree and the shift
+# paths their hold repair. Its paths only have to settle within one shift
+# period, 10 ns. Sign-off keeps the case analysis in both modes.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+    set_min_delay 0 -ignore_clock_latency -from [get_ports scan_en]
+}
+
+# Worst paths of both corners and a summary, after the tree
+proc stage_reports {stage} {
+    set paths $::env(REPORTS_DIR)/${stage}_paths.rpt
+    report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -format full_clock -fields {fanout capacitance slew} -digits 1 > $paths
+    report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -format end >> $paths
+    report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+        -format full_clock -fields {fanout capacitance slew} -digits 1 >> $paths
+    report_checks -scenes slow -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+        -format end >> $paths
+
+    set summary $::env(REPORTS_DIR)/${stage}_timing.rpt
+    report_worst_slack -max -digits 1 > $summary
+    report_tns -max -digits 1 >> $summary
+    report_worst_slack -min -digits 1 >> $summary
+    report_tns -min -digits 1 >> $summary
+    report_clock_skew -setup -digits 1 >> $summary
+    set file [open $summary a]
+    puts $file [format "design area %.0f um2" [expr {[rsz::design_area] * 1e12}]]
+    puts $file "max slew violations [sta::max_slew_violation_count]"
+    puts $file "max capacitance violations [sta::max_capacitance_violation_count]"
+    close $file
+    puts [exec cat $summary]
+}

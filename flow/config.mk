@@ -33,9 +33,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # Stage margins, in ps. Before the tree the clock is ideal and wires are only
 # estimated, so the floorplan repairs setup to zero slack and no further, and
-# hold is left alone until the tree exists.
+# hold is left alone until the tree exists. The later stages set their own
+# margins below, which their hooks put in place before repair.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0
+
+# Wire RC of the estimates, with the clock on M5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
 #
 # Synthesis
@@ -85,3 +89,50 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 # The stock metrics time every path at every stage. Our hooks write the reports
 # we read, so the stock ones are skipped.
 export SKIP_REPORT_METRICS = 1
+
+#
+# Clock tree
+#
+
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Timing is repaired by flow/cts_repair.tcl in a session of its own, once the
+# constraints have been read again with the tree, so that the port budgets
+# follow the clock arrival. ORFS no longer holds SDC_FILE there, hence a name
+# of our own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Setup keeps 20 ps for what routing adds over the placement estimate (detours
+# and vias, which the estimate does not see). Hold keeps 10 ps at every corner
+# because routed clock wires shift the leaf arrivals by a few ps each way.
+export CTS_SETUP_SLACK_MARGIN = 20
+export CTS_HOLD_SLACK_MARGIN = 10
+
+#
+# Routing
+#
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+
+# After global routing the wires follow their routes, and only the difference
+# between the platform's RC and extraction is left, so setup keeps 10 ps. Hold
+# keeps 5 ps because detailed routing still moves wires and there is no repair
+# after it.
+export GRT_SETUP_SLACK_MARGIN = 10
+export GRT_HOLD_SLACK_MARGIN = 5
+
+#
+# Finishing
+#
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final.tcl
+
+# The fakeram and fakeregfile views have no layout.
+export GDS_ALLOW_EMPTY = fake.*
