@@ -387,16 +387,18 @@ has not set yet says so.
      - Wires are estimated from placement and the clock is still ideal. Setup is repaired to zero slack and no further,
        because the tree and the routing change the paths again. Hold is left alone until the tree exists.
    * - clock tree
-     - to be set
-     - to be set
-     - The clock is real. Hold is repaired here at FF, where the macro inputs need the most padding, with a margin for the
-       difference that routing and extraction will make.
+     - 20 ps
+     - 10 ps
+     - The clock is real. Setup keeps 20 ps for what routing adds over the placement estimate (detours and vias). Hold is
+       repaired at both corners, where the macro inputs need the most padding, and keeps 10 ps because routed clock wires
+       move the leaf arrivals by a few picoseconds.
    * - global route
-     - to be set
-     - to be set
-     - Wires follow the global route. The margin covers the difference between the fitted RC and extraction, so that
-       post-route WNS lands within 25 ps of sign-off.
+     - 10 ps
+     - 5 ps
+     - Wires follow the global route, and only the difference between the estimated RC and extraction is left. Hold keeps
+       5 ps because detailed routing still moves wires and no repair follows it.
    * - detailed route
-     - to be set
-     - to be set
-     - The last repair runs on extracted parasitics, and the margin covers what still differs from sign-off.
+     - none
+     - none
+     - No repair runs after detailed routing in the flow. The last violations are for a scripted ECO on the routed
+       database, which is not written yet.

@@ -3,8 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) against 941 ps, with 5%
 derates, 28 ps of setup uncertainty and 10% on the macros. Before the clock tree the clocks are ideal and hold is only
-indicative. Overflow is the global placer's final overflow, since nothing has been globally routed yet, and the DRC
-count needs a routed database, so it is not available for any run below. A dash means that the figure was not recorded.
+indicative. Overflow is the global placer's final overflow before record 042 and the global router's from it on. The DRC
+count needs a detailed route, which no run has finished yet. From record 041 on, hold is at the fast corner with the tree. A dash means that the figure was not recorded.
 
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 record   run                                     stage        WNS (ps)    TNS (ps)     hold (ps)  overflow  DRC    area (um2)
@@ -20,10 +20,15 @@ record   run                                     stage        WNS (ps)    TNS (p
 021      RTL timing, after                       placement    +8.6        0.0          -          -         -      -
 007      run E, test_mode repaired               placement    -47.2       -485.9       -1.5       -         -      24,230
 007      run F, make ci-flow                     placement    +42.3       0.0          -2.1       -         -      24,166
+CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0          -2.1       -         -      24,130
+041      clock tree and repair                   clock tree   +8.1        0.0          -34.5      -         -      25,475
+042      global route and repair                 global rte   +5.9        0.0          -4.0       0         -      25,538
+043      detailed route (stopped in pass 1)      none         -           -            -          -         -      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
-with the flow runs around them. Run F is the reference for the README. Its database repeats bit for bit at the pinned
+with the flow runs around them. The clean CI run on commit 60e5f37 is the reference for the README's placed figures, and records 041 and 042 start
+from the same placed database. Its database repeats bit for bit at the pinned
 thread count (record 007).
 
 The records
@@ -41,3 +46,6 @@ The records
 - 013: Power grid, M5 pitch and the upper mesh
 - 021: RTL timing at the slow corner
 - 031: Scan shift through the placed chains
+- 041: First clock tree
+- 042: First global route
+- 043: First detailed route
