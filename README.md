@@ -4,7 +4,7 @@
 hashes it with CRC-64, reads the bucket of a hash table in remote memory with an RDMA READ, follows the fingerprint
 match or the overflow chain, reads the item, checks its CRC-32C, version and key, and returns the item on a 512-bit
 completion link. Up to 512 lookups are in flight at once, one in each context. The block is flat, in ASAP7 at
-1.0625 GHz (941 ps), with about 56,000 standard cells and 24 SRAM macros, built with OpenROAD-flow-scripts and our own
+1.0625 GHz (941 ps), with about 56,500 standard cells as placed (67,000 after the clock tree and hold repair) and 24 SRAM macros, built with OpenROAD-flow-scripts and our own
 Tcl hooks.
 
 ![Placed layout](doc/placement.png)
@@ -40,6 +40,10 @@ The placed design holds 18% more cells than the plan's estimate of about 48,000,
 About 8,000 of them are inverters that restore the polarity of flops, because every ASAP7 flop with a scan twin has only a
 QN output. The breakdown by unit is in runs/001. Nothing was cut or added to move the figure.
 
+What is closed: the specification and review table, the reference model and the two Murphi models, the full-size RTL,
+the testbench with its throughput figure, mutants and coverage, the constraints of both modes, the flow through
+placement at 941 ps, the 16 scan chains with their shift simulation, and the four-state reset simulation.
+
 What is open:
 
 - Detailed routing, GDS and the full sign-off run in both modes. Their checks are listed in `signoff/pending`. A detailed
@@ -57,7 +61,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 The test command is `.ci/run`. It installs the Debian packages it needs and runs `make ci`:
 
-- `python3 -m pytest tests/test_model.py` (the reference model),
+- `/usr/bin/python3 -m pytest tests/test_model.py` (the reference model),
 - `signoff run signoff/lookup_engine.toml --only lock,design,bench,mutants`,
 - the flow from synthesis through detailed placement (`make place`), which stops on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply,
