@@ -390,7 +390,16 @@ while lookups are in flight, because the vectors hold one mask per case. Scan sh
 Surviving mutants
 -----------------
 
-The mutation check of sign-off leaves two control mutants that we judge no test through the ports can catch.
+The mutation check of sign-off leaves three mutants that we judge no test through the ports can catch. In the CI run on
+commit 60e5f37 it caught 29 of 30 over all modules and 18 of 20 in control logic.
+
+``rtl/context_store.sv:251: u_context_store.drain_item[0] inverted in 'item_kind[i] <= drain_item[1];', in the logic of
+u_context_store.item_kind``
+
+The mutant changes the response kind written for a context from bank 0's write-back drain in the branch that serves
+bank 1. Bank 0's queue only ever holds even contexts and bank 1's only odd ones, so for a given context only one of the
+two drain selects can be set, and the changed branch is never taken. An earlier run set it aside by signoff's own
+analysis; this one left it as a survivor.
 
 ``rtl/completion.sv:137: u_context_store.queues[0].queue.rst stuck at 0 as the condition of 'if (rst) begin', in the
 logic of u_completion.stage_read_done``

@@ -27,7 +27,7 @@ run are the next step. Unless a row names another run, figures come from a clean
 | cells after placement | about 48,000 | 56,519 (area 24,130 um2) | CI run |
 | outline | 54% at 1.6:1 | core 266.112 x 166.320 um, die 274.752 x 174.960 um, 53.8% | runs/011 |
 | SLVT share | at most 28% of instances | 3.0% | CI run |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `signoff run --only mutants` |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20; three survivors judged unreachable (doc/testbench.rst) | CI run |
 | coverage | 90% lines and branches | 100% lines, 99.3% branches | `signoff run --only coverage` |
 | scan chains | 16, chain 15 on ring_clk | 15 x 757/758 on clk, 413 on ring_clk, all shift | runs/031 |
 | insertion delay, skew | 350 ps, 80 ps | 423.1 ps, 97.4 ps at the slow corner (missed) | runs/041 |
