@@ -1,5 +1,8 @@
 include = "signoff/lookup_engine.limits.toml"
 design = "design.json"
+# A flat block of about 67,000 cells after the tree: every tool gets three
+# times its default time-out.
+patience = 3
 
 [limits]
 # The locked planned size is twice the statement of work's 48,000 cells, so the
