@@ -191,7 +191,7 @@ ci:
 	@echo "ci: $(CI_STEPS) passed, 0 failed"
 
 function:
-	signoff run signoff/lookup_engine.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff-function
+	signoff run signoff/lookup_engine.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff-function
 
 floorplan-bad: place
 	tests/cases/floorplan_bad/run.sh
