@@ -24,6 +24,7 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 041      clock tree and repair                   clock tree   +8.1        0.0          -34.5      -         -      25,475
 042      global route and repair                 global rte   +5.9        0.0          -4.0       0         -      25,538
 043      detailed route (stopped in pass 1)      none         -           -            -          -         -      -
+044      tree builder variants (no repair)       clock tree   -           -            -          -         -      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -49,3 +50,4 @@ The records
 - 041: First clock tree
 - 042: First global route
 - 043: First detailed route
+- 044: Clock tree variants
