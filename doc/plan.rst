@@ -396,9 +396,14 @@ has not set yet says so.
      - 10 ps
      - 5 ps
      - Wires follow the global route, and only the difference between the estimated RC and extraction is left. Hold keeps
-       5 ps because detailed routing still moves wires and no repair follows it.
+       5 ps because detailed routing moves wires before the repair on the routed database.
    * - detailed route
      - none
      - none
-     - No repair runs after detailed routing in the flow. The last violations are for a scripted ECO on the routed
-       database, which is not written yet.
+     - The router does not repair.
+   * - repair on the routed database (``flow/eco.tcl``)
+     - 5 ps
+     - 3 ps
+     - Timed with extracted parasitics at both corners. Setup keeps 5 ps because sign-off extracts again on its own.
+       Hold keeps 3 ps because the nets that the repair routes again move a little. Only new and resized cells move,
+       no buffer is removed, and only the nets whose pins changed are routed again.

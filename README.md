@@ -62,7 +62,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 The test command is `.ci/run`. It installs the Debian packages it needs and runs `make ci`:
 
 - `/usr/bin/python3 -m pytest tests/test_model.py` (the reference model),
-- `signoff run signoff/lookup_engine.toml --only lock,design,bench,mutants`,
+- `signoff run signoff/lookup_engine.toml --only lock,design,bench,mutants,coverage`,
 - the flow from synthesis through detailed placement (`make place`), which stops on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply,
 - `scripts/check_floorplan.tcl` on the placed database, and its bad input in `tests/cases/floorplan_bad`,
