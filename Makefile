@@ -28,8 +28,6 @@ PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/pre_resize.tcl flow/pos
 CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/cts_repair.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS := flow/config.mk flow/pre_grt.tcl flow/post_grt.tcl flow/checks.tcl
 ROUTE_INPUTS := flow/config.mk
-ECO_INPUTS := flow/config.mk flow/eco.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
-
 # Filler cells of every flavour: the filler placer wants a filler of each
 # flavour that the rows hold (DPL-0050: no fillers found for RVTN).
 FILLERS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
@@ -55,14 +53,13 @@ $(eval $(call content_hash,cts,$(STAMPS)/place.hash $(CTS_INPUTS)))
 $(eval $(call content_hash,grt,$(STAMPS)/cts.hash $(GRT_INPUTS)))
 $(eval $(call content_hash,route,$(STAMPS)/grt.hash $(ROUTE_INPUTS)))
 $(eval $(call content_hash,fill,$(STAMPS)/route.hash,$(FILL_FIELDS)))
-$(eval $(call content_hash,eco,$(STAMPS)/fill.hash $(ECO_INPUTS)))
-$(eval $(call content_hash,final,$(STAMPS)/eco.hash $(FINAL_INPUTS)))
+$(eval $(call content_hash,final,$(STAMPS)/fill.hash $(FINAL_INPUTS)))
 
 .PHONY: FORCE
 FORCE:
 
 # Stages
-.PHONY: platform synth floorplan place cts grt route fill eco final
+.PHONY: platform synth floorplan place cts grt route fill final
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -123,13 +120,11 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/fill.hash | $(RESULTS)/5_2_route.odb
 	rm -f $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_3_fillcell FILL_CELLS="$(FILLERS)"
 
-# Repair on the routed database with extracted parasitics, rerouting only the
-# nets it changed (flow/eco.tcl). It writes 5_route.odb for the final stage.
-eco: $(RESULTS)/5_route.odb
-
-$(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
+# The routed and filled database as the final stage reads it. The repair on
+# the routed database (flow/eco.tcl) is not in the flow yet (runs/045).
+$(RESULTS)/5_route.odb: $(STAMPS)/fill.hash | $(RESULTS)/5_3_fillcell.odb
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco FILL_CELLS="$(FILLERS)"
+	$(ORFS) do-5_route do-5_route.sdc
 
 # Final report on the extracted design, then the GDS
 final: $(RESULTS)/6_final.gds

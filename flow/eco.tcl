@@ -1,5 +1,10 @@
 # Repair on the routed database (ECO), in a session of its own
 #
+# Not in the flow yet. Its first run (runs/045) lacked the routing layer
+# settings, so the router got guides on M1 for every net and was stopped; the
+# settings of the global route stage are now read before rerouting, and the
+# script has not run to its end since.
+#
 # Reads the routed and filled database, times it with extracted parasitics
 # at both corners, repairs slew, capacitance, setup and hold, and routes again
 # only the nets whose pins changed. Writes 5_route.odb and 5_route.sdc, which
@@ -58,6 +63,8 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0}
     }
 
     remove_fillers
+    # The routing layers and adjustments of the global route stage
+    source $::env(FASTROUTE_TCL)
     global_route -start_incremental
 
     # The margins of this stage are set in flow/config.mk with their reasons.
