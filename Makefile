@@ -150,6 +150,8 @@ early: place
 # own checks run whatever the others gave, and the last step fails if any of
 # them did, naming them.
 SIGNOFF_OUT := $(BUILD)/signoff/lookup_engine
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS :=
 FAILED_CHECKS := $(BUILD)/signoff/failed_checks.txt
 
 .PHONY: signoff signoff-run
@@ -162,7 +164,7 @@ signoff:
 signoff-run:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(FAILED_CHECKS)
-	signoff run signoff/lookup_engine.toml --out $(SIGNOFF_OUT) \
+	signoff run signoff/lookup_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
 		|| echo "signoff run" >> $(FAILED_CHECKS)
 	CLOCK_TREE_ODB=$(RESULTS)/4_cts.odb $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) \
 		RUN_LOG_NAME_STEM=check_clock_tree_cts || echo "check_clock_tree.tcl on 4_cts.odb" >> $(FAILED_CHECKS)
