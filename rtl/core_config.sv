@@ -91,7 +91,9 @@ module core_config (
 
   // Event counters
   logic [COUNTERS-1:0] count_strobe;
-  logic [31:0]         event_count [COUNTERS];
+  // Packed, so that synthesis keeps one register per bit under the RTL's names
+  // rather than inferring a memory of COUNTERS words.
+  logic [COUNTERS-1:0][31:0] event_count;
 
   // The strobes are registered first, because they come from decisions all over the die. A count
   // lands one cycle late, well inside the 16 ring_clk cycles of a snapshot.
