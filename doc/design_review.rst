@@ -93,9 +93,10 @@ of the commit named in the README, together with the other eleven runs.
      - medium
      - The macro clock pins are sinks of the register tree from the start, each on its own leaf buffer. The tree aims at
        320 ps and 60 ps, and the size estimate counts about 5,000 hold buffers at the macro inputs.
-     - the clock-tree run (runs/041)
-     - the macro pins are on leaf buffers of their own; the tree misses 350 ps and 80 ps (423.1 and 97.4 ps) for
-       reasons of its own, listed in the sign-off open items
+     - the clock-tree runs (runs/041, 044) and the first full pass (runs/045)
+     - the macro pins are on leaf buffers of their own, and arrive within the registers' spread (330 to 421 ps at
+       SS); the tree misses 350 ps and 80 ps (421.2 and 96.8 ps) for reasons of its own (runs/044), listed in the
+       sign-off open items
    * - DR10
      - A row of three context pairs (about 142 um with halos) beside a single item buffer row leaves 20 um for the whole
        request stream.

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) against 941 ps, with 5%
 derates, 28 ps of setup uncertainty and 10% on the macros. Before the clock tree the clocks are ideal and hold is only
 indicative. Overflow is the global placer's final overflow before record 042 and the global router's from it on. The DRC
-count needs a detailed route, which no run has finished yet. From record 041 on, hold is at the fast corner with the tree. A dash means that the figure was not recorded.
+count is the router's final marker count. From record 041 on, hold is at the fast corner with the tree. A dash means that the figure was not recorded.
 
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 record   run                                     stage        WNS (ps)    TNS (ps)     hold (ps)  overflow  DRC    area (um2)
@@ -25,6 +25,8 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 042      global route and repair                 global rte   +5.9        0.0          -4.0       0         -      25,538
 043      detailed route (stopped in pass 1)      none         -           -            -          -         -      -
 044      tree builder variants (no repair)       clock tree   -           -            -          -         -      -
+045      clean clone to route, then final        global rte   +5.9        0.0          -4.0       0         -      25,538
+045      first full pass, extracted, sign-off    final        -28.5       -103.9       -8.2       -         0      25,538
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -51,3 +53,4 @@ The records
 - 042: First global route
 - 043: First detailed route
 - 044: Clock tree variants
+- 045: First full pass: detailed route, GDS and the whole sign-off run
