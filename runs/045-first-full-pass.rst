@@ -146,6 +146,12 @@ scan shift through every chain               16 chains of 758, 759 and 413 flops
                                              shift as traced
 ===========================================  ==========================================  ======
 
+``tests/cases/targets_bad/run.sh`` then ran on these databases, and every own check failed on its bad input as it
+should: the clock tree check with a limit of 50 ps and with one macro clock pin open, the SLVT share with half the
+cells swapped to SLVT, the correlation with a wrong M3 capacitance (+50.8%) and a sign-off WNS of 5 ns, and the fit
+on the unrouted clock-tree database. The correlation case had to source the flow's RC file where it lies, since
+``flow/wire_rc.tcl`` now reads ``flow/layer_rc.tcl`` beside it.
+
 The extracted tree is 50 ps later and 60 ps wider than its estimate, which fits the clock nets' routed resistance
 (below). The estimate reads the paths 2% slow on average and the WNS 37 ps optimistic: the worst paths, into
 ``u_context_store.pending`` and ``u_issue.pick_context``, run through the late end of the clock tree, whose

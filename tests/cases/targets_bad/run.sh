@@ -84,7 +84,8 @@ fi
 echo "== correlation, wrong M3 capacitance and sign-off WNS of 5 ns"
 rc_file=$(setting LAYER_PARASITICS_FILE)
 rc_file=${rc_file:-$(setting PLATFORM_DIR)/setRC.tcl}
-cat $rc_file $cases/wrong_m3.tcl > $work/wrong_layer_rc.tcl
+# The flow's file is sourced where it lies, since it reads its neighbours.
+{ echo "source $rc_file"; cat $cases/wrong_m3.tcl; } > $work/wrong_layer_rc.tcl
 check correlation check_correlation.tcl LAYER_PARASITICS_FILE=$work/wrong_layer_rc.tcl \
   CORRELATION_SIGNOFF_WNS_NS=5.0 CORRELATION_TABLE=$work/correlation.txt
 expect correlation '^FAIL  layers: M3 '
