@@ -1,9 +1,15 @@
 # Repair on the routed database (ECO), in a session of its own
 #
-# Not in the flow yet. Its first run (runs/045) lacked the routing layer
-# settings, so the router got guides on M1 for every net and was stopped; the
-# settings of the global route stage are now read before rerouting, and the
-# script has not run to its end since.
+# Not in the flow yet. Both of its runs in runs/045 were stopped when the
+# router, rerouting 140 nets, counted over a million markers. The cause is
+# that extract_parasitics drops the router's patches from the database it
+# runs on (as signoff's documentation says), and this script extracted the
+# very database that it then routed again. The extraction is now made in a
+# session of its own (flow/eco_extract.tcl), which writes 5_4_eco.spef, and
+# this session only reads that file. So run, the router found no marker up
+# to 20% of its first pass and then stopped on DRT-1231 (a scan enable pin
+# with no access point) on nets that the repair had not touched; their wires
+# are to be destroyed too before the next try.
 #
 # Reads the routed and filled database, times it with extracted parasitics
 # at both corners, repairs slew, capacitance, setup and hold, and routes again
@@ -21,12 +27,13 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 free_scan_enable
 
-# Extracted parasitics at every corner (one set of rules)
-proc extract_all {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extracted parasitics at every corner (one set of rules), from the file that
+# flow/eco_extract.tcl wrote in its own session
+proc read_extraction {} {
     set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
-    write_spef $spef
+    if {![file readable $spef]} {
+        utl::error FLW 965 "eco: $spef is missing; run flow/eco_extract.tcl first."
+    }
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -42,7 +49,7 @@ proc eco_figures {label} {
     return [list $setup $hold $slew $cap]
 }
 
-extract_all
+read_extraction
 lassign [eco_figures before] setup hold slew cap
 
 set setup_margin [expr {$::env(ECO_SETUP_SLACK_MARGIN) * 1e-12}]
@@ -154,11 +161,10 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0}
     global_connect
     check_placement -verbose
     check_supply eco
-
-    extract_all
-    eco_figures after
 }
 
 check_constraints eco
+# Written before any extraction in this session, which would drop the
+# router's patches.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -42,10 +42,17 @@ Repair on the routed database
 ``repair_design`` and ``repair_timing`` with 5 ps of setup and 3 ps of hold margin, only new and resized cells moved,
 and only the changed nets routed again. Its first run found the figures below, inserted 14 buffers for slew and 24
 for hold, resized 15 cells, and left one hold endpoint at -5.2 ps (``u_issue.credit``, from the ``rreq_credit``
-port). It then rerouted 140 nets, but the session had not read the routing layer settings of the global route stage,
-so the incremental global route gave every net guides down to M1, and the router started over with 1.7 million
-markers. We stopped it after 17 minutes (35 GB). The script now reads those settings, but has not run to its end
-since, and it is not in the flow: the final stage reads the filled database as routed.
+port). It then rerouted 140 nets, and the router counted 1.07 million markers at 30% of its first pass; we stopped it
+after 17 minutes (35 GB). Thinking that the session lacked the routing layer settings of the global route stage, we
+added them and ran it again on a copy: the router again found no marker up to 20% and 1.07 million at 30%. The guides
+were not the cause (the first detailed route had the same M1 guides, 175,448 of them). The cause is that
+``extract_parasitics`` drops the router's patches from the database it runs on, as signoff's own documentation says,
+and the script extracted the very database that it then routed again. The extraction now runs in a session of its
+own (``flow/eco_extract.tcl``) and the repair session only reads its SPEF. Run so on a copy, the repair gave the same
+changes, and the router counted no marker up to 20% of its first pass, but then stopped on
+``[ERROR DRT-1231] Pin u_ring_node.counter_copy[6][28]$_SDFFCE_PP0P_/SE does not have access point`` (and one more
+``SE`` pin), on nets that the repair had not touched. The next step is to destroy those nets' wires too and route
+again. The script is not in the flow: the final stage reads the filled database as routed.
 
 Final stage
 -----------
@@ -187,6 +194,7 @@ Not done
 --------
 
 - No repair on the routed database ran to its end, so setup, hold and slew stay as routed.
+  Its third run, with the extraction in a session of its own, stopped on DRT-1231 at two scan enable pins.
 - The clock tree is the stock one; its rework is open (record 044).
 - ``make signoff`` from a clean checkout has not run to its end: the clean clone of commit f6049b0 stopped at fill.
 - The RC fit was taken from the run that it is meant to improve, so it is not yet judged on a later run.

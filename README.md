@@ -59,7 +59,8 @@ simulation, the static IR drop, DRC and LVS, and the first per-layer RC fit of t
 What is open (each with its figure in `signoff/pending` and runs/045):
 
 - Setup (-28.5 ps) and hold (-8.2 ps) after extraction, and 34 slew violations. No repair runs on the routed database
-  yet: `flow/eco.tcl` is written but not in the flow, because its first run rerouted every net on M1 guides.
+  yet: `flow/eco.tcl` is written but not in the flow, because its runs so far extracted the database that they then
+  routed again, which drops the router's patches (runs/045).
 - The clock tree misses its own limits (421 ps and 97 ps after the tree, 472 ps and 156 ps extracted) and signoff's clock pin slew (188 ps against 60 at TT) and port
   register spread. The tree builder's options do not reach them (runs/044); a tree of our own is the next step.
 - The estimate and extraction do not yet correlate within 5% on the 200 worst paths (32 over) nor within 25 ps on WNS
