@@ -18,8 +18,8 @@ the CI run on commit 60e5f37 is in `doc/placement.png` (`scripts/placement_boxes
 
 The design is not signed off. It has been through every stage once, from RTL to GDS, and the whole `signoff run` has
 judged it in both modes (runs/045): SIGNOFF OPEN, 24 checks passed, and rtl, slack, clocks and electrical failed on
-items that `signoff/pending` lists with their figures. Our own checks of the clock tree and of the correlation fail too. The RTL is
-frozen at commit 36ff547 (below). Unless a row names another run, figures come from runs/045: the flow of commit
+items that `signoff/pending` lists with their figures. Our own checks of the clock tree and of the correlation fail
+too. The RTL is frozen at commit 36ff547 (below). Unless a row names another run, figures come from runs/045: the flow of commit
 f6049b0 from a clean checkout through detailed routing, then fill and the final stage at commit 2cab9ae, and the
 sign-off run with `--record` at commit 287ac61 on that database.
 
@@ -44,7 +44,7 @@ sign-off run with `--record` at commit 287ac61 on that database.
 | power, workload | | 181.6 mW, 158.1 mW of it in the macros | runs/045 |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20; three survivors judged unreachable (doc/testbench.rst) | runs/045 |
 | coverage | 90% lines and branches | 100% lines, 99.3% branches | runs/045, CI |
-| scan chains | 16, chain 15 on ring_clk | 15 x 757/758 on clk, 413 on ring_clk | runs/031, 045 |
+| scan chains | 16, chain 15 on ring_clk | 15 x 758/759 on clk, 413 on ring_clk; all 16 shift on the final netlist | runs/045 |
 | RC fit and correlation | 5% per layer and on 200 paths, 25 ps WNS | fit taken (`flow/layer_rc.tcl`); 32 of 200 paths over 5%, WNS +8.5 ps estimated against -28.5 ps (missed) | runs/045 |
 
 The placed design holds 18% more cells than the plan's estimate of about 48,000, before the tree and hold buffers.
@@ -59,8 +59,9 @@ simulation, the static IR drop, DRC and LVS, and the first per-layer RC fit of t
 What is open (each with its figure in `signoff/pending` and runs/045):
 
 - Setup (-28.5 ps) and hold (-8.2 ps) after extraction, and 34 slew violations. No repair runs on the routed database
-  yet: `flow/eco.tcl` is written but not in the flow, because its runs so far extracted the database that they then
-  routed again, which drops the router's patches (runs/045).
+  yet: `flow/eco.tcl` is written but not in the flow. Its first runs extracted the database that they then routed
+  again, which drops the router's patches; with that mended, its last run stopped on DRT-1231 at two scan enable
+  pins that it had not touched (runs/045).
 - The clock tree misses its own limits (421 ps and 97 ps after the tree, 472 ps and 156 ps extracted) and signoff's clock pin slew (188 ps against 60 at TT) and port
   register spread. The tree builder's options do not reach them (runs/044); a tree of our own is the next step.
 - The estimate and extraction do not yet correlate within 5% on the 200 worst paths (32 over) nor within 25 ps on WNS
