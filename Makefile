@@ -123,16 +123,24 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/fill.hash | $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell FILL_CELLS="$(FILLERS)"
 
 # Repair on the routed database
-# The extraction runs in a session of its own (flow/eco_extract.tcl), and the
-# repair writes 5_route.odb and 5_route.sdc, which the final stage reads. With
-# nothing to repair the filled database passes unchanged. The fill after the
-# repair needs the same fillers as the fill stage.
+# Two rounds, each an extraction in a session of its own (flow/eco_extract.tcl)
+# and a repair (flow/eco.tcl): the first repairs the filled database, clock
+# included, and writes 5_4_eco.odb; the second repairs what the extraction of
+# that shows and writes 5_route.odb and 5_route.sdc, which the final stage
+# reads. A round with nothing to repair passes its database unchanged. The fill
+# after a repair needs the same fillers as the fill stage.
 eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_3_fillcell.odb
-	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.spef $(RESULTS)/5_4_eco_placed.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco FILL_CELLS="$(FILLERS)"
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco* $(RESULTS)/5_5_eco* $(RESULTS)/5_route_placed.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
+		ECO_INPUT=5_3_fillcell ECO_SPEF=5_4_eco.spef
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco FILL_CELLS="$(FILLERS)" \
+		ECO_INPUT=5_3_fillcell ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_4_eco ECO_CLOCK_EDITS=1
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_eco_extract \
+		ECO_INPUT=5_4_eco ECO_SPEF=5_5_eco.spef
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco FILL_CELLS="$(FILLERS)" \
+		ECO_INPUT=5_4_eco ECO_SPEF=5_5_eco.spef ECO_OUTPUT=5_route ECO_CLOCK_EDITS=0
 
 # Final report on the extracted design, then the GDS
 final: $(RESULTS)/6_final.gds

@@ -1,7 +1,27 @@
 # Repair of the routed and filled database, timed with extracted parasitics
 
+# The stage runs this script twice (Makefile, eco target), each round in its
+# own session with an extraction of its input made just before:
+#   round 1: 5_3_fillcell.odb and 5_4_eco.spef to 5_4_eco.odb, with the clock
+#            edits below;
+#   round 2: 5_4_eco.odb and 5_5_eco.spef to 5_route.odb, data paths only.
+# Round 1 times the nets that it adds or changes on the placement estimate,
+# which in runs/048 read two new 70 to 80 um nets 21 ps slower than their
+# extraction at FF (scan_in[12] to u_response_ingress.port_data[312]/SI),
+# so a hold endpoint that it saw at +21 ps was -1.2 ps at sign-off. Round 2
+# sees round 1's changes extracted and repairs what is left; the only nets it
+# estimates are its own, and it leaves the clock alone.
+foreach name {ECO_INPUT ECO_SPEF ECO_OUTPUT ECO_CLOCK_EDITS} {
+    if {![info exists ::env($name)]} {
+        utl::error FLW 969 "eco: $name is not set; the Makefile's eco target sets it."
+    }
+}
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set clock_edits $::env(ECO_CLOCK_EDITS)
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $eco_input.odb 5_1_grt.sdc
 source [file dirname [info script]]/checks.tcl
 
 set block [ord::get_db_block]
@@ -14,7 +34,7 @@ free_scan_enable
 # Parasitics from flow/eco_extract.tcl, one set for every corner. This session
 # must not extract, because extract_parasitics drops the router's patches from
 # the database that is routed again below.
-set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
+set spef [file join $::env(RESULTS_DIR) $::env(ECO_SPEF)]
 if {![file readable $spef]} {
     utl::error FLW 965 "eco: $spef is missing; run flow/eco_extract.tcl first."
 }
@@ -163,7 +183,11 @@ proc slow_clock_drivers {limit} {
 }
 
 lassign [eco_figures before] setup hold slew cap
-set slow_drivers [slow_clock_drivers $clock_slew_limit]
+if {$clock_edits} {
+    set slow_drivers [slow_clock_drivers $clock_slew_limit]
+} else {
+    set slow_drivers {}
+}
 utl::info FLW 970 "eco: [llength $slow_drivers] clock drivers with a clock pin over $clock_slew_limit ps at the slow corner."
 
 set setup_margin [expr {$::env(ECO_SETUP_SLACK_MARGIN) * 1e-12}]
@@ -244,7 +268,7 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
     # of their estimate. A driver whose earliest register is more than
     # clock_window ahead of the latest register moves one flavour slower (SLVT,
     # LVT, RVT), which keeps its footprint and pins, so its wires stay.
-    for {set round 1} {$round <= 2} {incr round} {
+    for {set round 1} {$round <= 2 && $clock_edits} {incr round} {
         lassign [clock_arrivals] latest earliest
         set slowed 0
         dict for {name arrival} $earliest {
@@ -268,10 +292,12 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
     # estimate is made again and the SPEF read over it. Reading the
     # constraints again here crashes the timer (signal 11 in
     # delaysInvalidFromFanin, runs/048), so the port budgets stay those of the
-    # tree before the edits.
-    estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
+    # tree before the edits; round 2 reads them on the edited tree.
+    if {$clock_edits} {
+        estimate_parasitics -placement
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
     }
 
     # Slew keeps 20% in hand, because the nets that the repair changes are
@@ -290,10 +316,12 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
     # explicit insertion may use them.
     set delay_cells {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
     # A path through a cell that this stage added is timed on estimated nets,
-    # which read short nets slower than extraction, so its hold leans
-    # optimistic here. In runs/048 such a path (scan_in[12], rebuffered by
-    # this stage) was 1.2 ps short at sign-off where this stage saw at least
-    # 3 ps, so these endpoints are held to estimate_hold_allowance more.
+    # which read slower than extraction, so its hold leans optimistic here. In
+    # runs/048 such a path (scan_in[12], rebuffered by this stage) was 1.2 ps
+    # short at sign-off where this stage saw +21.4 ps, as its own report of
+    # the path showed: the placement estimate read its two new nets 21 ps
+    # slower. Round 2 repairs that on extraction; its own delay cells sit at
+    # their pins, and their paths are held to estimate_hold_allowance more.
     # Slacks and -slack_max are in the unit of the SDC, ps.
     set estimate_hold_allowance 5.0
     set hold_floor [expr {$::env(ECO_HOLD_SLACK_MARGIN) + $estimate_hold_allowance}]
@@ -484,9 +512,9 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
 
     global_connect
     global_route -end_incremental
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+    orfs_write_db $::env(RESULTS_DIR)/${eco_output}_placed.odb
 
-    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt -verbose 1]
     if {[info exists ::env(OR_SEED)]} {
         lappend route_args -or_seed $::env(OR_SEED)
     }
@@ -506,5 +534,5 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
 check_constraints eco
 # Written before any extraction in this session, which would drop the
 # router's patches.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$eco_output.sdc
