@@ -51,9 +51,11 @@ without a change leaves its stage alone. ``make signoff`` starts from a clean bu
      - ``5_3_fillcell.odb``
      - filler and decap cells of all three flavours
    * - ``eco``
-     - ``5_route.odb``, ``5_route.sdc``
-     - extraction in a session of its own, then timing repair with the extracted parasitics, the changed nets routed
-       again and the fill redone, or the filled database passed on unchanged when nothing needs repair
+     - ``5_4_eco.odb``, then ``5_route.odb``, ``5_route.sdc``
+     - two rounds, each an extraction in a session of its own and a timing repair with the extracted parasitics, the
+       changed nets routed again and the fill redone; a round with nothing to repair passes its database on unchanged.
+       The first round repairs the filled database, clock included; the second repairs the data paths that the
+       extraction of the first round's result still shows
    * - ``final``
      - ``6_final.odb``, ``6_final.gds``, ``6_final.v``
      - extraction, the final report with our checks, and the merged GDS
@@ -146,11 +148,12 @@ share, and every check in it fails the stage with an ``FLW`` error.
      - the margins of global routing, then SLVT share, placement, supplies and constraints
    * - ``eco_extract.tcl``
      - run by the Makefile
-     - the filled database extracted with the platform's rules into ``5_4_eco.spef``
+     - the round's input extracted with the platform's rules (``5_4_eco.spef`` from ``5_3_fillcell.odb``, then
+       ``5_5_eco.spef`` from ``5_4_eco.odb``)
    * - ``eco.tcl``
      - run by the Makefile
-     - the SPEF read over a placement estimate, so that the nets the stage changes are estimated, then the clock
-       tree touched up where routing left it (drivers sized up for the clock pin slew, a cluster still over it halved,
+     - the SPEF read over a placement estimate, so that the nets the stage changes are estimated, then, in the first
+       round only, the clock tree touched up where routing left it (drivers sized up for the clock pin slew, a cluster still over it halved,
        early clusters moved to a slower flavour), repair at the ``eco`` margins with a 20% slew margin, no buffer
        removed, gate cloned or pin swapped, then delay cells (``HB1xp67``, else ``BUFx2``) at hold endpoints still
        under the margin, only new and resized cells legalized, and the changed nets routed again together with every
@@ -218,9 +221,12 @@ global route                           10 ps   5 ps    wires follow their routes
 =====================================  ======  ======  ==========================================================
 
 The ``eco`` stage holds endpoints whose hold path passes a cell that it added 5 ps above its hold margin, since those
-paths are timed on estimated nets, which read short nets slower than extraction. In runs/048 a path that the stage had
-rebuffered was 1.2 ps short at sign-off where the stage read at least 3 ps, and the allowance did not reach it. It also repairs slew to 20% under the limit, because the nets that it
-adds or changes are only estimated there, and on the filled database of runs/048 the placement estimate read 19 slew violations where
+paths are timed on estimated nets, which read slower than extraction. That allowance was not enough on long new nets:
+in runs/048 the stage's own report of the path ``scan_in[12]`` to ``u_response_ingress.port_data[312]/SI``, which it
+had rebuffered with two new nets of 70 and 80 um, read +21.4 ps at FF, and sign-off read -1.2 ps; the estimate had
+those two nets 21 ps slower than their extraction. Hence the second round, which times the first round's changes on
+their extraction; the nets that it adds itself are the short ones of delay cells at their pins. It also repairs slew
+to 20% under the limit, because the nets that it adds or changes are only estimated there, and on the filled database of runs/048 the placement estimate read 19 slew violations where
 extraction read 79. Without any estimate (``EST-0027``, the first pass of runs/048) a buffer that it added looked met
 and drove 415 ps.
 
@@ -334,7 +340,7 @@ clock tree and its repair               1 min and 7 min
 global route                            10 min (20 in runs/045)
 detailed route                          50 to 54 min, 28 GB (1 h 56 min)
 fill                                    under 1 min
-``eco`` (extraction, repair, route)     about 35 min, 31 GB
+``eco`` (extraction, repair, route)     about 35 min, 31 GB a round (runs/048 had one)
 final stage and GDS                     4 min
 ``signoff run``                         about 14 min
 own checks of ``signoff-run``           about 15 min

@@ -289,15 +289,15 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
         [tcl::mathfunc::min {*}[dict values $earliest]] $latest]
 
     # The database edits above leave the estimator stale (EST-0104), so the
-    # estimate is made again and the SPEF read over it. Reading the
+    # estimate is made again and the SPEF read over it. Round 2 needs it too:
+    # without clock edits, repair_design still stopped on EST-0104 after
+    # remove_fillers and the incremental global route. Reading the
     # constraints again here crashes the timer (signal 11 in
     # delaysInvalidFromFanin, runs/048), so the port budgets stay those of the
     # tree before the edits; round 2 reads them on the edited tree.
-    if {$clock_edits} {
-        estimate_parasitics -placement
-        foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $spef
-        }
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
     }
 
     # Slew keeps 20% in hand, because the nets that the repair changes are
