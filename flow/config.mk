@@ -8,8 +8,11 @@ export DESIGN_NAME := $(shell python3 -c 'import json, sys; print(json.load(open
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform/asap7
 
-# Runs repeat exactly only at a fixed thread count.
-export NUM_CORES = 6
+# Runs repeat exactly only at a fixed thread count. 12 of the 15 cores: at 6
+# the detailed route took 50 to 54 min on one machine and over 1 h 30 min on a
+# slower one (46 min for its first iteration alone), where a whole run no longer
+# fits in a working day.
+export NUM_CORES = 12
 
 # LVT first: it gives the flops, ties, fillers and clock buffers. RVT and SLVT
 # are there for sizing, and SLVT is held to its share after each repair.
