@@ -176,8 +176,8 @@ A block sets the following in its ``flow/config.mk``. The rest is the platform's
 ========================================  ==========================================================================
 setting                                   this block
 ========================================  ==========================================================================
-design and threads                        top from ``design.json``, ``NUM_CORES = 6`` (a run repeats exactly only at
-                                          a fixed thread count)
+design and threads                        top from ``design.json``, ``NUM_CORES = 12`` (a run repeats exactly only at
+                                          a fixed thread count, and runs up to runs/049 used 6)
 flavours                                  ``ASAP7_USE_VT = LVT RVT SLVT``, LVT first because it gives the flops,
                                           ties and fillers
 macros                                    ``ADDITIONAL_LEFS`` and ``ADDITIONAL_LIBS`` of the three SRAMs
