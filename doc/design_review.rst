@@ -192,7 +192,7 @@ clean checkout through sign-off.
      - The flow leaves ``scan_en`` free, so shift paths are timed and get hold repair at both corners, and sign-off times
        the ``shift`` mode.
      - sign-off hold in ``shift``, ``scripts/scan_shift_sim.sh`` on the final netlist
-     - all 16 chains shift (runs/048); sign-off hold in shift misses by 1.2 ps at FF on one path from ``scan_in[12]`` (runs/048), open
+     - all 16 chains shift (runs/048); sign-off hold in shift missed by 1.2 ps at FF on one path from ``scan_in[12]`` (runs/048), because the repair stage timed its own new nets from the estimate; a second repair round times them extracted, and the sign-off of runs/049 passed, but its files were lost, so the item stays open until a kept run passes
    * - C5
      - The balance slows early clusters by shrinking their driver, which slows the clock edge at the registers and can
        break the 60 ps clock pin slew at TT.
