@@ -34,6 +34,8 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 048      first pass, sign-off                    final        -135.1      -2,145       +2.3       -         0      24,662
 048      second pass, eco reworked, sign-off     final        +6.4        0.0          -1.2       -         0      24,670
 049      two eco rounds, sign-off (files lost)   final        -           -            -          -         0      -
+050      12 threads, global route                global rte   -           -            -          0         -      -
+050      12 threads, eco round 1 (estimated)     route        +6.3        -            +3.1       -         0      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -65,3 +67,4 @@ The records
 - 047: Full run with the tree of our own
 - 048: Compact clusters, and the repair on the routed database
 - 049: Two repair rounds, and a full run from a clean clone
+- 050: Twelve threads, and the clean run again

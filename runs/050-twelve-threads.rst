@@ -1,0 +1,51 @@
+Twelve threads, and the clean run again
+=======================================
+
+The clean run of record 049 had to be made again, because its files were lost. It was started at 6 threads on the
+machine that replaced the one of record 049, a slower one, and stopped in its detailed route:
+
+===============================  =====================================  ==========================================
+step, 6 threads                  earlier machine, records 048 and 049    this machine
+===============================  =====================================  ==========================================
+synthesis                        1.5 min                                2 min 55 s
+global route and its repair      10 min                                 22 min 15 s
+detailed route                   50 to 62 min in all                    46 min for the first iteration, and the
+                                                                        second at 90% after 42 min more
+===============================  =====================================  ==========================================
+
+At that rate a clean ``make signoff`` would have taken about 7 hours, longer than a working session, so the flow now
+runs at 12 threads (``NUM_CORES = 12`` in ``flow/config.mk``, commit f9426f8). Runs repeat exactly only at a fixed
+thread count, so runs from this commit on differ from record 049 after the global route.
+
+The run
+-------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit f9426f8, ``build/`` on an empty folder, started at
+14:03. The global route repeated record 048 (794,854 um, no overflow), in 16 min 29 s.
+
+The detailed route took 1 h 18 min with a peak of 30.6 GB, its first iteration 20 min 52 s against 46 min at 6 threads.
+It ended with 0 violations::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 24434.
+    [INFO DRT-0267] cpu time = 03:54:59, elapsed time = 00:20:52, memory = 24462.32 (MB), peak = 27733.98 (MB)
+
+The first repair round read and did::
+
+    [INFO FLW-0960] eco before: worst setup -30.1 ps, worst hold -4.7 ps, 112 slew and 0 capacitance violations
+    [INFO FLW-0976] eco: clock arrivals from 209.4 to 286.8 ps at SS after the flavour changes.
+    [INFO FLW-0966] eco: 2 delay cells inserted at hold endpoints, 0 endpoints left under the margin.
+    [INFO FLW-0960] eco after repair (new nets estimated): worst setup 6.3 ps, worst hold 3.1 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0963] eco: 119 cells new or resized, 659 nets routed again (417 of them cut on a pin at a tile edge).
+
+Its detailed route of those nets was running when this record was committed, and the run stops with the session, so
+the second round, the final stage, the sign-off run and our own checks of this commit are not made. CI passed on
+commit f9426f8 (``ci: 7 passed, 0 failed``) in about 25 minutes with this run beside it on the machine.
+
+Next
+----
+
+Start ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone at the very start of a session. At 12 threads on this
+machine it needs about 40 minutes to the detailed route, 1 h 20 min for it, two repair rounds of perhaps 40 minutes
+each and about 45 minutes for the sign-off run and our own checks, so about 4 hours. Then run ``signoff run --release``
+and ``make views`` on its database, and commit the table, ``runs/signoff.csv`` and the pictures.

@@ -23,25 +23,31 @@ placed design of the CI run on commit 60e5f37 is in `doc/placement.png` (`script
 
 ## Status
 
-The design is not signed off. The latest full run, runs/048, built the block from a clean clone with compact clock
-clusters and the reworked repair stage, and the whole `signoff run` judged its final database: SIGNOFF FAIL on a single
-hold endpoint, 1.2 ps short at FF (`scan_in[12]` to `u_response_ingress.port_data[312]/SI`), in both modes. Every other
-check passes on that database, among them setup at every corner, the clock pin slew at TT, slew and capacitance,
-equivalence, gate-level simulation, power, IR, DRC and LVS. The verdict line also named clocks and electrical, only
-because their rows in `signoff/pending` were stale (`nothing fails under the pending row`); the rows are removed. Our
-own checks of the clock tree (on the tree database and extracted), the SLVT share, the floorplan and the scan shift pass;
-the correlation check is listed below.
+The design is not signed off, and release 1.0 is not made.
+
+- runs/049 gave the repair stage a second round, which times the first round's buffers on their extraction (commits
+  e9f2cf2 and 4b15937). `make signoff` from a clean clone of 4b15937 ended
+  `SIGNOFF PASS lookup_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and
+  our own checks passed but for the correlation check (6 of the 200 worst setup paths over 5%). The machine that ran
+  it was replaced before its files were copied, so its reports, its `runs/signoff.csv` and most of its figures are
+  lost, and the release run and the views were not made on it. runs/049 gives what was read off its log.
+- runs/050 sets the flow to 12 threads (commit f9426f8), because at 6 a clean run would take about 7 hours on the
+  slower machine that replaced it, and runs `make signoff` from a clean clone of that commit. Its detailed route took 1 h 18 min and 30.6 GB, ending with
+  no violation, and its first repair round read -30.1 ps of setup, -4.7 ps of hold and 112 slew violations before and
+  +6.3 ps and +3.1 ps after. It was still in the repair stage when these notes were committed, so it has no sign-off
+  result.
+- The figures below are those of runs/048 (second pass, commit a006f44), the latest run whose reports are kept. Its
+  sign-off failed on one hold endpoint at FF, 1.2 ps short, which the second repair round of runs/049 addresses.
 
 runs/048 ran `make signoff` without a stop from an empty `build/` at commit f885efa (first pass). Its sign-off failed on
 setup, slew and the clock pin slew, all traced to the repair stage, which was changed and run again in the same clone:
 the global and detailed routes and fill at 0a4e2c2 (they repeat the first pass exactly), and the repair stage, the
-final stage and the sign-off run with `--record` at a006f44 (second pass). The figures below are those of the second
-pass unless a row names another run.
+final stage and the sign-off run with `--record` at a006f44 (second pass).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup after extraction, SS | 941 ps, slack >= 0 | +6.4 ps (func); +146.8 ps at TT, +206.0 ps at FF | runs/048 |
-| hold after extraction, both modes | slack >= 0 | -1.2 ps at FF on one endpoint (missed); +10.5 ps at TT, +16.0 ps at SS | runs/048 |
+| hold after extraction, both modes | slack >= 0 | -1.2 ps at FF on one endpoint (missed); +10.5 ps at TT, +16.0 ps at SS. Passed in the sign-off of runs/049, whose figure is lost | runs/048, runs/049 |
 | shift mode setup, SS, 10 ns | slack >= 0 | +5.02 ns | runs/048 |
 | insertion delay, skew (own check, every sink) | 350 ps, 80 ps | 304.3 ps, 72.9 ps at SS after the tree; 303.1 ps, 78.7 ps at SS and 207.4 ps, 64.9 ps at FF extracted | runs/048 |
 | clock pin slew at TT (signoff) | 60 ps | 47.1 ps, no pin over | runs/048 |
@@ -74,27 +80,30 @@ extraction, slew and capacitance, the 16 scan chains with buffered ports, the fo
 IR drop, DRC and LVS, the per-layer RC fit, and the hand-off views (`make views`, read back on the final database of
 runs/047).
 
-What is open (each with its figure in runs/048):
+What is open:
 
-- Hold at FF: one endpoint, `scan_in[12]` to `u_response_ingress.port_data[312]/SI`, is 1.2 ps short in both modes.
-  The repair stage read every hold endpoint at its 3 ps margin or better before it routed again. The path is one the
-  stage changed: its slew repair put a BUFx5 behind the port buffer, which took the path from 90.0 ps to 66.5 ps at FF.
-  The stage times the nets it adds from the placement estimate, which reads short nets slower than extraction, so its
-  hold view of paths through its own buffers may lean optimistic. The stage now holds such paths 5 ps above its
-  margin, but its third pass inserted 2 delay cells elsewhere and left this endpoint at -1.18 ps, so that cause is not
-  confirmed (runs/048).
-- Correlation: 6 of the 200 worst setup paths differ by more than 5% between the estimate and extraction (largest
-  5.45%, the estimate pessimistic), all into `u_intake.request_mask`. On runs/047 these paths were traced to the input
-  port `hreq_valid`, whose 64 um port net runs along the die edge, where extraction finds 0.107 fF/um against the
-  estimate's 0.186. A wire RC of its own for port nets took the paths of runs/047 to none over 5% (largest 4.36%) when
-  tried on that database outside the flow; it is not in the flow, because the global route stage's repair estimates
-  inside ORFS with no hook between its estimate and its repair, so the check would judge an estimate that the flow did
-  not use. Per-layer capacitance (within 1.9%) and WNS (+12.9 ps against +6.4 ps) meet their limits.
-- The skew aim of 60 ps is missed (78.7 ps extracted at SS, limit 80), and the macro clock buffers are not balanced
-  with the clusters (review C1).
-- Release 1.0 is not made: it follows a run that signs off. `signoff run --release` on the final database of runs/047
-  ended `SIGNOFF FAIL lookup_engine (not signed off): 26 passed; failed: clocks, electrical; not applicable: lock,
-  frozen, antenna, rebuilt, levels, faults`, since nothing may be open at release. It was not run on runs/048.
+- A clean `make signoff` whose reports are kept. runs/049 passed sign-off but lost its files; runs/050 repeats the run
+  at 12 threads. Until a run's reports are committed in part and its figures are in the table, the hold miss of
+  runs/048 (`scan_in[12]` to `u_response_ingress.port_data[312]/SI`, 1.2 ps short at FF in both modes) stands as the
+  latest kept result. Its cause was found in runs/049: the repair stage timed two new nets of 70 and 80 um from the
+  placement estimate, 21 ps slower than their extraction, and read that path at +21.4 ps.
+- Correlation, our own target, missed in every full run so far (runs/045, 047, 048 and 049): 6 of the 200 worst setup paths
+  differ by more than 5% between the estimate and extraction (largest 5.45% in runs/048, the estimate pessimistic), all
+  into `u_intake.request_mask`, and runs/049 again counted 6. On runs/047 these paths were traced to the input port
+  `hreq_valid`, whose 64 um port net runs along the die edge, where extraction finds 0.107 fF/um against the estimate's
+  0.186. A wire RC of its own for port nets took the paths of runs/047 to none over 5% (largest 4.36%) when tried on
+  that database outside the flow. It is not in the flow, because the global route stage's repair estimates inside ORFS
+  with no hook between its estimate and its repair, so the check would judge an estimate that the flow did not use.
+  Per-layer capacitance (within 1.9%) and WNS (+12.9 ps against +6.4 ps) meet their limits in runs/048. The item is in
+  `signoff/pending` with this figure and cause.
+- The skew aim of 60 ps is missed (78.7 ps extracted at SS in runs/048 and 78.6 ps in runs/049, limit 80), and the
+  macro clock buffers are not balanced with the clusters (review C1).
+- Release 1.0 is not made. It follows a clean run whose sign-off passes and whose reports are kept, and the correlation
+  miss above keeps the design from being signed off even then. `signoff run --release` on the final database of
+  runs/047 ended `SIGNOFF FAIL lookup_engine (not signed off): 26 passed; failed: clocks, electrical; not applicable:
+  lock, frozen, antenna, rebuilt, levels, faults`. It was not run on runs/048 or 049.
+- The integration notes give the model and flat port slack of runs/047, which disagree by up to 46 ps on the inputs,
+  with the cause not yet known.
 
 RTL freeze: the RTL is frozen at commit 36ff547, and the outline is in the locked limits. From here on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -121,7 +130,9 @@ sink on `4_cts.odb` and `6_final.odb`, the SLVT share, the correlation of estima
 sides, and the scan shift simulation through every chain. `make signoff-run SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. At 6 threads runs/048 took about 15 minutes to the tree, 10 minutes of global routing, 50 to 54
 minutes of detailed routing (28 GB), about 35 minutes for the repair stage (25 minutes and 31 GB of it rerouting),
-4 minutes for the final stage, 14 minutes for the sign-off run and 15 for our own checks.
+4 minutes for the final stage, 14 minutes for the sign-off run and 15 for our own checks. The flow now runs at 12 threads, and
+runs/050 took 16 minutes of global routing and 1 h 18 min of detailed routing (30.6 GB) on a slower machine, where 6
+threads had needed 46 minutes for the first iteration of the detailed route alone.
 `tests/cases/targets_bad/run.sh` shows each own check failing on a bad input; it needs the routed database.
 `scripts/fit_rc.tcl` fits `flow/layer_rc.tcl` to a routed database.
 
