@@ -222,9 +222,29 @@ FF       218.2 / 247.2 ps  5.2 / 16.4 ps     214.8 / 212.9 ps  39.9 / 53.5 ps
 
 Output setup agrees within 4 ps. Output hold reads 14 to 26 ps better in the model, because the model holds one
 clock-to-output arc for each output, the late one, which a parent then uses for hold as well. Inputs read 11 to 30 ps
-better for hold and 29 to 46 ps better for setup, and the cause is not yet known. Until it is, a parent should judge
-the block's ports by flat timing (the final netlist and the SPEF) or keep these differences as margin. runs/045, with
-the stock tree, showed the same pattern (up to 55 ps on input setup).
+better for hold and 29 to 46 ps better for setup.
+
+Most of the input difference is the on-chip variation derate of the constraints (5% on cells and nets, 10% on the
+macros). ``write_timing_model`` times its arcs without derates, port delays or port loads, whatever the session has
+set, so the model describes an underated block. A probe on the tree database of runs/050, with placement estimates
+and scripts kept outside the repository, found the models written with and without the derates identical at SS and
+FF. In flat timing the derates move the reference register's clock, from which the port budgets count, late for setup
+and early for hold, stretch the data path and move the capture clock the other way:
+
+=======  ==============================  ==============================  ==============================
+corner   input setup, flat / flat        input setup, model              input hold, flat / flat
+         without derates                                                 without derates / model
+=======  ==============================  ==============================  ==============================
+SS       36.7 / 77.2 ps                  88.3 ps                         18.4 / 44.0 / 46.7 ps
+FF       198.4 / 224.0 ps                229.8 ps                        0.8 / 20.1 / 19.9 ps
+=======  ==============================  ==============================  ==============================
+
+On the worst input setup path at SS the derates cost 40.5 ps: 11.9 ps at the reference pin, 16.6 ps on the data path
+and 11.9 ps on the capture clock. The remaining 5 to 11 ps lie between the reference pin's arrival and the mean
+arrival that the parent adds, and in the model's check arc. A parent that times the block from the models must
+therefore keep the derate's share as margin on the inputs (about 52 ps for setup and 28 ps for hold at SS on that
+database) or judge the ports flat. It must not add a driving cell on the block's inputs, because the models' arcs
+already hold the ``BUFx4_ASAP7_75t_L`` of the port budgets.
 
 The models list ``VDD`` and ``VSS`` as plain input pins, and the 64 constant bits of ``rreq_data`` (Interface of the
 lookup engine, READ request) have no arc.

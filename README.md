@@ -102,8 +102,9 @@ What is open:
   miss above keeps the design from being signed off even then. `signoff run --release` on the final database of
   runs/047 ended `SIGNOFF FAIL lookup_engine (not signed off): 26 passed; failed: clocks, electrical; not applicable:
   lock, frozen, antenna, rebuilt, levels, faults`. It was not run on runs/048 or 049.
-- The integration notes give the model and flat port slack of runs/047, which disagree by up to 46 ps on the inputs,
-  with the cause not yet known.
+- The timing models read the inputs up to 52 ps better for setup and 28 ps for hold than flat timing, because
+  `write_timing_model` leaves out the derates of the constraints (a probe on the tree database of runs/050). The
+  integration notes give the margin a parent must keep; the models themselves still carry no derate.
 
 RTL freeze: the RTL is frozen at commit 36ff547, and the outline is in the locked limits. From here on an RTL change needs a
 reason from a report, a review or a failing test.
