@@ -321,7 +321,8 @@ the result back as SPEF before the constraints, because the port budgets count f
 database is never written after extraction, which drops the router's patches. The read-back links a parent that holds
 only the block, from the tech, cell and macro LEFs, the block's LEF and Liberty, and compares every pin with the
 netlist's ports. It then times the model against the port budgets and prints the port slack beside that of the flat
-session. The two disagreed by up to 55 ps on runs/045 (Integration of the lookup engine, Views). The GDS is read in
+session. The two disagreed by up to 55 ps on runs/045, because ``write_timing_model`` leaves out the derates of the
+constraints (Integration of the lookup engine, Views). The GDS is read in
 KLayout, and its top cell must match the LEF's outline. Any failure fails the target, and ``build/views/readback.txt``
 collects the lines for a run record.
 
