@@ -13,7 +13,7 @@ detailed route                   50 to 62 min in all                    46 min f
                                                                         second at 90% after 42 min more
 ===============================  =====================================  ==========================================
 
-At that rate a clean ``make signoff`` would have taken about 7 hours, longer than a working session, so the flow now
+At that rate a clean ``make signoff`` would have taken about 7 hours, longer than a working day, so the flow now
 runs at 12 threads (``NUM_CORES = 12`` in ``flow/config.mk``, commit f9426f8). Runs repeat exactly only at a fixed
 thread count, so runs from this commit on differ from record 049 after the global route.
 
@@ -38,14 +38,13 @@ The first repair round read and did::
     [INFO FLW-0960] eco after repair (new nets estimated): worst setup 6.3 ps, worst hold 3.1 ps, 0 slew and 0 capacitance violations
     [INFO FLW-0963] eco: 119 cells new or resized, 659 nets routed again (417 of them cut on a pin at a tile edge).
 
-Its detailed route of those nets was running when this record was committed, and the run stops with the session, so
-the second round, the final stage, the sign-off run and our own checks of this commit are not made. CI passed on
-commit f9426f8 (``ci: 7 passed, 0 failed``) in about 25 minutes with this run beside it on the machine.
+Its detailed route of those nets was running when the run was stopped to give CI the machine, so the second round,
+the final stage, the sign-off run and our own checks of this commit are not made. CI passed on commit f9426f8 (``ci: 7 passed, 0 failed``) in about 25 minutes with this run beside it on the machine.
 
 Next
 ----
 
-Start ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone at the very start of a session. At 12 threads on this
+Start ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone first thing, with nothing beside it. At 12 threads on this
 machine it needs about 40 minutes to the detailed route, 1 h 20 min for it, two repair rounds of perhaps 40 minutes
 each and about 45 minutes for the sign-off run and our own checks, so about 4 hours. Then run ``signoff run --release``
 and ``make views`` on its database, and commit the table, ``runs/signoff.csv`` and the pictures.

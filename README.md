@@ -34,8 +34,7 @@ The design is not signed off, and release 1.0 is not made.
 - runs/050 sets the flow to 12 threads (commit f9426f8), because at 6 a clean run would take about 7 hours on the
   slower machine that replaced it, and runs `make signoff` from a clean clone of that commit. Its detailed route took 1 h 18 min and 30.6 GB, ending with
   no violation, and its first repair round read -30.1 ps of setup, -4.7 ps of hold and 112 slew violations before and
-  +6.3 ps and +3.1 ps after. It was still in the repair stage when these notes were committed, so it has no sign-off
-  result.
+  +6.3 ps and +3.1 ps after. It was stopped in the repair stage, so it has no sign-off result.
 - The figures below are those of runs/048 (second pass, commit a006f44), the latest run whose reports are kept. Its
   sign-off failed on one hold endpoint at FF, 1.2 ps short, which the second repair round of runs/049 addresses.
 
