@@ -253,6 +253,17 @@ Vt limit            ``SLVT_LIMIT_PCT = 28``, SLVT at most 28% of the standard ce
 The script also stops if the kit no longer takes its primary flavour from the first entry of ``ASAP7_USE_VT``,
 because the ordering of the flavours carries the choice of flops.
 
+The lists as the flow used them in runs/051, read off its synthesis log (the ``-dont_use`` arguments of ABC) and its
+``build/platform/asap7/config.mk``:
+
+- don't use: ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``SDF*``, ``ICG*`` (the kit's), ``DFFHQx4_ASAP7_75t_*``,
+  ``DFFLQx4_ASAP7_75t_*``, ``DFFASRHQNx1_ASAP7_75t_*`` (ours). Synthesis maps no scan flop and no clock gate, since
+  ``flow/scan_swap.tcl`` places the scan flops and the RTL instantiates its clock gates. The ``eco`` stage inserts ``HB1xp67`` by name
+  as its delay cell, which the kit's ``*xp*`` keeps from every repair;
+- clock-tree buffers: ``BUFx4_ASAP7_75t_L``, ``BUFx8_ASAP7_75t_L``, ``BUFx12f_ASAP7_75t_L``, ``BUFx16f_ASAP7_75t_L``;
+- ties: ``TIEHIx1_ASAP7_75t_L`` (pin ``H``) and ``TIELOx1_ASAP7_75t_L`` (pin ``L``);
+- fillers: the kit's list filtered to ``*_ASAP7_75t_L``.
+
 Layer RC
 --------
 

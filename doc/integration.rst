@@ -84,7 +84,7 @@ which in practice means a buffer or register close to each pin.
 With the block's timing models, a budget becomes a delay at the block's pin by way of the mean clock arrival of the
 corner (``lookup_engine_CORNER.arrival`` beside each model). An input's delay at the pin is its budget plus the mean
 arrival, and an output's is its budget less the mean arrival. At TT, for example, ``hreq_data`` arrives at most
-425 + 182 = 607 ps after the edge of ``clk`` at the block's pin (runs/047's database). The read-back of ``make views``
+425 + 179 = 604 ps after the edge of ``clk`` at the block's pin (the release database, runs/051). The read-back of ``make views``
 times the models this way.
 
 Clock insertion
@@ -209,20 +209,20 @@ The mode constraints need ``/opt/signoff/sdc.tcl`` and a timed layout, because t
 clock arrival, which they measure on the layout.
 
 The read-back times each model in a parent that holds only the block, with the port budgets applied as above, and
-the same ports flat on the extracted layout. The two disagree on this database (runs/047's, resets left out):
+the same ports flat on the extracted layout. The two disagree on the release database (runs/051, resets left out):
 
 =======  ================  ================  ================  ================
 corner   input setup       input hold        output setup      output hold
          flat / model      flat / model      flat / model      flat / model
 =======  ================  ================  ================  ================
-SS       64.2 / 110.4 ps   20.5 / 50.4 ps    72.0 / 68.8 ps    90.6 / 116.8 ps
-TT       181.3 / 214.7 ps  15.6 / 30.9 ps    161.9 / 159.6 ps  60.4 / 79.0 ps
-FF       218.2 / 247.2 ps  5.2 / 16.4 ps     214.8 / 212.9 ps  39.9 / 53.5 ps
+SS       24.7 / 72.9 ps    18.3 / 51.0 ps    46.7 / 44.8 ps    91.2 / 117.2 ps
+TT       164.3 / 200.1 ps  12.6 / 32.9 ps    146.4 / 145.6 ps  60.8 / 79.4 ps
+FF       230.3 / 258.9 ps  3.8 / 17.6 ps     205.9 / 204.8 ps  42.5 / 56.7 ps
 =======  ================  ================  ================  ================
 
-Output setup agrees within 4 ps. Output hold reads 14 to 26 ps better in the model, because the model holds one
-clock-to-output arc for each output, the late one, which a parent then uses for hold as well. Inputs read 11 to 30 ps
-better for hold and 29 to 46 ps better for setup.
+Output setup agrees within 2 ps. Output hold reads 14 to 26 ps better in the model, because the model holds one
+clock-to-output arc for each output, the late one, which a parent then uses for hold as well. Inputs read 14 to 33 ps
+better for hold and 29 to 48 ps better for setup. runs/047 gave the same pattern (inputs 29 to 46 ps better for setup).
 
 Most of the input difference is the on-chip variation derate of the constraints (5% on cells and nets, 10% on the
 macros). ``write_timing_model`` times its arcs without derates, port delays or port loads, whatever the session has

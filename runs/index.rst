@@ -36,6 +36,9 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 049      two eco rounds, sign-off (files lost)   final        -           -            -          -         0      -
 050      12 threads, global route                global rte   -           -            -          0         -      -
 050      12 threads, eco round 1 (estimated)     route        +6.3        -            +3.1       -         0      -
+051      release run, global route               global rte   +10.6       0.0          +4.9       0         -      -
+051      release run, eco round 2 (estimated)    route        +6.4        -            +3.1       -         0      -
+051      release run, sign-off                   final        +6.2        0.0          +2.5       -         0      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -68,3 +71,4 @@ The records
 - 048: Compact clusters, and the repair on the routed database
 - 049: Two repair rounds, and a full run from a clean clone
 - 050: Twelve threads, and the clean run again
+- 051: The clean run of release 1.0
