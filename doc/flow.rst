@@ -146,6 +146,11 @@ share, and every check in it fails the stage with an ``FLW`` error.
    * - ``pre_grt.tcl``, ``post_grt.tcl``
      - ``PRE_GLOBAL_ROUTE_TCL``, ``POST_GLOBAL_ROUTE_TCL``
      - the margins of global routing, then SLVT share, placement, supplies and constraints
+   * - ``edge_strips.tcl``
+     - sourced by ``pre_grt.tcl``
+     - routing obstructions in the 4.32 um strips between the core and the die edge, on the layers that run along each
+       edge (M2, M4 and M6 north and south, M3, M5 and M7 west and east), so that no signal runs along the edge where
+       the estimate overstates its capacitance (Layer RC); it stops if a pin lies on an obstructed layer in its strip
    * - ``eco_extract.tcl``
      - run by the Makefile
      - the round's input extracted with the platform's rules (``5_4_eco.spef`` from ``5_3_fillcell.odb``, then
@@ -312,6 +317,14 @@ WNS before extraction against signoff  within 25 ps        +7.1 ps against +3.4 
 =====================================  ==================  ====================================
 
 The paths over 5% end at ``u_intake.request_mask`` and are estimated pessimistically (366 ps against 345 ps).
+
+Edge strips. Wires that run along the strip between the core and the die edge extract well under the estimate: in
+runs/047 the 64 um port net of ``hreq_valid`` on the M4 track next to the north edge had 6.86 fF against 11.96 fF
+estimated, and the paths over 5% started there. On the routed database of runs/051, 1,340 nets had a segment inside
+the strips: 4.7 mm on M2, 6.0 mm on M4 and 1.8 mm on M6, besides the pin stubs on M5. ``flow/edge_strips.tcl``
+obstructs, before the global route, the layers that run along each edge in its strip. A global route with it, at 3
+threads from the tree database of runs/051, had no overflow and 798,879 um of wire against 794,854 um. It came into the
+flow after release 1.0 and has not yet been through a detailed route, so the correlation figures above are without it.
 
 Hand-off views
 --------------
