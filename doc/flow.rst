@@ -181,8 +181,9 @@ A block sets the following in its ``flow/config.mk``. The rest is the platform's
 ========================================  ==========================================================================
 setting                                   this block
 ========================================  ==========================================================================
-design and threads                        top from ``design.json``, ``NUM_CORES = 12`` (a run repeats exactly only at
-                                          a fixed thread count, and runs up to runs/049 used 6)
+design and threads                        top from ``design.json``, ``NUM_CORES = 12`` (runs up to runs/049 used 6;
+                                          the stages up to the global route repeat exactly at a fixed thread count,
+                                          the detailed route at 12 threads did not in runs/050 and 051)
 flavours                                  ``ASAP7_USE_VT = LVT RVT SLVT``, LVT first because it gives the flops,
                                           ties and fillers
 macros                                    ``ADDITIONAL_LEFS`` and ``ADDITIONAL_LIBS`` of the three SRAMs
@@ -305,18 +306,22 @@ To fit another block, run the script on its routed database through ORFS and nam
         FIT_RC_RUN="runs/NNN, 6_final.odb of commit XXXXXXX"
 
 The script fails on a database without routed signal wires. ``scripts/check_correlation.tcl`` then tells whether the
-estimate meets extraction within 5% per layer and on the 200 worst setup paths. On runs/047, a run that the fit did not
-come from, it gave the table below.
+estimate meets extraction within 5% per layer and on the 200 worst setup paths. On the release run, runs/051, a run
+that the fit did not come from, it gave the table below, with runs/047 beside it.
 
-=====================================  ==================  ====================================
-figure                                 limit               runs/047 (fit of runs/045)
-=====================================  ==================  ====================================
-wire capacitance per layer, M2 to M7   within 5%           +0.5% to +2.1%
-200 worst setup paths                  within 5%           33 over, largest 5.98%, mean +1.21%
-WNS before extraction against signoff  within 25 ps        +7.1 ps against +3.4 ps
-=====================================  ==================  ====================================
+=====================================  ==================  ================================  ==============================
+figure                                 limit               runs/051 (fit of runs/045)        runs/047 (fit of runs/045)
+=====================================  ==================  ================================  ==============================
+wire capacitance per layer, M2 to M7   within 5%           +0.3% to +1.9%                    +0.5% to +2.1%
+200 worst setup paths                  within 5%           6 over, largest 5.44%, mean       33 over, largest 5.98%, mean
+                                                           +0.99%                            +1.21%
+WNS before extraction against signoff  within 25 ps        +12.9 ps against +6.2 ps          +7.1 ps against +3.4 ps
+=====================================  ==================  ================================  ==============================
 
-The paths over 5% end at ``u_intake.request_mask`` and are estimated pessimistically (366 ps against 345 ps).
+On runs/051 the per-layer figures are M2 +0.3%, M3 +0.5%, M4 +0.9%, M5 +0.6%, M6 +1.9% and M7 +0.6%. The six paths over 5% end at
+``u_intake.request_mask`` and are estimated at 365 to 367 ps against 347 to 350 ps extracted; the next four of that
+register lie between 4.86% and 4.96%. The check's estimate also warned of one missing route to a pin
+(``EST-0026``, the ``SE`` pin of ``u_context_store.item_kind[421]``); its cause was not looked into.
 
 Edge strips. Wires that run along the strip between the core and the die edge extract well under the estimate: in
 runs/047 the 64 um port net of ``hreq_valid`` on the M4 track next to the north edge had 6.86 fF against 11.96 fF
@@ -353,24 +358,26 @@ collects the lines for a run record.
 Run times
 ---------
 
-The figures are those of runs/048 at 6 threads, against runs/045 where they differ.
+The figures are those of runs/051 at 12 threads on a machine of 15 cores and 47 GB, with peak memory where it matters.
+At 6 threads on a faster machine, runs/048 took 50 to 54 min for the detailed route and about 35 min for a repair round.
 
 ======================================  ==================================
 step                                    time
 ======================================  ==================================
-synthesis                               1.5 min
-floorplan                               under 1 min
-placement                               6 min
-clock tree and its repair               1 min and 7 min
-global route                            10 min (20 in runs/045)
-detailed route                          50 to 54 min, 28 GB (1 h 56 min)
+synthesis                               3 min 20 s
+floorplan                               2 min 10 s
+placement                               13 min (global placement 8 min)
+clock tree and its repair               1 min 30 s and 8 min 30 s
+global route and its repair             18 min 15 s, 3.7 GB
+detailed route                          1 h 22 min, 28.8 GB
 fill                                    under 1 min
-``eco`` (extraction, repair, route)     about 35 min, 31 GB a round (runs/048 had one)
-final stage and GDS                     4 min
-``signoff run``                         about 14 min
-own checks of ``signoff-run``           about 15 min
+``eco`` round 1                         49 min, 33.6 GB
+``eco`` round 2                         53 min, 32.8 GB
+final stage and GDS                     7 min, 3.3 GB
+``signoff run``                         38 min, with ``make views`` and a second sign-off run beside it
+own checks of ``signoff-run``           11 min
 ======================================  ==================================
 
 Detailed routing, in its own stage and again in ``eco``, needs the most memory by far, so a machine for this block should
-have at least 40 GB. ``make views`` on the final database of runs/047 took about 7 min at three threads, mostly in the
+have at least 40 GB. ``make views`` on the final database of runs/051 took 15 min at three threads, mostly in the
 three extractions.

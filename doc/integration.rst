@@ -94,23 +94,24 @@ The parent balances ``clk`` at the block's pin against its own registers, using 
 block the pin drives one input, a ``BUFx24`` root buffer placed beside it, so the parent's driver sees a short wire and
 a small load.
 
-The figures below are those of runs/047, the views' columns from ``make views`` on its final database, with the tree
-described in Plan of the lookup engine, Clock tree (303.2 ps and 78.3 ps over every sink at SS, extracted). runs/045,
-with the stock tree, had 333 ps, 257 ps and 217 ps of mean arrival at sign-off.
+The figures below are those of the release database (runs/051), the views' columns from ``make views`` on it, with the
+tree described in Plan of the lookup engine, Clock tree (303.2 ps and 78.6 ps over every sink at SS, extracted).
+runs/045, with the stock tree, had 333 ps, 257 ps and 217 ps of mean arrival at sign-off.
 
 =======  ====================  ====================  ============================  =====================
 corner   mean arrival,         mean arrival,         clock tree paths of the       mean arrival of
          sign-off              views                 model, shortest to longest    ``ring_clk``, views
 =======  ====================  ====================  ============================  =====================
-SS       243 ps                224 ps                185 to 288 ps                 87 ps
-TT       194 ps                182 ps                149 to 240 ps                 72 ps
-FF       169 ps                160 ps                130 to 217 ps                 64 ps
+SS       239.9 ps              221.0 ps              184.0 to 269.4 ps             86.7 ps
+TT       191.9 ps              179.4 ps              145.8 to 221.8 ps             71.5 ps
+FF       167.7 ps              159.0 ps              126.2 to 198.7 ps             64.0 ps
 =======  ====================  ====================  ============================  =====================
 
 Sign-off counts the ``BUFx4_ASAP7_75t_L`` that drives ``clk`` in the constraints, and the views leave it out, because
 ``write_timing_model`` would add its delay to every arc. The difference between the two columns (19 ps at SS, 12 ps at
-TT, 9 ps at FF in runs/047) is that buffer, which now drives only the root buffer's input. The model's range is its minimum and maximum clock tree path for a rising edge at the
-``clk`` pin, and it is what a parent's tree builder sees of the block.
+TT, 9 ps at FF) is that buffer, which drives only the root buffer's input. The model's range is its minimum and
+maximum clock tree path for a rising edge at the ``clk`` pin, and it is what a parent's tree builder sees of the block.
+Sign-off's mean arrival of ``ring_clk`` is 115.4, 89.3 and 76.2 ps.
 
 Placement and supply
 --------------------
@@ -143,8 +144,8 @@ IR drop
 ^^^^^^^
 
 The block's share of the static IR drop is 3% of the supply per rail (21 mV at 0.70 V), counted from its M8 and M9 pins
-down. Sign-off measured 1.15% (8.05 mV) with the workload's activity, 179.3 mW in all, and the grid fed at the M9 pins
-(runs/047). The drop in the parent's grid down to those pins adds to the block's, so the parent must hold its own share
+down. Sign-off measured 1.15% (8.05 mV) with the workload's activity, 181.0 mW in all, and the grid fed at the M9 pins
+(runs/051). The drop in the parent's grid down to those pins adds to the block's, so the parent must hold its own share
 separately.
 
 Test pins and scan chains
@@ -153,8 +154,8 @@ Test pins and scan chains
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. In scan shift both are 1 and both clocks run at 10 ns,
 with 4 ns budgets at every port. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly during
 test. Every scan flop is an ``SDFH`` cell with only an inverted output, so a chain with an odd number of flops returns its
-pattern inverted. The chains of the final netlist, as traced and shifted by ``scripts/scan_shift_sim.sh`` on runs/047's
-database, are these.
+pattern inverted. The chains of the final netlist, as traced and shifted by ``scripts/scan_shift_sim.sh`` on the release
+database (runs/051), are these.
 
 ========  ============  =====  ========
 chains    clock         flops  inverted
@@ -167,8 +168,8 @@ chains    clock         flops  inverted
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and the order of its flops is in the stitcher's report
 ``build/orfs/reports/asap7/lookup_engine/base/scan_chains.txt``. Each of the 32 scan ports has a ``BUFx2_ASAP7_75t_L`` of
 its own, placed by the stitcher on the core edge beside the pin, so no scan pin meets a flop directly. In runs/045,
-before these buffers, five ports met a flop directly, which sign-off's electrical check flagged. The item stays in
-``signoff/pending`` until a full run clears it.
+before these buffers, five ports met a flop directly, which sign-off's electrical check flagged. With them, the
+electrical check passes (runs/047 and every full run since, runs/051 the latest).
 
 Views
 -----
@@ -258,7 +259,7 @@ The SRAM macros come with a typical view only. Every corner times them with that
 - the delay of every path into or out of a macro at every corner,
 - the load of the 32 macro clock pins on the tree (25 fF each), and with it the insertion delay and skew above,
 - the macros' power, from their typical view and the 2.5 mW (256x64, 128x64) or 4 mW (64x256) that sign-off adds to
-  each, 158.0 mW of the 179.3 mW measured in runs/047, and the IR drop that rests on it,
+  each, 158.0 mW of the 181.0 mW measured in runs/051, and the IR drop that rests on it,
 - the hold buffers at the macro inputs, sized against the typical view.
 
 The macros have no layout in the kit, so the GDS holds them as empty cells and the parent's DRC and LVS can't see
