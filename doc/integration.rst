@@ -169,7 +169,7 @@ Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and the order of its flop
 ``build/orfs/reports/asap7/lookup_engine/base/scan_chains.txt``. Each of the 32 scan ports has a ``BUFx2_ASAP7_75t_L`` of
 its own, placed by the stitcher on the core edge beside the pin, so no scan pin meets a flop directly. In runs/045,
 before these buffers, five ports met a flop directly, which sign-off's electrical check flagged. With them, the
-electrical check passes (runs/047 and every full run since, runs/051 the latest).
+electrical check passes in the release run (runs/051).
 
 Views
 -----
