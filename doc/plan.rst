@@ -392,9 +392,11 @@ The latest register sits 32 ps of wire from its gate, at the far end of a cluste
 leaf drives 11 loads. Free registers, gated registers and macros are meant to arrive together. The same tree has its
 cluster means at 257 to 288 ps and the macro clock pins at 254 to 291 ps, and gives 311 ps and 69 ps of skew at SS, and
 229 ps and 66 ps at FF (``scripts/check_clock_tree.tcl``, runs/046). The skew aim of 60 ps is missed by 9 ps before
-routing, which leaves 11 ps to the limit. The tree of runs/048 gives 304.3 ps and 72.9 ps at SS before routing, and 303.1 ps and 78.7 ps extracted on its final database.
+routing, which leaves 11 ps to the limit. The tree of runs/048 gives 304.3 ps and 72.9 ps at SS before routing, and 303.1 ps and 78.7 ps extracted on its final
+database. The release run, runs/051, repeats the tree stage exactly and gives 303.2 ps and 78.6 ps at SS and 207.5 ps
+and 64.8 ps at FF extracted.
 
-The picture below shows the tree of runs/048 after the tree stage (``4_cts.odb``). Each register clock pin is a small
+The picture below shows the tree of runs/048 and runs/051, which are the same, after the tree stage (``4_cts.odb``). Each register clock pin is a small
 square and each macro clock pin a framed square, coloured by its arrival of ``clk`` at SS with the wires estimated from
 placement, as ``scripts/check_clock_tree.tcl`` times them. Tree cells and ports are black. A clock net is drawn as
 straight lines from its driver to its loads, dark where the load is another tree cell and light where it is a sink, so
