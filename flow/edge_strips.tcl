@@ -3,10 +3,10 @@
 # The strip between the core rows and the die edge (4.32 um on each side) holds
 # no cells and no rails, so a wire that runs along it has nothing below it and
 # little beside it, and extracts well under the estimate, whose capacitance per
-# layer is fitted to wires over the core. In runs/048 the 64 um port net of
-# hreq_valid ran on the M4 track next to the north edge at 6.86 fF extracted
-# against 11.96 fF estimated, and every path over 5% in the correlation check
-# started there. Each strip is therefore obstructed on the layers that run
+# layer is fitted to wires over the core. On the final database of runs/047
+# (record 048) the 64 um port net of hreq_valid ran on the M4 track next to
+# the north edge at 6.86 fF extracted against 11.96 fF estimated, and every
+# path over 5% in the correlation check started there. Each strip is therefore obstructed on the layers that run
 # along its edge: M2, M4 and M6 on the north and south edges, M3, M5 and M7 on
 # the west and east edges, all of them in the corners. The pins (M5 on north
 # and south, M4 on west and east) cross their strip on a free layer, and the
