@@ -168,7 +168,7 @@ clean checkout through sign-off.
        pin is a sink of ``scripts/check_clock_tree.tcl``. In runs/046 the macro pins arrive at 254 to 291 ps against cluster
        means of 257 to 288 ps. The balance does not size the macro buffers yet.
      - ``check_clock_tree.tcl`` on 4_cts and 6_final, sign-off skew
-     - skew within the limit on 6_final (78.7 ps at SS, runs/048); the routed repair stage moves early clusters to a slower flavour; macro buffers not yet in the balance, open
+     - skew within the limit on 6_final (78.7 ps at SS, runs/048; 78.6 ps in the release run, runs/051); the routed repair stage moves early clusters to a slower flavour; macro buffers not yet in the balance, open
    * - C2
      - Before routing the tree already misses the 60 ps skew aim (69 ps at SS, 66 ps at FF) and leaves 11 ps to the limit,
        where the stock tree grew by 59 ps from the tree to extraction.
@@ -176,7 +176,7 @@ clean checkout through sign-off.
      - The clock routes on M5 to M7, where the estimate and extraction agree. Whether that holds is read on the extracted
        final database.
      - ``check_clock_tree.tcl`` on 6_final, ``check_correlation.tcl``
-     - passes at 78.7 ps at SS and 64.9 ps at FF extracted (runs/048), after routing spread it to 90.4 ps in the first pass; leaf nets route on M2 and M3 (the router keeps the clock layers for nets without registers); the aim of 60 ps is missed
+     - passes at 78.7 ps at SS and 64.9 ps at FF extracted (runs/048) and at 78.6 ps and 64.8 ps in the release run (runs/051), after routing spread it to 90.4 ps in the first pass; leaf nets route on M2 and M3 (the router keeps the clock layers for nets without registers); the aim of 60 ps is missed
    * - C3
      - An output register that arrives 311 ps late leaves 32 ps for the inverter, buffer and wire to an ``rreq_*`` pin, if
        the 500 ps output budget counts from the ideal clock.
@@ -192,34 +192,34 @@ clean checkout through sign-off.
      - The flow leaves ``scan_en`` free, so shift paths are timed and get hold repair at both corners, and sign-off times
        the ``shift`` mode.
      - sign-off hold in ``shift``, ``scripts/scan_shift_sim.sh`` on the final netlist
-     - all 16 chains shift (runs/048); sign-off hold in shift missed by 1.2 ps at FF on one path from ``scan_in[12]`` (runs/048), because the repair stage timed its own new nets from the estimate; a second repair round times them extracted, and the sign-off of runs/049 passed, but its files were lost, so the item stays open until a kept run passes
+     - all 16 chains shift (runs/048); sign-off hold in shift missed by 1.2 ps at FF on one path from ``scan_in[12]`` (runs/048), because the repair stage timed its own new nets from the estimate; a second repair round times them extracted; the sign-off of runs/049 passed but its files were lost, and the release run (runs/051) passes hold in both modes (+2.5 ps at FF) and shifts all 16 chains, fixed
    * - C5
      - The balance slows early clusters by shrinking their driver, which slows the clock edge at the registers and can
        break the 60 ps clock pin slew at TT.
      - medium
      - No driver goes below the size its cluster needs (``flow/clock_sizes.tcl``), and clusters span at most 20 um.
      - sign-off clocks check
-     - passes: no clock pin over 60 ps at TT, worst 47.1 ps (runs/048)
+     - passes: no clock pin over 60 ps at TT, worst 47.1 ps (runs/048 and runs/051)
    * - C6
      - Each clone is clocked one stage before its registers, and an enable now fans out to up to 22 clones, so the enable
        paths have less time than the flop-to-flop budget.
      - medium
      - The clock gating checks are timed and repaired by the flow after the tree.
      - sign-off slack
-     - sign-off setup passes in both modes (runs/048); in the first pass of runs/048 the enables missed by 135 ps, because the repair stage had no wire estimate for the buffers it added, fixed
+     - sign-off setup passes in both modes (runs/048, runs/051); in the first pass of runs/048 the enables missed by 135 ps, because the repair stage had no wire estimate for the buffers it added, fixed
    * - C7
      - The plan's hold padding at macro inputs assumes that launch registers and macros are clocked together, and the
        macros' typical-only views are derated by 10% at both corners.
      - low
      - The hold buffers are counted after the tree and marked as resting on the typical-only views.
      - hold buffer count, sign-off hold
-     - 1,086 hold buffers from the tree and global route stages, against about 10,500 (runs/048); hold into the macros passes
+     - 1,086 hold buffers from the tree and global route stages, against about 10,500 (runs/048 and runs/051); hold into the macros passes
    * - C8
      - Hold on the crossings between ``clk`` and ``ring_clk`` and the insertion of the ``ring_clk`` tree are not given.
      - low
      - ``ring_clk`` is named to the tree builder as a root of its own. The crossings keep their bounded maximum delay.
      - sign-off crossings and hold
-     - crossings pass; ring_clk arrives at 115 ps at SS (runs/048)
+     - crossings pass; ring_clk arrives at 115 ps at SS (runs/048, and 115.4 ps in runs/051)
    * - C9
      - "A buffer of the size of its nearest cluster driver" could copy a clock gate for a macro.
      - low
