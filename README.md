@@ -127,8 +127,8 @@ sink on `4_cts.odb` and `6_final.odb`, the SLVT share, the correlation of estima
 sides, and the scan shift simulation through every chain. `make signoff-run SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. At 12 threads on a machine of 15 cores and 47 GB, runs/051 took 29 minutes to the tree, 18 minutes of
 global routing, 1 h 22 min of detailed routing (28.8 GB), 49 and 53 minutes for the two rounds of the repair stage
-(33.6 GB, most of each in its detailed route), 7 minutes for the final stage, 38 minutes for the sign-off run and
-about 25 minutes for our own checks, so about 5 hours in all. A machine for the block needs at least 40 GB.
+(33.6 GB, most of each in its detailed route), 7 minutes for the final stage, 38 minutes for the sign-off run (with `make views`
+and the release run beside it) and 11 minutes for our own checks, 4 h 48 min in all. A machine for the block needs at least 40 GB.
 `tests/cases/targets_bad/run.sh` shows each own check failing on a bad input; it needs the routed database.
 `scripts/fit_rc.tcl` fits `flow/layer_rc.tcl` to a routed database.
 
