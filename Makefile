@@ -213,18 +213,41 @@ clean:
 	rm -rf $(WORK_HOME) $(BUILD)/platform $(STAMPS) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/signoff
 
 # Continuous integration: the model's tests, the function checks, the flow through placement with
-# its checks, and the four-state reset simulation. Any failure stops make before the summary line.
+# its checks, and the four-state reset simulation. The function checks and the reset simulation run
+# beside the flow (they share none of its files), and the two checks of the placed design run side by
+# side; each side step writes to a log of its own under build/ci, printed when it ends. Every step
+# runs whatever the others gave; the last line names the steps that failed, and then make fails.
 CI_STEPS := 7
+CI_LOGS := $(BUILD)/ci
+# Once the placed design is built, the steps that read it take it as it is (-o), so that two makes
+# side by side never rewrite the same stage hash.
+CI_PLACED := -o $(RESULTS)/3_place.odb
 
 .PHONY: ci function floorplan-bad reset-x
 
 ci:
-	/usr/bin/python3 -m pytest -q tests/test_model.py
-	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory floorplan-bad
-	$(MAKE) --no-print-directory reset-x
-	@echo "ci: $(CI_STEPS) passed, 0 failed"
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@failed=""; \
+	/usr/bin/python3 -m pytest -q tests/test_model.py || failed="$$failed pytest"; \
+	$(MAKE) --no-print-directory function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory reset-x > $(CI_LOGS)/reset-x.log 2>&1 & reset=$$!; \
+	if $(MAKE) --no-print-directory place; then \
+	  $(MAKE) --no-print-directory $(CI_PLACED) early > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
+	  $(MAKE) --no-print-directory $(CI_PLACED) check-floorplan || failed="$$failed check-floorplan"; \
+	  $(MAKE) --no-print-directory $(CI_PLACED) floorplan-bad || failed="$$failed floorplan-bad"; \
+	  wait $$early || failed="$$failed early"; \
+	  echo "== early (beside the floorplan checks)"; cat $(CI_LOGS)/early.log; \
+	else \
+	  failed="$$failed place check-floorplan early floorplan-bad"; \
+	fi; \
+	wait $$function || failed="$$failed function"; \
+	echo "== function (beside the flow)"; cat $(CI_LOGS)/function.log; \
+	wait $$reset || failed="$$failed reset-x"; \
+	echo "== reset-x (beside the flow)"; cat $(CI_LOGS)/reset-x.log; \
+	if [ -n "$$failed" ]; then \
+	  echo "ci: failed:$$failed"; exit 1; \
+	fi; \
+	echo "ci: $(CI_STEPS) passed, 0 failed"
 
 function:
 	signoff run signoff/lookup_engine.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff-function

@@ -119,6 +119,10 @@ The test command is `.ci/run`. It installs the Debian packages it needs and runs
 - `signoff run --early` on the placed database,
 - `scripts/sim_reset_x.sh`, the four-state reset simulation in Icarus.
 
+The function checks and the reset simulation run beside the flow, and `signoff run --early` beside the floorplan
+checks, each into a log of its own under `build/ci` that is printed when it ends. Every step runs whatever the others
+gave, and the last line is `ci: 7 passed, 0 failed` or names the steps that failed.
+
 `make signoff` rebuilds every result from a clean start: the flow stages `synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `fill`, `eco` (the repair on the routed database, with extraction in a session of its own) and `final`, each
 rerunning only when the content of its inputs changes, then `make signoff-run`, which runs
