@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/wire_rc.tcl $(wildcard flow/layer_rc.tcl
 	flow/post_floorplan.tcl flow/check_supply.tcl flow/checks.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/pre_resize.tcl flow/post_resize.tcl flow/post_place.tcl flow/checks.tcl
 CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/clock_sizes.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/cts_repair.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
-GRT_INPUTS := flow/config.mk flow/pre_grt.tcl flow/edge_strips.tcl flow/post_grt.tcl flow/checks.tcl
+GRT_INPUTS := flow/config.mk flow/pre_grt.tcl flow/post_grt.tcl flow/checks.tcl
 ROUTE_INPUTS := flow/config.mk
 # Filler cells of every flavour: the filler placer wants a filler of each
 # flavour that the rows hold (DPL-0050: no fillers found for RVTN).

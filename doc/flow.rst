@@ -146,11 +146,6 @@ share, and every check in it fails the stage with an ``FLW`` error.
    * - ``pre_grt.tcl``, ``post_grt.tcl``
      - ``PRE_GLOBAL_ROUTE_TCL``, ``POST_GLOBAL_ROUTE_TCL``
      - the margins of global routing, then SLVT share, placement, supplies and constraints
-   * - ``edge_strips.tcl``
-     - sourced by ``pre_grt.tcl``
-     - routing obstructions in the 4.32 um strips between the core and the die edge, on the layers that run along each
-       edge (M2, M4 and M6 north and south, M3, M5 and M7 west and east), so that no signal runs along the edge where
-       the estimate overstates its capacitance (Layer RC); it stops if a pin lies on an obstructed layer in its strip
    * - ``eco_extract.tcl``
      - run by the Makefile
      - the round's input extracted with the platform's rules (``5_4_eco.spef`` from ``5_3_fillcell.odb``, then
@@ -321,16 +316,23 @@ WNS before extraction against signoff  within 25 ps        +12.9 ps against +6.2
 On runs/051 the per-layer figures are M2 +0.3%, M3 +0.5%, M4 +0.9%, M5 +0.6%, M6 +1.9% and M7 +0.6%. The six paths over 5% end at
 ``u_intake.request_mask`` and are estimated at 365 to 367 ps against 347 to 350 ps extracted; the next four of that
 register lie between 4.86% and 4.96%. The check's estimate also warned of one missing route to a pin
-(``EST-0026``, the ``SE`` pin of ``u_context_store.item_kind[421]``); its cause was not looked into.
+(``EST-0026``, the ``SE`` pin of ``u_context_store.item_kind[421]``). On the databases of runs/051 that flop is
+``SDFHx1_ASAP7_75t_L`` through the fill and ``SDFHx2_ASAP7_75t_R`` in the final database: the repair stage resized it,
+its ``SE`` pin moved 54 nm west, and the net's stored global route changed from 141 to 154 guides. The detailed route
+wired the pin (no router or deck violation, LVS passes); only the estimate misses it. ``SE`` is held by the functional
+mode's case analysis, so none of the 200 paths passes that pin.
 
-Edge strips. Wires that run along the strip between the core and the die edge extract well under the estimate: in
-runs/047 the 64 um port net of ``hreq_valid`` on the M4 track next to the north edge had 6.86 fF against 11.96 fF
-estimated, and the paths over 5% started there. On the routed database of runs/051, 1,340 nets had a segment inside
-the strips: 4.7 mm on M2, 6.0 mm on M4 and 1.8 mm on M6, besides the pin stubs on M5. ``flow/edge_strips.tcl``
-obstructs, before the global route, the layers that run along each edge in its strip. A global route with it, at 3
-threads from the tree database of runs/051, had no overflow and 798,879 um of wire against 794,854 um. It came into the
-flow after release 1.0 and has not yet been through a detailed route, so the correlation figures above are without it.
-
+Edge strips (taken out again). Wires that run along the strip between the core and the die edge extract well under the
+estimate: in runs/047 the 64 um port net of ``hreq_valid`` on the M4 track next to the north edge had 6.86 fF against
+11.96 fF estimated, and the paths over 5% started there. On the routed database of runs/051, 1,340 nets had a segment
+inside the strips: 4.7 mm on M2, 6.0 mm on M4 and 1.8 mm on M6, besides the pin stubs on M5. Commit b945945 obstructed,
+before the global route, the layers that run along each edge in its whole strip. Its global route had no overflow
+(798,879 um of wire against 794,854 um), but its detailed route did not converge (runs/052): the violations stayed at
+217 from the 13th to the 16th iteration and stood at 241 after the 19th, and every one of them lay in the strips or at
+the core edge, where the port nets reach their pins. A
+pin is 0.192 um of M5 (M4 on the west and east edges) at the die edge, and the router reaches it with a via from the
+layer above or below, which the obstruction covers, or runs up on the pin's own track, which beside a supply strap's
+end breaks the spacing to it. The obstructions are out of the flow again, so the flow is that of release 1.0.
 Hand-off views
 --------------
 

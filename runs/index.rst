@@ -39,6 +39,8 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 051      release run, global route               global rte   +10.6       0.0          +4.9       0         -      -
 051      release run, eco round 2 (estimated)    route        +6.4        -            +3.1       -         0      -
 051      release run, sign-off                   final        +6.2        0.0          +2.5       -         0      -
+052      edge strips, global route               global rte   +12.1       -            +5.0       0         -      -
+052      edge strips, detailed route (stopped)   route        -           -            -          -         241    -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -72,3 +74,4 @@ The records
 - 049: Two repair rounds, and a full run from a clean clone
 - 050: Twelve threads, and the clean run again
 - 051: The clean run of release 1.0
+- 052: Edge strips through the detailed route

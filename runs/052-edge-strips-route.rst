@@ -1,0 +1,101 @@
+Edge strips through the detailed route
+======================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit b9d9241 (the flow of release 1.0 with the routing
+obstructions of ``flow/edge_strips.tcl``, commit b945945), ``build/`` linked to an empty folder, at 12 threads, started
+at 00:09 on the machine of record 051. ``.ci/run`` of commit 7885fcc ran beside it from 00:13 to 00:34, through its
+synthesis and placement. The run was stopped in its detailed route, which did not converge.
+
+Stages
+------
+
+============================  ============  ===========  ========================================================
+stage                         time          peak memory  result
+============================  ============  ===========  ========================================================
+synthesis                     3 min 40 s    1.0 GB       database identical to record 051's
+floorplan                     2 min 20 s    1.0 GB       database identical to record 051's
+placement                     13 min 54 s   2.3 GB       database identical to record 051's
+clock tree and its repair     9 min 10 s    1.3 GB       ``4_1_cts.odb`` identical to record 051's; after its
+                                                         repair +19.2 ps setup, +7.8 ps hold, 444 hold buffers
+global route and its repair   13 min 23 s   3.7 GB       798,879 um, no overflow; +12.1 ps, +5.0 ps; 26 hold
+                                                         buffers for 23 endpoints
+detailed route                stopped       29.0 GB      in its 20th iteration after 1 h 25 min, 241 violations
+============================  ============  ===========  ========================================================
+
+The databases of synthesis, floorplan, placement and the tree step carry the same hash in the ORFS logs of both runs
+(``sha1sum .odb`` in each log's closing table: ``2eaf05c8...`` for ``1_synth``, ``3373c64f...`` for ``3_5_place_dp``,
+``0ba03d10...`` for ``4_1_cts``), so these stages repeat exactly at 12 threads, with CI beside them or not. The global
+route with the edge strips gave the figures of the trial in record 051 (798,879 um, +12.1 ps and +5.0 ps), which ran at
+3 threads. Its repair inserted 26 hold buffers on 23 endpoints, against 642 on 423 endpoints in record 051; where the
+difference comes from was not looked into, since the run did not reach the repair stage.
+
+Detailed route
+--------------
+
+The violations after each iteration::
+
+    0th 25959, 1st 5208, 2nd 4019, 3rd 557, 4th 372, 5th 358, 6th 353, 7th 351, 8th 349, 9th 342,
+    10th 224, 11th 221, 12th 219, 13th 217, 14th 217, 15th 217, 16th 217, 17th 268, 18th 243, 19th 241
+
+Record 051 reached 0 after its 5th iteration (24,099, 4,073, 3,483, 145, 1, 0). The router's report after the 15th
+iteration (``5_route_drc.rpt-15.rpt``) lists 217 violations, sorted here by where they lie (within 0.3 um of the core
+edge counts as the edge):
+
+=====  =====  =====================  ======================  =====
+edge   layer  type                   between                 count
+=====  =====  =====================  ======================  =====
+north  M3     metal spacing          port net, VSS           3
+north  M4     short                  port net, obstruction   17
+north  M5     metal spacing          port net, VSS           33
+north  M5     short                  port net, VSS           15
+north  M6     short                  port net, obstruction   16
+south  M2     short                  port net, obstruction   1
+south  M3     metal spacing          port net, VSS           7
+south  M4     short                  port net, obstruction   20
+south  M5     metal spacing          port net, VDD or VSS    28
+south  M5     short                  port net, VSS           6
+south  M6     short                  port net, obstruction   18
+east   M3     short                  port net, obstruction   1
+east   M4     end of line, spacing   port net, macro         26
+east   M4     metal spacing, short   port net, VSS           13
+east   M5     short                  port net, obstruction   13
+=====  =====  =====================  ======================  =====
+
+None lies in the core. Two of them::
+
+    violation type: Short
+        srcs: obstruction:  obstruction:  obstruction:  net:rreq_data[32]
+        bbox = (39.7250, 0.5280) - (39.8090, 0.5520) on Layer M4
+    violation type: Metal Spacing
+        srcs: net:cpl_data[82] net:VSS
+        bbox = (163.8480, 170.5330) - (163.8600, 170.6630) on Layer M5
+
+Cause: every port pin is 0.024 x 0.192 um of M5 at the die edge on the north and south (M4 on the west and east), so it
+lies wholly inside its strip. The router reaches such a pin with a via to the layer above or below, whose enclosure the
+obstruction covers, or on the pin's own track all the way from the core; where a supply strap on M5 ends at the core
+edge on that track, the port net then breaks the spacing to the strap's end, since it has no layer to step aside on
+within the strip. On the east edge the scan ports come in on M4 beside ``u_item_buffer.lanes[3].memory``, which stands
+at the core edge, and had only M4 to pass it. The global route does not see either, since it routes in tiles of the
+strip without the pins' access.
+
+The run was stopped, and the obstructions were taken out of the flow again, so that ``make signoff`` on main runs the
+flow of release 1.0. This was the fourth attempt at the correlation miss, after the per-layer fit (record 045), the
+clock on its own layers (record 047) and a wire RC of its own for port nets (record 048).
+
+The estimate's missing route
+----------------------------
+
+The correlation check of record 051 warned ``EST-0026 Missing route to pin u_context_store.item_kind[421]$_SDFFE_PP0P_/SE``.
+A scratch script read the flop and its net on three databases of that run:
+
+==============  ========================  ======================  ======================
+database        cell                      ``SE`` pin, x (um)      guides of ``net13532``
+==============  ========================  ======================  ======================
+5_1_grt         ``SDFHx1_ASAP7_75t_L``    85.531 to 86.570        141
+5_3_fillcell    ``SDFHx1_ASAP7_75t_L``    85.531 to 86.570        141
+6_final         ``SDFHx2_ASAP7_75t_R``    85.477 to 86.516        154
+==============  ========================  ======================  ======================
+
+The repair stage resized the flop, its pin moved 54 nm west, and the net got a new global route. The detailed route
+wired the pin (0 router and deck violations, LVS passes in record 051); the estimate alone misses it. ``SE`` is held by
+the functional mode's case analysis, so no timed path of the check passes it.

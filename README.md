@@ -37,11 +37,13 @@ but one of our own targets, the correlation of estimate and extraction, is misse
   sides and chains pass, and all 16 chains shift on the final netlist; the correlation check fails (6 of the 200 worst
   setup paths over 5%), so `make signoff` ended with `signoff: failed: check_correlation.tcl`.
 - `make views` on its final database built every view and read each back (runs/051), and the pictures are drawn from it.
-- Commit b945945, after the release, adds routing obstructions in the strips between the core and the die edge,
-  against the cause of the correlation miss. It has been run to the global route only (no overflow), so `make signoff`
-  on main now runs a flow that has not yet been signed off; release 1.0 is reproduced from 44cd05b.
-- `.ci/run` on a clean clone of b945945 with an empty HOME passed (`ci: 7 passed, 0 failed`) in 29 minutes; the
-  commits after it change documents and records only.
+- Commit b945945, after the release, added routing obstructions in the strips between the core and the die edge,
+  against the cause of the correlation miss. runs/052 took it from a clean clone through the detailed route, which did
+  not converge (241 violations after the 19th iteration, every one at the port pins in the strips or at the core edge),
+  and was stopped. The obstructions are out of the flow again, so `make signoff` on main runs the flow of release 1.0;
+  main differs from 44cd05b in documents, records and the CI recipe.
+- `.ci/run` on a clean clone of 7885fcc with an empty HOME passed (`ci: 7 passed, 0 failed`) in 21 minutes, with
+  runs/052 beside it; the function checks and the reset simulation now run beside the flow.
 
 The table gives the figures of runs/051 (commit 44cd05b).
 
@@ -92,15 +94,18 @@ What is open:
   `flow/layer_rc.tcl` (from runs/045), the clock routed on its own layers with its own estimate (runs/047), a wire RC of
   its own for port nets, which took the paths of runs/047 to none over 5% (largest 4.36%) on that database outside the
   flow but cannot enter it, since the global route stage's repair estimates inside ORFS with no hook between its
-  estimate and its repair, and now the edge strips of commit b945945, which keep signal wires off the edge tracks and
-  await a full run. The item is in `signoff/pending` with this figure and cause.
+  estimate and its repair, and the edge strips (runs/052), obstructions that kept signal wires off the edge tracks but
+  also covered the access to the port pins, so that the detailed route did not converge. The item is in
+  `signoff/pending` with this figure and cause.
 - The skew aim of 60 ps is missed (78.6 ps extracted at SS in runs/051, limit 80), and the macro clock buffers are not
   balanced with the clusters (review C1).
 - The timing models read the inputs 29 to 48 ps better for setup and 14 to 33 ps better for hold than flat timing
   (runs/051), because `write_timing_model` leaves out the derates of the constraints (a probe on the tree database of
   runs/050). The integration notes give the margin a parent must keep; the models themselves still carry no derate.
 - The detailed router does not repeat at 12 threads: runs/051 left 24,099 violations after the first iteration where
-  runs/050, from the same flow and database, left 24,434, so each run's routed figures are its own.
+  runs/050, from the same flow and database, left 24,434, so each run's routed figures are its own. The stages up to
+  the tree do repeat: runs/052 wrote the same synthesis, floorplan, placement and tree databases as runs/051, by the
+  hash that ORFS logs for each.
 
 RTL freeze: the RTL is frozen at commit 36ff547, and the outline is in the locked limits. From here on an RTL change needs a
 reason from a report, a review or a failing test.
