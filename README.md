@@ -42,8 +42,9 @@ but one of our own targets, the correlation of estimate and extraction, is misse
   not converge (241 violations after the 19th iteration, every one at the port pins in the strips or at the core edge),
   and was stopped. The obstructions are out of the flow again, so `make signoff` on main runs the flow of release 1.0;
   main differs from 44cd05b in documents, records and the CI recipe.
-- `.ci/run` on a clean clone of 7885fcc with an empty HOME passed (`ci: 7 passed, 0 failed`) in 21 minutes, with
-  runs/052 beside it; the function checks and the reset simulation now run beside the flow.
+- `.ci/run` on clean clones with an empty HOME passed (`ci: 7 passed, 0 failed`): of 7885fcc in 21 min 17 s, with
+  runs/052 beside it, and of 7d6b5b2, whose flow and checks are those of the commits after it, in 20 min 42 s, with a
+  detailed route beside it (29 minutes before, when its steps ran one after another).
 
 The table gives the figures of runs/051 (commit 44cd05b).
 
