@@ -332,7 +332,10 @@ before the global route, the layers that run along each edge in its whole strip.
 the core edge, where the port nets reach their pins. A
 pin is 0.192 um of M5 (M4 on the west and east edges) at the die edge, and the router reaches it with a via from the
 layer above or below, which the obstruction covers, or runs up on the pin's own track, which beside a supply strap's
-end breaks the spacing to it. The obstructions are out of the flow again, so the flow is that of release 1.0.
+end breaks the spacing to it. A probe with a band of 0.5 um along the die edge left open routed to one violation,
+but the long wires moved into that band, and on its routed database 25 of the 200 paths were over 5% (other paths,
+the estimate optimistic), against 4 on the routed database of runs/051. The obstructions are out of the flow again, so
+the flow is that of release 1.0.
 Hand-off views
 --------------
 

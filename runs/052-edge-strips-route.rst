@@ -82,6 +82,52 @@ The run was stopped, and the obstructions were taken out of the flow again, so t
 flow of release 1.0. This was the fourth attempt at the correlation miss, after the per-layer fit (record 045), the
 clock on its own layers (record 047) and a wire RC of its own for port nets (record 048).
 
+An outer band left open
+-----------------------
+
+A probe in the same clone, not committed to the flow: the obstructions of ``flow/edge_strips.tcl`` made to stop 0.5 um
+short of the die edge, so that the band along the edge (the pins' 0.192 um and a jog) stays open on every layer. From
+this run's tree database at 12 threads (``make route`` after the script's edit, with CI beside it for its first 20
+minutes):
+
+====================================  ===============================  ===============================
+figure                                record 051 (no obstructions)     outer band open
+====================================  ===============================  ===============================
+global route                          794,854 um, no overflow          798,095 um, no overflow
+its repair                            +10.6 ps, +4.9 ps, 642 hold      +10.1 ps, +3.5 ps, 745 hold
+                                      buffers on 423 endpoints         buffers on 443 endpoints
+detailed route                        0 after the 5th iteration        1 after the 60th (1 h 24 min,
+                                                                       29.4 GB)
+nets with a segment in the strips     1,340                            767
+wire in the strips, M2 / M4 / M6      4.7 / 6.0 / 1.8 mm               1.0 / 1.0 / 0.5 mm
+correlation on ``5_2_route.odb``      4 of 200 over 5% (largest        25 of 200 over 5% (largest
+                                      5.28%, mean -0.07%)              6.70%, mean -0.99%)
+per layer                             +0.2% to +2.1%                   -0.6% to +0.5%
+====================================  ===============================  ===============================
+
+Both correlation columns are ``scripts/check_correlation.tcl`` run on the routed database before the repair stage
+(``CORRELATION_ODB``), the first on record 051's, so that the two compare at the same step. The violation left was::
+
+    violation type: Short
+        srcs: net:rreq_data[102] net:VSS
+        bbox = (107.2440, 4.3030) - (107.2620, 4.3370) on Layer M3
+
+a port net on M3 at the core edge beside the supply, where it had no layer to step aside on. The long wires along the
+edges did not go away but moved into the open band: every horizontal run of more than 2 um in the strips lay within
+0.5 um of the die edge (M2 994 um, M4 824 um, M6 541 um). The ten paths furthest out were no longer the ones into
+``u_intake.request_mask`` but paths into ``u_context_store.pending`` with the estimate optimistic (-5.28% to -6.70%);
+why these moved was not looked into. Obstructing the strips therefore moves the miss about rather than
+curing it, and neither variant went into the flow.
+
+Next
+----
+
+Shorten the port net itself. On the final database of record 051 the pin of ``hreq_valid`` lies at x = 5.66 um on the
+north edge, and the input buffer that the placer put beside its two loads at (56.16, 160.92) um, so the 64 um net
+runs from the pin along the edge. A pin placed over the logic that it feeds, or its buffer held beside the pin, would
+leave little wire in the strip for the estimate to overstate. Either needs a full run, from the floorplan or the
+placement on.
+
 The estimate's missing route
 ----------------------------
 

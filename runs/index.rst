@@ -41,6 +41,8 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 051      release run, sign-off                   final        +6.2        0.0          +2.5       -         0      -
 052      edge strips, global route               global rte   +12.1       -            +5.0       0         -      -
 052      edge strips, detailed route (stopped)   route        -           -            -          -         241    -
+052      outer band open, global route (probe)   global rte   +10.1       -            +3.5       0         -      -
+052      outer band open, detailed route         route        -           -            -          -         1      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable

@@ -96,8 +96,10 @@ What is open:
   its own for port nets, which took the paths of runs/047 to none over 5% (largest 4.36%) on that database outside the
   flow but cannot enter it, since the global route stage's repair estimates inside ORFS with no hook between its
   estimate and its repair, and the edge strips (runs/052), obstructions that kept signal wires off the edge tracks but
-  also covered the access to the port pins, so that the detailed route did not converge. The item is in
-  `signoff/pending` with this figure and cause.
+  also covered the access to the port pins, so that the detailed route did not converge. A probe that left a band of
+  0.5 um along the die edge open routed to one violation, but the long wires moved into the band and 25 of the 200
+  paths were over 5% on its routed database, against 4 on that of runs/051. The next step is a shorter port net: the
+  pin of `hreq_valid` lies 64 um from its input buffer. The item is in `signoff/pending` with this figure and cause.
 - The skew aim of 60 ps is missed (78.6 ps extracted at SS in runs/051, limit 80), and the macro clock buffers are not
   balanced with the clusters (review C1).
 - The timing models read the inputs 29 to 48 ps better for setup and 14 to 33 ps better for hold than flat timing
