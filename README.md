@@ -129,7 +129,9 @@ The test command is `.ci/run`. It installs the Debian packages it needs and runs
 
 The function checks and the reset simulation run beside the flow, and `signoff run --early` beside the floorplan
 checks, each into a log of its own under `build/ci` that is printed when it ends. Every step runs whatever the others
-gave, and the last line is `ci: 7 passed, 0 failed` or names the steps that failed.
+gave, and the last line is `ci: 7 passed, 0 failed` or names the steps that failed. On a scratch clone of 7a36895 with
+a model test that fails and a synthesis hook that stops, it ended `ci: failed: pytest place check-floorplan early
+floorplan-bad` after the function checks and the reset simulation had run, and make failed.
 
 `make signoff` rebuilds every result from a clean start: the flow stages `synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `fill`, `eco` (the repair on the routed database, with extraction in a session of its own) and `final`, each
