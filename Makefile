@@ -22,9 +22,9 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 PLATFORM_INPUTS := flow/setup_platform.sh $(FLOW_HOME)/platforms/asap7/config.mk
 YOSYS_INPUTS := $(RTL) flow/config.mk
 SYNTH_INPUTS := $(wildcard constraints/*.sdc) flow/post_synth.tcl flow/scan_swap.tcl flow/checks.tcl
-FLOORPLAN_INPUTS := flow/config.mk flow/wire_rc.tcl $(wildcard flow/layer_rc.tcl) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/wire_rc.tcl $(wildcard flow/layer_rc.tcl) flow/floorplan.tcl flow/pins.tcl flow/pin_targets.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl flow/check_supply.tcl flow/checks.tcl
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/pre_resize.tcl flow/post_resize.tcl flow/post_place.tcl flow/checks.tcl
+PLACE_INPUTS := flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/pre_resize.tcl flow/post_resize.tcl flow/post_place.tcl flow/checks.tcl
 CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/clock_sizes.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/cts_repair.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS := flow/config.mk flow/pre_grt.tcl flow/post_grt.tcl flow/checks.tcl
 ROUTE_INPUTS := flow/config.mk
@@ -149,6 +149,16 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# Pin targets
+# The mean position of the logic behind each link pin, from a placed database,
+# which flow/pins.tcl orders the pins by. Written into flow/ and committed.
+PIN_TARGETS_ODB := $(RESULTS)/3_place.odb
+PIN_TARGETS_RUN := this build
+.PHONY: pin-targets
+pin-targets:
+	PIN_TARGETS_ODB=$(abspath $(PIN_TARGETS_ODB)) PIN_TARGETS_RUN="$(PIN_TARGETS_RUN)" PIN_TARGETS_OUT=$(abspath flow/pin_targets.tcl) \
+		openroad -exit -no_init -threads 2 scripts/write_pin_targets.tcl
 
 # Everything CI runs of the flow
 .PHONY: ci-flow check-floorplan early

@@ -331,6 +331,30 @@ east   ``rst_n``, ``scan_*``, ``test_mode``              35    M4     4 um of 15
 Both layers have a 48 nm pitch, and we allow two tracks per pin. The widest half edge is ``cpl_*`` (515 pins, 49 um of
 126 um).
 
+Within its half edge, each link pin is placed where the logic behind it sits. ``scripts/write_pin_targets.tcl`` reads a
+placed database and records, for every pin of the host, transport and ring links, the mean position along its edge of the
+logic that the pin meets first: the loads of an input and the driver of an output, found through buffers and inverters.
+``flow/pins.tcl`` sorts the pins of each half edge by these targets and places each as near its target as three tracks
+(144 nm) between neighbours allow. The targets in ``flow/pin_targets.tcl`` come from the placement of runs/051 (``make
+pin-targets``), whose pins were spread in bus order, so a handshake pin sat at the end of its bus, away from the logic it
+drives. The pin of ``hreq_valid``, for example, was at x = 5.66 um, and its logic at about 56 um. ``clk`` keeps the middle of
+the north edge. The reset and test pins on the east edge keep their even spread, because the scan chains are stitched by
+location and have no fixed first register.
+
+After global placement, ``flow/port_cells.tcl`` moves each port buffer into the row next to its pin, and detailed placement
+legalizes it there. The port net is then about a micron long, and a long wire, where one remains, runs from the buffer to
+the logic inside the core, where the estimate's per-layer fit holds. In runs/051 the placer had put the buffer of
+``hreq_valid`` beside its two loads, so its port net ran 64 um along the die edge, where extraction found 0.107 fF/um against
+the estimate's 0.186. That net alone set the six of the 200 worst setup paths that missed the 5% correlation target.
+187 of the 1,661 port nets of runs/051's final database reach a cell pin more than 20 um from their port (``scripts/port_nets.tcl``).
+
+The targets follow one placement and the next placement follows the pins, so they are written again only when the
+netlist or the floorplan changes, and committed with the name of the run they came from. The pins change the parent's view
+but not its budgets: the abstract LEF of each release gives the positions, and the port constraints stay as they are. A pin
+that moves toward its register shortens the input path, so input hold at FF (+2.5 ps in runs/051, ``rsp_tid[7]`` into
+``u_response_ingress.port_group[12]``) can only fall, and the hold repair after the tree covers port inputs like any other
+path.
+
 Power grid and routing
 ^^^^^^^^^^^^^^^^^^^^^^
 

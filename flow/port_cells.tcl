@@ -1,0 +1,53 @@
+# Port buffers beside their pins
+#
+# Global placement puts each port buffer between its pin and its logic, often
+# beside the logic, so the port net ran along the die edge (64 um for
+# hreq_valid in runs/051), where extraction finds far less coupling than the
+# estimate. Each port's buffer is moved to the row next to its pin instead;
+# the long wire, if any, is then an inside net from the buffer to the logic.
+# Detailed placement legalizes them.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    } else {
+      return NULL
+    }
+  }
+  if {[llength $cells] != 1} {
+    return NULL
+  }
+  return [lindex $cells 0]
+}
+
+set moved 0
+set skipped {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+  set buffer [port_buffer $bterm]
+  if {$buffer eq "NULL"} {
+    lappend skipped [$bterm getName]
+    continue
+  }
+  if {[$buffer getPlacementStatus] in {FIRM LOCKED COVER}} continue
+
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $row_height / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+  $buffer setLocation $x $y
+  incr moved
+}
+utl::info FLW 960 "$moved port buffers moved beside their pins, [llength $skipped] ports without a buffer of their own."
+if {[llength $skipped]} {
+  utl::info FLW 961 "ports without a buffer of their own: [lrange $skipped 0 19]"
+}

@@ -1,0 +1,4 @@
+# After global placement
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] port_cells.tcl]
