@@ -43,6 +43,7 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 052      edge strips, detailed route (stopped)   route        -           -            -          -         241    -
 052      outer band open, global route (probe)   global rte   +10.1       -            +3.5       0         -      -
 052      outer band open, detailed route         route        -           -            -          -         1      -
+053      global route hold buffers (no run)      global rte   -           -            -          -         -      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -77,3 +78,4 @@ The records
 - 050: Twelve threads, and the clean run again
 - 051: The clean run of release 1.0
 - 052: Edge strips through the detailed route
+- 053: Repeatability, and the hold buffers of the global route
