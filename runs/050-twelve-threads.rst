@@ -14,14 +14,16 @@ detailed route                   50 to 62 min in all                    46 min f
 ===============================  =====================================  ==========================================
 
 At that rate a clean ``make signoff`` would have taken about 7 hours, longer than a working day, so the flow now
-runs at 12 threads (``NUM_CORES = 12`` in ``flow/config.mk``, commit f9426f8). Runs repeat exactly only at a fixed
-thread count, so runs from this commit on differ from record 049 after the global route.
+runs at 12 threads (``NUM_CORES = 12`` in ``flow/config.mk``, commit f9426f8). We expected runs at 12 threads to differ
+from record 049 after the global route. They did not. runs/051 and a clean run of eaf2a66, both at 12 threads, gave
+record 049's repair figures, and this run is the one that differs (record 053).
 
 The run
 -------
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit f9426f8, ``build/`` on an empty folder, started at
-14:03. The global route repeated record 048 (794,854 um, no overflow), in 16 min 29 s.
+14:03. The global route gave the wire length of record 048 (794,854 um, no overflow), in 16 min 29 s. The router
+prints that figure before the stage's repair, so it does not show that the repaired database matched.
 
 The detailed route took 1 h 18 min with a peak of 30.6 GB, its first iteration 20 min 52 s against 46 min at 6 threads.
 It ended with 0 violations::
@@ -40,6 +42,17 @@ The first repair round read and did::
 
 Its detailed route of those nets was running when the run was stopped to give CI the machine, so the second round,
 the final stage, the sign-off run and our own checks of this commit are not made. CI passed on commit f9426f8 (``ci: 7 passed, 0 failed``) in about 25 minutes with this run beside it on the machine.
+
+Repeatability
+-------------
+
+This run did not repeat. Its detailed route left 24,434 violations after the first iteration where runs/051 and a
+clean run of eaf2a66 left 24,099, and its first repair round read -30.1 ps, -4.7 ps and 112 slew violations where
+they and record 049 read -36.8 ps, -4.6 ps and 79. Its commit differs from release 1.0 in documents only, and the
+first iteration's CPU time (3 h 55 min in 20 min 52 s) shows that it ran at 12 threads. It did differ in its machine,
+an earlier one than that of runs/051, and in the jobs beside it, CI of this commit and the timing model probe on its
+tree database. No stage hash was recorded and none of its files survive, so which of the two made the difference, and
+at which step, is not known (record 053).
 
 Next
 ----
