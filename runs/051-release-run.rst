@@ -23,10 +23,12 @@ fill                                36 s            1.0 GB
 final stage and GDS                 7 min           3.3 GB
 ==================================  ==============  ===========  ===============================================
 
-The global route repeated records 048 and 050 exactly (794,854 um). The detailed route did not repeat record 050, though
-the flow, the database it started from and the thread count were the same: its first iteration left 24,099 violations
-against 24,434 and took 26 min 56 s against 20 min 52 s. The detailed router at 12 threads therefore does not repeat
-from run to run, and the figures from here on are this run's own.
+The global route gave the wire length of records 048 and 050 (794,854 um, printed before its repair). The detailed
+route did not repeat record 050, from the same flow at the same thread count. Its first iteration left 24,099
+violations against 24,434 and took 26 min 56 s against 20 min 52 s. It is record 050 that differs. The first repair
+round below read what record 049 had read at 6 threads, and a clean run of eaf2a66 at 12 threads later repeated this
+run exactly, through the violations of every routing iteration and the figures of the first repair round (record
+053).
 
 The repair stage read and did::
 
@@ -171,5 +173,4 @@ have fitted in memory. It went into the flow after release 1.0 (commit b945945),
 Next
 ----
 
-A clean ``make signoff`` of the flow with the edge strips, judged on the correlation check, with the detailed route's
-run-to-run spread at 12 threads in mind.
+A clean ``make signoff`` of the flow with the edge strips, judged on the correlation check.
