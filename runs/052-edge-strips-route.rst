@@ -26,8 +26,8 @@ The databases of synthesis, floorplan, placement and the tree step carry the sam
 (``sha1sum .odb`` in each log's closing table: ``2eaf05c8...`` for ``1_synth``, ``3373c64f...`` for ``3_5_place_dp``,
 ``0ba03d10...`` for ``4_1_cts``), so these stages repeat exactly at 12 threads, with CI beside them or not. The global
 route with the edge strips gave the figures of the trial in record 051 (798,879 um, +12.1 ps and +5.0 ps), which ran at
-3 threads, but not its database (``ea3532a1...`` against ``50bc0bd2...`` for ``5_1_grt``), and what differs between the
-two was not looked into. Its repair inserted 26 hold buffers on 23 endpoints, against 642 on 423 endpoints in record 051; where the
+3 threads from flow files that differ from these in a comment only, but not its database (``ea3532a1...`` against
+``50bc0bd2...`` for ``5_1_grt``). What differs between the two databases was not looked into. Its repair inserted 26 hold buffers on 23 endpoints, against 642 on 423 endpoints in record 051; where the
 difference comes from was not looked into, since the run did not reach the repair stage.
 
 Detailed route
