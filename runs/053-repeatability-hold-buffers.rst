@@ -11,9 +11,9 @@ Which run did not repeat
 Record 051 and the README concluded from the difference between runs/050 and runs/051 in the detailed route that the
 detailed router does not repeat at 12 threads. A clean run of eaf2a66 from a fresh clone at 12 threads has since
 repeated runs/051 exactly. Its flow is that of release 1.0 (44cd05b). It gave the same stage hashes through the
-global route (``2eaf05c8`` for synthesis, ``3373c64f`` for placement and ``0ba03d10`` for the tree, the hashes in the
-ORFS logs of runs/051 and runs/052), the same violations after each iteration of the detailed route and the same
-repair figures. Its files are not on this machine, so only the figures below are known of it.
+tree (``2eaf05c8`` for synthesis, ``3373c64f`` for placement and ``0ba03d10`` for the tree, the hashes in the ORFS
+logs of runs/051 and runs/052), the same violations after each iteration of the detailed route and the same figures
+of the first repair round. Its files are not on this machine, so only the figures below are known of it.
 
 ====================  =======  =======  =============================  ==========================  ==========================
 run                   commit   threads  detailed route, violations     repair round 1, before:     repair round 1, after
@@ -117,7 +117,7 @@ route differs in about 20 of its 120 guides between the runs. In runs/051 and th
 leaves leaves the trunk on M6 at y = 55.6 um (57.3 um in the probe), 10 um north of the driver at (200.8, 45.4) um,
 and comes back south on M5 near x = 207.8 um. In runs/052 it turns south on the driver's own row (M6 at y = 45.9 um).
 About 30 um more wire ahead of the southern leaves, at almost the same capacitance, adds 22 to 25 ps at FF and moves
-the whole bus together. The margin plays no part: at 0, 5 or 10 ps runs/051 would have buffered the same 292 southern
+the whole bus together. The margin plays no part. At 0, 5 or 10 ps runs/051 would have buffered the same 292 southern
 port registers, which were all under 0, and runs/052 0, 2 or 76. The tree stage's estimate reads the net like
 runs/052's route (34.5 ps), and after its repair the bus stood at +7.8 ps or more.
 
