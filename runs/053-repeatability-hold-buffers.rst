@@ -118,7 +118,7 @@ leaves leaves the trunk on M6 at y = 55.6 um (57.3 um in the probe), 10 um north
 and comes back south on M5 near x = 207.8 um. In runs/052 it turns south on the driver's own row (M6 at y = 45.9 um).
 About 30 um more wire ahead of the southern leaves, at almost the same capacitance, adds 22 to 25 ps at FF and moves
 the whole bus together. Between runs/052 and runs/051 the capture clock of the southern registers moved by 21.8 ps on
-average and the wire of this net to leaf 59 by 22.1 ps, so the rest of the clock path did not move. The margin plays no part. At 0, 5 or 10 ps runs/051 would have buffered the same 292 southern
+average and the wire of this net to leaf 59 by 22.1 ps, so the rest of the clock path hardly moved. The margin plays no part. At 0, 5 or 10 ps runs/051 would have buffered the same 292 southern
 port registers, which were all under 0, and runs/052 0, 2 or 76. The tree stage's estimate reads the net like
 runs/052's route (34.5 ps), and after its repair the bus stood at +7.8 ps or more.
 
