@@ -177,8 +177,8 @@ A block sets the following in its ``flow/config.mk``. The rest is the platform's
 setting                                   this block
 ========================================  ==========================================================================
 design and threads                        top from ``design.json``, ``NUM_CORES = 12`` (runs up to runs/049 used 6;
-                                          the stages up to the global route repeat exactly at a fixed thread count,
-                                          the detailed route at 12 threads did not in runs/050 and 051)
+                                          runs/049 at 6 threads and runs/051 at 12 gave the same routed results,
+                                          and runs/050 did not repeat, for a cause not found, runs/053)
 flavours                                  ``ASAP7_USE_VT = LVT RVT SLVT``, LVT first because it gives the flops,
                                           ties and fillers
 macros                                    ``ADDITIONAL_LEFS`` and ``ADDITIONAL_LIBS`` of the three SRAMs
