@@ -262,39 +262,54 @@ reset-x:
 # GDS, abstract LEF, timing models at SS, TT and FF, netlists, SPEF and the
 # mode constraints of the final database, each read back once as a parent
 # would read it. VIEWS_RESULTS can name the results of another run, which are
-# only read.
+# only read. views-readback times other models (VIEWS_MODELS) against the flat
+# slack of the last make views, into VIEWS_READBACK.
 VIEWS := $(BUILD)/views
 VIEWS_RESULTS := $(RESULTS)
+VIEWS_MODELS := $(VIEWS)/lib
+VIEWS_READBACK := $(VIEWS)/readback
+VIEWS_CHECK_LOG := views_check
 VIEWS_CORNERS := SS TT FF
 VIEWS_THREADS := 3
+VIEWS_WORK := $(WORK_HOME)/objects/asap7/lookup_engine/base/views
 PYTHON_EXE ?= python3
-VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) run
+VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) \
+	VIEWS_WORK=$(VIEWS_WORK) run
 VIEWS_LOGS := $(WORK_HOME)/logs/asap7/lookup_engine/base
 
-.PHONY: views
+.PHONY: views views-readback
 
 views: | $(PLATFORM_DIR)/config.mk
 	@test -f $(VIEWS_RESULTS)/6_final.odb -a -f $(VIEWS_RESULTS)/6_final.gds \
 		|| { echo "views: no final database and GDS in $(VIEWS_RESULTS); run make signoff first" >&2; exit 1; }
-	rm -rf $(VIEWS) $(VIEWS_LOGS)/views_*.log
+	rm -rf $(VIEWS) $(VIEWS_WORK) $(VIEWS_LOGS)/views_*.log
 	mkdir -p $(VIEWS)/gds $(VIEWS)/sdc
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/gds/lookup_engine.gds
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS)/sdc/
 	$(VIEWS_RUN) RUN_SCRIPT=$(abspath scripts/views_layout.tcl) RUN_LOG_NAME_STEM=views_layout
 
 # One session a corner: with several corners loaded, the fast model gets the
-# slow clock to output.
+# slow clock to output. The arcs of each model then come from the flat slack.
 	for corner in $(VIEWS_CORNERS); do \
 		$(VIEWS_RUN) VIEWS_CORNER=$$corner RUN_SCRIPT=$(abspath scripts/views_timing.tcl) RUN_LOG_NAME_STEM=views_$$corner; \
+		$(PYTHON_EXE) scripts/views_arcs.py $(VIEWS_WORK)/lookup_engine_$$corner.lib \
+			$(VIEWS)/sdc/lookup_engine_func_$$corner.sdc $(VIEWS)/lib/lookup_engine_$$corner.arrival \
+			$(VIEWS)/readback/flat_$$corner.txt $(VIEWS)/lib | tee -a $(VIEWS_LOGS)/views_$$corner.log; \
 	done
 
 # Read-back
-	for corner in $(VIEWS_CORNERS); do \
-		$(VIEWS_RUN) VIEWS_CORNER=$$corner RUN_SCRIPT=$(abspath scripts/views_check.tcl) RUN_LOG_NAME_STEM=views_check_$$corner; \
-	done
+	$(MAKE) --no-print-directory views-readback
 	$(PYTHON_EXE) scripts/views_check.py $(VIEWS) lookup_engine | tee $(VIEWS_LOGS)/views_gds.log
 	grep -h '^views:' $(VIEWS_LOGS)/views_*.log > $(VIEWS)/readback.txt
 	@cat $(VIEWS)/readback.txt
+
+views-readback: | $(PLATFORM_DIR)/config.mk
+	@test -f $(VIEWS)/lef/lookup_engine.lef || { echo "views: no views in $(VIEWS); run make views first" >&2; exit 1; }
+	mkdir -p $(VIEWS_READBACK)
+	for corner in $(VIEWS_CORNERS); do \
+		$(VIEWS_RUN) VIEWS_CORNER=$$corner VIEWS_MODELS=$(abspath $(VIEWS_MODELS)) VIEWS_READBACK=$(abspath $(VIEWS_READBACK)) \
+			RUN_SCRIPT=$(abspath scripts/views_check.tcl) RUN_LOG_NAME_STEM=$(VIEWS_CHECK_LOG)_$$corner; \
+	done
 
 # Pictures
 # The routed layout and the clock tree of a run, drawn into doc/. The layout

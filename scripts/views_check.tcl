@@ -3,6 +3,8 @@
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
+set models $::env(VIEWS_MODELS)
+set readback $::env(VIEWS_READBACK)
 
 set ::failures 0
 proc fail {message} {
@@ -85,8 +87,19 @@ puts [format "views: %s LEF %s, %.3f x %.3f um, %d signal pins, %s" $corner $des
     [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}] \
     [dict size $pins] [join $supply ", "]]
 
-# Timing model
-read_liberty $views/lib/${design}_$corner.lib
+# Timing models
+# The late model serves setup and the early one hold. Models without an early
+# twin (release 1.0) are read alone, so their late arcs serve hold as well.
+set late $models/${design}_$corner.lib
+set early $models/${design}_${corner}_early.lib
+if {[file exists $early]} {
+    read_liberty -max $late
+    read_liberty -min $early
+    puts "views: $corner models [file tail $late] (max) and [file tail $early] (min) from $models"
+} else {
+    read_liberty $late
+    puts "views: $corner model [file tail $late] from $models, without an early model"
+}
 set cell [get_lib_cells -quiet ${design}_$corner/$design]
 if {$cell eq ""} {
     error "views: ${design}_$corner.lib holds no cell $design"
@@ -153,7 +166,11 @@ set untimed_outputs {}
 foreach {name direction} $ports {
     set pin [get_pins -quiet block/$name]
     if {$pin eq "" || $name in {clk ring_clk}} continue
-    if {![llength [get_timing_edges -to $pin]]} {
+    set arcs 0
+    foreach clock {clk ring_clk} {
+        incr arcs [llength [get_timing_edges -from [get_pins block/$clock] -to $pin]]
+    }
+    if {!$arcs} {
         if {$direction eq "input"} {
             lappend untimed_inputs $name
         } else {
@@ -172,29 +189,34 @@ foreach clock {clk ring_clk} {
 # registers, so at the block's clock pin it becomes the budget plus that
 # arrival. An output's becomes the budget less the arrival.
 set arrival [dict create]
-set figures [open $views/lib/${design}_$corner.arrival]
+set figures [open $models/${design}_$corner.arrival]
 while {[gets $figures line] >= 0} {
     dict set arrival {*}$line
 }
 close $figures
 
+# Clocks and budgets as the model's session resolved them
 set resolved [open $views/sdc/${design}_func_$corner.sdc]
 set budgets {}
+set clock_lines {}
 while {[gets $resolved line] >= 0} {
     if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -(min|max) .*\[get_ports \{(.+)\}\]$} $line -> kind value clock side port]} {
         lappend budgets [list $kind $value $clock $side $port]
+    } elseif {[regexp {^(create_clock|set_clock_uncertainty) } $line]} {
+        lappend clock_lines $line
     }
 }
 close $resolved
-
-create_clock -name clk -period 941 [get_ports clk]
-create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+if {[llength $clock_lines] != 6} {
+    error "views: [llength $clock_lines] clock lines in ${design}_func_$corner.sdc, not 2 clocks with 2 uncertainties each"
+}
+foreach line $clock_lines {
+    eval $line
+}
 
 # The clocks must be propagated. With ideal clocks the model's registers lose
 # its clock tree path, and the ports read off by the whole insertion delay.
 set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
 foreach budget $budgets {
     lassign $budget kind value clock side port
     set offset [dict get $arrival $clock]
@@ -218,11 +240,12 @@ puts "views: $corner model [llength $budgets] port budgets, [expr {[dict size $p
     of [dict size $ports] ports with arcs; without: [llength $untimed_inputs] inputs ([lrange $untimed_inputs 0 3]),\
     [llength $untimed_outputs] outputs ([lrange $untimed_outputs 0 3] ...)"
 
-# The resets are bounded by set_max_delay in the constraints, which the model
-# does not carry, so the port figures leave them out.
+# The resets are bounded by set_max_delay in the constraints, so the worst
+# slack of the data ports leaves them out. They are compared below.
+set resets {rst_n ring_rst_n}
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {rst_n ring_rst_n}} {
+    if {[get_full_name $port] ni $resets} {
         lappend data_inputs $port
     }
 }
@@ -230,7 +253,91 @@ puts "views: $corner model port slack, inputs setup [worst_path_slack max -from 
     hold [worst_path_slack min -from $data_inputs], outputs setup [worst_path_slack max -to [all_outputs]]\
     hold [worst_path_slack min -to [all_outputs]] ps"
 
+# Model against flat, port by port
+# A port's slack is the worse of its rise and fall. The model may read worse
+# than flat timing, but never better by more than 2 ps.
+set flat_file $views/readback/flat_$corner.txt
+if {![file exists $flat_file]} {
+    error "views: no flat slack in $flat_file; run make views first"
+}
+proc worse {a b} {
+    if {$a eq "none"} {
+        return $b
+    } elseif {$b eq "none"} {
+        return $a
+    }
+    return [expr {min($a, $b)}]
+}
+set flat [dict create]
+set table [open $flat_file]
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name setup_rise setup_fall hold_rise hold_fall
+    dict set flat $name [list [worse $setup_rise $setup_fall] [worse $hold_rise $hold_fall]]
+}
+close $table
+if {[dict size $flat] != [dict size $ports] - 2} {
+    fail "the flat slack holds [dict size $flat] ports, the netlist [expr {[dict size $ports] - 2}] besides the clocks"
+}
+
+set tolerance 2.0
+set table [open $readback/model_$corner.txt w]
+puts $table "# port setup_rise setup_fall hold_rise hold_fall, ps, [file tail $late] in a parent"
+set worst [dict create]
+set optimistic 0
+foreach {name direction} $ports {
+    if {$name in {clk ring_clk}} continue
+    set port [get_ports $name]
+    set slacks {}
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        set slack [get_property $port $property]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+            set slack none
+        }
+        lappend slacks $slack
+    }
+    puts $table "$name [join $slacks]"
+    if {![dict exists $flat $name]} {
+        fail "port $name has no flat slack"
+        continue
+    }
+    set group [expr {$name in $resets ? "resets" : "${direction}s"}]
+    foreach side {setup hold} model [list [worse {*}[lrange $slacks 0 1]] [worse {*}[lrange $slacks 2 3]]] \
+        reference [dict get $flat $name] {
+        if {$reference eq "none"} continue
+        if {$model eq "none"} {
+            fail "$side of $name: flat slack $reference ps, the model times no path"
+            incr optimistic
+            continue
+        }
+        set difference [expr {$model - $reference}]
+        if {![dict exists $worst $group $side] || $difference > [lindex [dict get $worst $group $side] 0]} {
+            dict set worst $group $side [list $difference $name]
+        }
+        if {$difference > $tolerance} {
+            incr optimistic
+            if {$optimistic <= 10} {
+                fail [format "%s of %s: model %.1f ps, flat %.1f ps, %.1f ps better" $side $name $model $reference $difference]
+            }
+        }
+    }
+}
+close $table
+if {$optimistic > 10} {
+    fail "[expr {$optimistic - 10}] more port checks read better in the model than flat"
+}
+set summary {}
+foreach group {inputs outputs resets} {
+    foreach side {setup hold} {
+        if {[dict exists $worst $group $side]} {
+            lassign [dict get $worst $group $side] difference name
+            lappend summary [format "%s %s %+.1f (%s)" $group $side $difference $name]
+        }
+    }
+}
+puts "views: $corner model minus flat slack, worst port: [join $summary {, }] ps"
+
 if {$::failures} {
     error "views: $::failures read-back failures at $corner"
 }
-puts "views: $corner LEF and model read back"
+puts "views: $corner LEF and model read back, no port better than flat by more than $tolerance ps"

@@ -3,7 +3,7 @@
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
-file mkdir $views/lib $views/spef $views/sdc
+file mkdir $views/lib $views/spef $views/sdc $views/readback $::env(VIEWS_WORK)
 
 # One corner a session
 # With several corners loaded, write_timing_model gives the fast view the
@@ -65,7 +65,9 @@ rename ::views_set_driving_cell ::set_driving_cell
 write_sdc -no_timestamp $views/sdc/${design}_func_$corner.sdc
 
 # Timing model
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/lib/${design}_$corner.lib
+# write_timing_model leaves out the derates and writes only the late clock to
+# output. scripts/views_arcs.py sets the port arcs from the flat slack below.
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS_WORK)/${design}_$corner.lib
 
 # Figures for the run record
 # The mean arrivals go beside the model, because the parent's budgets count
@@ -87,8 +89,8 @@ proc worst_path_slack {side args} {
 }
 puts "views: $corner flat slack setup [worst_path_slack max] hold [worst_path_slack min] ps"
 
-# The resets are bounded by set_max_delay in the constraints, which the model
-# does not carry, so the port figures leave them out.
+# The resets are bounded by set_max_delay in the constraints, so the worst
+# slack of the data ports leaves them out.
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] ni {rst_n ring_rst_n}} {
@@ -98,3 +100,24 @@ foreach port [all_inputs -no_clocks] {
 puts "views: $corner flat port slack, inputs setup [worst_path_slack max -from $data_inputs]\
     hold [worst_path_slack min -from $data_inputs], outputs setup [worst_path_slack max -to [all_outputs]]\
     hold [worst_path_slack min -to [all_outputs]] ps"
+
+# Flat slack of every port
+# One line a port: setup rise and fall, hold rise and fall, as the port's own
+# transition. The arcs of the models and the read-back both start from it.
+proc port_slack {port property} {
+    set slack [get_property $port $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        return none
+    }
+    return [format "%.3f" $slack]
+}
+set table [open $views/readback/flat_$corner.txt w]
+puts $table "# port setup_rise setup_fall hold_rise hold_fall, ps, flat timing of $design at $corner"
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set slacks {}
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        lappend slacks [port_slack $port $property]
+    }
+    puts $table "[get_full_name $port] [join $slacks]"
+}
+close $table
