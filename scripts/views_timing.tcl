@@ -53,10 +53,13 @@ proc ::set_driving_cell {args} {
     foreach port [lindex $args end] {
         if {[get_full_name $port] ni $clock_ports} {
             lappend ports $port
+        } else {
+            lappend ::clock_drivers [list [lrange $args 0 end-1] $port]
         }
     }
     ::views_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
+set ::clock_drivers {}
 set ::clock_tree_built 1
 source constraints/func.sdc
 rename ::set_driving_cell {}
@@ -79,6 +82,15 @@ foreach clock {clk ring_clk} {
     puts [format "views: %s mean arrival of %s %.1f ps" $corner $clock $arrival]
 }
 close $figures
+
+# Flat timing as sign-off reads it
+# The clock ports get their driving cell back, because sign-off times the
+# ports with it: its delay is derated late at the reference register and
+# early at the capturing one, about 3 ps of input slack at SS.
+foreach driver $::clock_drivers {
+    lassign $driver options port
+    set_driving_cell {*}$options $port
+}
 
 proc worst_path_slack {side args} {
     set paths [find_timing_paths -path_delay $side -sort_by_slack {*}$args]
