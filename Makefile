@@ -271,10 +271,11 @@ VIEWS_READBACK := $(VIEWS)/readback
 VIEWS_CHECK_LOG := views_check
 VIEWS_CORNERS := SS TT FF
 VIEWS_THREADS := 3
+VIEWS_LOADS := 1 20
 VIEWS_WORK := $(WORK_HOME)/objects/asap7/lookup_engine/base/views
 PYTHON_EXE ?= python3
 VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) \
-	VIEWS_WORK=$(VIEWS_WORK) run
+	VIEWS_WORK=$(VIEWS_WORK) VIEWS_LOADS="$(VIEWS_LOADS)" run
 VIEWS_LOGS := $(WORK_HOME)/logs/asap7/lookup_engine/base
 
 .PHONY: views views-readback
@@ -289,12 +290,15 @@ views: | $(PLATFORM_DIR)/config.mk
 	$(VIEWS_RUN) RUN_SCRIPT=$(abspath scripts/views_layout.tcl) RUN_LOG_NAME_STEM=views_layout
 
 # One session a corner: with several corners loaded, the fast model gets the
-# slow clock to output. The arcs of each model then come from the flat slack.
+# slow clock to output. The arcs of each model then come from the flat slack,
+# the outputs' at the constraints' load and at VIEWS_LOADS (fF) as well.
 	for corner in $(VIEWS_CORNERS); do \
 		$(VIEWS_RUN) VIEWS_CORNER=$$corner RUN_SCRIPT=$(abspath scripts/views_timing.tcl) RUN_LOG_NAME_STEM=views_$$corner; \
 		$(PYTHON_EXE) scripts/views_arcs.py $(VIEWS_WORK)/lookup_engine_$$corner.lib \
 			$(VIEWS)/sdc/lookup_engine_func_$$corner.sdc $(VIEWS)/lib/lookup_engine_$$corner.arrival \
-			$(VIEWS)/readback/flat_$$corner.txt $(VIEWS)/lib | tee -a $(VIEWS_LOGS)/views_$$corner.log; \
+			$(VIEWS)/readback/flat_$$corner.txt $(VIEWS)/lib \
+			$(foreach load,$(VIEWS_LOADS),$(load)=$(VIEWS)/readback/flat_$${corner}_$(load)fF.txt) \
+			| tee -a $(VIEWS_LOGS)/views_$$corner.log; \
 	done
 
 # Read-back

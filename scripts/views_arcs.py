@@ -245,9 +245,24 @@ def output_delay(side, slack, budget, clock, arrival):
     return slack + arrival - budget["min"] + clock["hold"]
 
 
-def derate(root, early_root, clocks, budgets, loads, arrivals, flat):
+def corrected(index, values, nominal, points):
+    """The table plus a correction that is linear in load between the points
+    {load: value} and beyond them, then moved as a whole so that it gives the
+    value at the nominal load exactly."""
+    loads = sorted(points)
+    corrections = [points[load] - interpolate(index, values, load) for load in loads]
+    result = list(values)
+    if len(loads) > 1:
+        result = [value + interpolate(loads, corrections, load) for load, value in zip(index, values)]
+    shift = points[nominal] - interpolate(index, result, nominal)
+    return [value + shift for value in result]
+
+
+def derate(root, early_root, clocks, budgets, loads, arrivals, flat, other_loads=None):
     """Sets the arcs of both trees in place, and returns the change against
-    write_timing_model: {(direction, side): [change, ...]}."""
+    write_timing_model at the constraints' load: {(direction, side): [change, ...]}.
+    other_loads holds the flat slack of the outputs at further loads, {load: flat}."""
+    other_loads = other_loads or {}
     cell = root.groups("library")[0].groups("cell")
     early_cell = early_root.groups("library")[0].groups("cell")
     if len(cell) != 1:
@@ -305,7 +320,8 @@ def derate(root, early_root, clocks, budgets, loads, arrivals, flat):
         # besides the parent's net, so the arcs are set at the sum of both.
         if port not in loads:
             raise ArcError(f"output {port} has no load in the constraints")
-        load = loads[port] + float(pin.attribute("capacitance") or 0.0)
+        own = float(pin.attribute("capacitance") or 0.0)
+        load = loads[port] + own
         late = timing_group(pin, clock_name, "rising_edge")
         early = timing_group(early_pins[port], clock_name, "rising_edge")
         if late is None or early is None:
@@ -316,14 +332,19 @@ def derate(root, early_root, clocks, budgets, loads, arrivals, flat):
             if not tables or not early_tables:
                 raise ArcError(f"output {port} has no cell_{rf} table")
             index, values = table_values(tables[0])
-            written = interpolate(index, values, load)
+            if index is None:
+                raise ArcError(f"output {port} has a scalar cell_{rf}")
             for side, tree_table in (("setup", tables[0]), ("hold", early_tables[0])):
                 slack = slacks[(side, rf)]
                 if slack is None:
                     continue
-                shift = output_delay(side, slack, budget, clock, arrival) - written
-                set_table_values(tree_table, [value + shift for value in values])
-                changes[("output", side)].append(shift)
+                points = {load: output_delay(side, slack, budget, clock, arrival)}
+                for other, other_flat in other_loads.items():
+                    other_slack = other_flat.get(port, {}).get((side, rf))
+                    if other_slack is not None:
+                        points[other + own] = output_delay(side, other_slack, budget, clock, arrival)
+                set_table_values(tree_table, corrected(index, values, load, points))
+                changes[("output", side)].append(points[load] - interpolate(index, values, load))
     return changes
 
 
@@ -345,12 +366,16 @@ def label(root, early_root, generator):
     return name
 
 
-def main(raw, sdc, arrival, flat, folder):
+def main(raw, sdc, arrival, flat, folder, other_loads):
     text = Path(raw).read_text()
     root, early_root = read_liberty(text), read_liberty(text)
     clocks, budgets, loads = read_constraints(Path(sdc).read_text())
+    others = {}
+    for item in other_loads:
+        load, _, path = item.partition("=")
+        others[float(load)] = read_flat(Path(path).read_text())
     changes = derate(root, early_root, clocks, budgets, loads,
-                     read_arrivals(Path(arrival).read_text()), read_flat(Path(flat).read_text()))
+                     read_arrivals(Path(arrival).read_text()), read_flat(Path(flat).read_text()), others)
     name = label(root, early_root, "scripts/views_arcs.py")
     Path(folder, f"{name}.lib").write_text(write_liberty(root))
     Path(folder, f"{name}_early.lib").write_text(write_liberty(early_root))
@@ -360,13 +385,14 @@ def main(raw, sdc, arrival, flat, folder):
         if values:
             print(f"views: {corner} arcs of {len(values)} {direction} {side} values moved "
                   f"{min(values):+.1f} to {max(values):+.1f} ps from write_timing_model")
-    print(f"views: {corner} models {name}.lib and {name}_early.lib written")
+    extra = "".join(f", {load:g} fF" for load in others)
+    print(f"views: {corner} models {name}.lib and {name}_early.lib written, outputs set at the constraints' load{extra}")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 6:
-        sys.exit("usage: views_arcs.py RAW_LIB SDC ARRIVAL FLAT_SLACK LIB_FOLDER")
+    if len(sys.argv) < 6:
+        sys.exit("usage: views_arcs.py RAW_LIB SDC ARRIVAL FLAT_SLACK LIB_FOLDER [LOAD=FLAT_SLACK ...]")
     try:
-        main(*sys.argv[1:])
+        main(*sys.argv[1:6], sys.argv[6:])
     except ArcError as error:
         sys.exit(f"FAIL  views arcs: {error}")

@@ -199,11 +199,14 @@ close $figures
 set resolved [open $views/sdc/${design}_func_$corner.sdc]
 set budgets {}
 set clock_lines {}
+set loads [dict create]
 while {[gets $resolved line] >= 0} {
     if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -(min|max) .*\[get_ports \{(.+)\}\]$} $line -> kind value clock side port]} {
         lappend budgets [list $kind $value $clock $side $port]
     } elseif {[regexp {^(create_clock|set_clock_uncertainty) } $line]} {
         lappend clock_lines $line
+    } elseif {[regexp {^set_load -pin_load (\S+) \[get_ports \{(.+)\}\]$} $line -> load port]} {
+        dict set loads $port $load
     }
 }
 close $resolved
@@ -226,7 +229,13 @@ foreach budget $budgets {
         set_output_delay -clock $clock -$side -add_delay [expr {$value - $offset}] [get_ports $port]
     }
 }
-set_load 5 [all_outputs]
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {![dict exists $loads $name]} {
+        error "views: output $name has no load in ${design}_func_$corner.sdc"
+    }
+    set_load [dict get $loads $name] $port
+}
 
 proc worst_path_slack {side args} {
     set paths [find_timing_paths -path_delay $side -sort_by_slack {*}$args]
@@ -255,11 +264,11 @@ puts "views: $corner model port slack, inputs setup [worst_path_slack max -from 
 
 # Model against flat, port by port
 # A port's slack is the worse of its rise and fall. The model may read worse
-# than flat timing, but never better by more than 2 ps.
-set flat_file $views/readback/flat_$corner.txt
-if {![file exists $flat_file]} {
-    error "views: no flat slack in $flat_file; run make views first"
-}
+# than flat timing, but never better by more than 2 ps. The outputs are also
+# compared at the further loads of the flat slack.
+set tolerance 2.0
+set ::optimistic 0
+
 proc worse {a b} {
     if {$a eq "none"} {
         return $b
@@ -268,75 +277,96 @@ proc worse {a b} {
     }
     return [expr {min($a, $b)}]
 }
-set flat [dict create]
-set table [open $flat_file]
-while {[gets $table line] >= 0} {
-    if {[string match "#*" $line]} continue
-    lassign $line name setup_rise setup_fall hold_rise hold_fall
-    dict set flat $name [list [worse $setup_rise $setup_fall] [worse $hold_rise $hold_fall]]
-}
-close $table
-if {[dict size $flat] != [dict size $ports] - 2} {
-    fail "the flat slack holds [dict size $flat] ports, the netlist [expr {[dict size $ports] - 2}] besides the clocks"
-}
 
-set tolerance 2.0
-set table [open $readback/model_$corner.txt w]
-puts $table "# port setup_rise setup_fall hold_rise hold_fall, ps, [file tail $late] in a parent"
-set worst [dict create]
-set optimistic 0
-foreach {name direction} $ports {
-    if {$name in {clk ring_clk}} continue
-    set port [get_ports $name]
-    set slacks {}
-    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-        set slack [get_property $port $property]
-        if {![string is double -strict $slack] || abs($slack) > 1e20} {
-            set slack none
+proc compare {label flat_file model_file names} {
+    global ports resets tolerance late
+    if {![file exists $flat_file]} {
+        error "views: no flat slack in $flat_file; run make views first"
+    }
+    set flat [dict create]
+    set table [open $flat_file]
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line]} continue
+        lassign $line name setup_rise setup_fall hold_rise hold_fall
+        dict set flat $name [list [worse $setup_rise $setup_fall] [worse $hold_rise $hold_fall]]
+    }
+    close $table
+    if {[dict size $flat] != [llength $names]} {
+        fail "$label: the flat slack holds [dict size $flat] ports, not [llength $names]"
+    }
+
+    set table [open $model_file w]
+    puts $table "# port setup_rise setup_fall hold_rise hold_fall, ps, [file tail $late] in a parent, $label"
+    set worst [dict create]
+    foreach name $names {
+        set slacks {}
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            set slack [get_property [get_ports $name] $property]
+            if {![string is double -strict $slack] || abs($slack) > 1e20} {
+                set slack none
+            }
+            lappend slacks $slack
         }
-        lappend slacks $slack
-    }
-    puts $table "$name [join $slacks]"
-    if {![dict exists $flat $name]} {
-        fail "port $name has no flat slack"
-        continue
-    }
-    set group [expr {$name in $resets ? "resets" : "${direction}s"}]
-    foreach side {setup hold} model [list [worse {*}[lrange $slacks 0 1]] [worse {*}[lrange $slacks 2 3]]] \
-        reference [dict get $flat $name] {
-        if {$reference eq "none"} continue
-        if {$model eq "none"} {
-            fail "$side of $name: flat slack $reference ps, the model times no path"
-            incr optimistic
+        puts $table "$name [join $slacks]"
+        if {![dict exists $flat $name]} {
+            fail "$label: port $name has no flat slack"
             continue
         }
-        set difference [expr {$model - $reference}]
-        if {![dict exists $worst $group $side] || $difference > [lindex [dict get $worst $group $side] 0]} {
-            dict set worst $group $side [list $difference $name]
-        }
-        if {$difference > $tolerance} {
-            incr optimistic
-            if {$optimistic <= 10} {
-                fail [format "%s of %s: model %.1f ps, flat %.1f ps, %.1f ps better" $side $name $model $reference $difference]
+        set group [expr {$name in $resets ? "resets" : "[dict get $ports $name]s"}]
+        foreach side {setup hold} model [list [worse {*}[lrange $slacks 0 1]] [worse {*}[lrange $slacks 2 3]]] \
+            reference [dict get $flat $name] {
+            if {$reference eq "none"} continue
+            if {$model eq "none"} {
+                set difference inf
+            } else {
+                set difference [expr {$model - $reference}]
+                if {![dict exists $worst $group $side] || $difference > [lindex [dict get $worst $group $side] 0]} {
+                    dict set worst $group $side [list $difference $name]
+                }
+            }
+            if {$difference > $tolerance} {
+                incr ::optimistic
+                if {$::optimistic <= 10} {
+                    fail "$label, $side of $name: model $model ps, flat $reference ps"
+                }
             }
         }
     }
-}
-close $table
-if {$optimistic > 10} {
-    fail "[expr {$optimistic - 10}] more port checks read better in the model than flat"
-}
-set summary {}
-foreach group {inputs outputs resets} {
-    foreach side {setup hold} {
-        if {[dict exists $worst $group $side]} {
-            lassign [dict get $worst $group $side] difference name
-            lappend summary [format "%s %s %+.1f (%s)" $group $side $difference $name]
+    close $table
+
+    set summary {}
+    foreach group {inputs outputs resets} {
+        foreach side {setup hold} {
+            if {[dict exists $worst $group $side]} {
+                lassign [dict get $worst $group $side] difference name
+                lappend summary [format "%s %s %+.1f (%s)" $group $side $difference $name]
+            }
         }
     }
+    puts "views: $::corner model minus flat slack, $label, worst port: [join $summary {, }] ps"
 }
-puts "views: $corner model minus flat slack, worst port: [join $summary {, }] ps"
 
+set names {}
+foreach {name direction} $ports {
+    if {$name ni {clk ring_clk}} {
+        lappend names $name
+    }
+}
+compare "constraints' load" $views/readback/flat_$corner.txt $readback/model_$corner.txt $names
+
+set outputs {}
+foreach port [all_outputs] {
+    lappend outputs [get_full_name $port]
+}
+foreach flat_file [lsort [glob -nocomplain $views/readback/flat_${corner}_*fF.txt]] {
+    regexp {_([\d.]+)fF\.txt$} $flat_file -> load
+    set_load $load [all_outputs]
+    compare "outputs at $load fF" $flat_file $readback/model_${corner}_${load}fF.txt $outputs
+}
+
+if {$::optimistic > 10} {
+    fail "[expr {$::optimistic - 10}] more port checks read better in the model than flat"
+}
 if {$::failures} {
     error "views: $::failures read-back failures at $corner"
 }

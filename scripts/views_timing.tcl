@@ -123,13 +123,29 @@ proc port_slack {port property} {
     }
     return [format "%.3f" $slack]
 }
-set table [open $views/readback/flat_$corner.txt w]
-puts $table "# port setup_rise setup_fall hold_rise hold_fall, ps, flat timing of $design at $corner"
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    set slacks {}
-    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-        lappend slacks [port_slack $port $property]
+proc write_port_slack {file heading ports} {
+    set table [open $file w]
+    puts $table "# port setup_rise setup_fall hold_rise hold_fall, ps, $heading"
+    foreach port $ports {
+        set slacks {}
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            lappend slacks [port_slack $port $property]
+        }
+        puts $table "[get_full_name $port] [join $slacks]"
     }
-    puts $table "[get_full_name $port] [join $slacks]"
+    close $table
 }
-close $table
+write_port_slack $views/readback/flat_$corner.txt "flat timing of $design at $corner" \
+    [concat [all_inputs -no_clocks] [all_outputs]]
+
+# Output slack at other loads
+# The block's output wires make the flat delay grow faster with load than the
+# driver's table that write_timing_model gives, so the clock-to-output tables
+# are also set from these. OpenSTA times a load that is set after the
+# parasitics wrongly until the SPEF is read again, so each load reads it again.
+foreach load $::env(VIEWS_LOADS) {
+    set_load -pin_load $load [all_outputs]
+    read_spef $spef
+    write_port_slack $views/readback/flat_${corner}_${load}fF.txt \
+        "flat timing of $design at $corner, outputs at $load fF" [all_outputs]
+}

@@ -119,10 +119,11 @@ result 40.000 41.000 70.000 75.000
 CLOCK = {"period": 1000.0, "setup": 28.0, "hold": 8.0}
 
 
-def generate(model=MODEL, constraints=CONSTRAINTS, flat=FLAT):
+def generate(model=MODEL, constraints=CONSTRAINTS, flat=FLAT, other_loads=None):
     root, early = arcs.read_liberty(model), arcs.read_liberty(model)
     clocks, budgets, loads = arcs.read_constraints(constraints)
-    changes = arcs.derate(root, early, clocks, budgets, loads, arcs.read_arrivals(ARRIVAL), arcs.read_flat(flat))
+    others = {load: arcs.read_flat(text) for load, text in (other_loads or {}).items()}
+    changes = arcs.derate(root, early, clocks, budgets, loads, arcs.read_arrivals(ARRIVAL), arcs.read_flat(flat), others)
     arcs.label(root, early, "scripts/views_arcs.py")
     return root, early, changes
 
@@ -191,6 +192,25 @@ def test_outputs_late_for_setup_and_early_for_hold():
     # The table keeps its slope in load.
     assert delay_at(root, "result", "rise", 10.0) - delay_at(root, "result", "rise", 1.0) == pytest.approx(18.0, abs=1e-4)
     assert len(changes[("output", "hold")]) == 2
+
+
+def test_outputs_follow_flat_timing_at_further_loads():
+    # Flat delay grows 3 ps/fF late and 2.5 ps/fF early, where the driver's
+    # table gives 2 ps/fF. The fall has no figure at the further loads.
+    other_loads = {1.0: "result 52.000 none 60.000 none\n", 20.0: "result -5.000 none 107.500 none\n"}
+    root, early, _ = generate(other_loads=other_loads)
+    for load, setup, hold in ((1.5, 52.0, 60.0), (5.5, 40.0, 70.0), (20.5, -5.0, 107.5), (40.0, -63.5, 156.25)):
+        assert parent_output_setup(delay_at(root, "result", "rise", load)) == pytest.approx(setup, abs=1e-3)
+        assert parent_output_hold(delay_at(early, "result", "rise", load)) == pytest.approx(hold, abs=1e-3)
+    assert parent_output_setup(delay_at(root, "result", "fall", 5.5)) == pytest.approx(41.0, abs=1e-4)
+    assert delay_at(root, "result", "fall", 10.0) - delay_at(root, "result", "fall", 1.0) == pytest.approx(18.0, abs=1e-4)
+
+
+def test_nominal_load_stays_exact_where_flat_bends():
+    other_loads = {1.0: "result 45.000 none 60.000 none\n", 20.0: "result -30.000 none 120.000 none\n"}
+    root, early, _ = generate(other_loads=other_loads)
+    assert parent_output_setup(delay_at(root, "result", "rise", 5.5)) == pytest.approx(40.0, abs=1e-4)
+    assert parent_output_hold(delay_at(early, "result", "rise", 5.5)) == pytest.approx(70.0, abs=1e-4)
 
 
 def test_models_name_their_generator_and_role():
