@@ -192,8 +192,9 @@ file                                               contents
                                                    cells under their names
 ``lef/lookup_engine.lef``                          abstract from ``write_abstract_lef``: pins, supply straps on M8 and M9,
                                                    M1 to M9 obstructed
-``lib/lookup_engine_CORNER.lib``                   timing model of the functional mode, one corner each, from extracted
-                                                   parasitics
+``lib/lookup_engine_CORNER.lib``                   timing model of the functional mode for setup, one corner each, with
+                                                   the late arcs
+``lib/lookup_engine_CORNER_early.lib``             the same model for hold, with the early clock-to-output arcs
 ``lib/lookup_engine_CORNER.arrival``               mean arrival of ``clk`` and ``ring_clk`` at the registers, in ps, for the
                                                    port budgets
 ``netlist/lookup_engine.v``                        final netlist without fillers, decaps and taps
@@ -202,6 +203,8 @@ file                                               contents
 ``sdc/func.sdc``, ``shift.sdc``, ``common.sdc``    the mode constraints as sign-off reads them
 ``sdc/lookup_engine_func_CORNER.sdc``              the functional constraints as the model was written, resolved to
                                                    register pins, without a driving cell on the clock ports
+``readback/flat_CORNER.txt``                       slack of every port in flat timing, setup and hold, rise and fall
+``readback/model_CORNER.txt``                      the same, timed with the models in a parent
 ``readback.txt``                                   the read-back's figures
 =================================================  ==========================================================================
 
@@ -209,43 +212,108 @@ ASAP7 has one set of extraction rules, so the three SPEF files are the same. The
 The mode constraints need ``/opt/signoff/sdc.tcl`` and a timed layout, because the port budgets count from the mean
 clock arrival, which they measure on the layout.
 
-The read-back times each model in a parent that holds only the block, with the port budgets applied as above, and
-the same ports flat on the extracted layout. The two disagree on the release database (runs/051, resets left out):
+Timing models
+^^^^^^^^^^^^^
+
+Each corner has two models. ``lookup_engine_CORNER.lib`` holds the late arcs and serves setup, and
+``lookup_engine_CORNER_early.lib`` holds the early clock-to-output arcs and serves hold. Their input checks are the
+same. A parent reads both for every corner, in OpenSTA for example:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max lookup_engine_SS.lib
+   read_liberty -corner ss -min lookup_engine_SS_early.lib
+
+It applies the port budgets from the mean arrival of the corner, as in Clocks and port budgets, and adds no driving
+cell on the block's inputs, because the arcs already hold the ``BUFx4_ASAP7_75t_L`` of the budgets. The
+clock-to-output tables are indexed by the whole net. The timer adds the output pin's capacitance, which is the block's
+own wire, to the parent's load. A parent that reads only the late model times output hold on the late
+clock-to-output, which reads up to 189 ps too well at SS (runs/051), and the read-back fails on it.
+
+``write_timing_model`` times its arcs without derates, port delays or port loads, whatever the session has set, and
+writes a single clock-to-output arc, the late one. We therefore do not hand its model over as it is.
+``scripts/views_arcs.py`` takes it, with the flat port slack of the same session, and sets the arcs of every port and
+transition so that a parent that applies the budgets as above reads exactly the flat slack. Flat timing here is the
+functional constraints as sign-off reads them, derates and clock drivers included. With *T* the period of the port's
+clock, *U* its setup or hold uncertainty (28 and 8 ps), *A* its mean arrival from the ``.arrival`` file, *B* the port's
+budget (the ``-max`` one for setup, the ``-min`` one, 0, for hold) and *S* the flat slack, the arcs are these.
+
+===========================  ======================
+arc                          value
+===========================  ======================
+input setup check            T - U - B - A - S
+input hold check             B + A - U - S
+clock to output, late        T - U - B + A - S
+clock to output, early       S + A - B + U
+===========================  ======================
+
+A clock-to-output table gives that value at the budgets' load of 5 fF plus the pin's capacitance. Flat timing is also
+run with 1 fF and 20 fF on the outputs, and the table is corrected to those figures, linearly in load between them and
+beyond, because the block's output wires make the flat delay grow faster with load than the driver's table that
+``write_timing_model`` gives. With the tables moved at 5 fF alone, a probe outside the flow on runs/051 read output
+setup up to 30.3 ps better than flat at 20 fF and output hold 7.3 ps better at 1 fF (TT).
+
+The arcs thus carry the derates of the block's paths, the derate of the register clock that flat timing counts the
+budgets from, and the share of the clock drivers. At TT, for example, the setup check of ``hreq_data[5]`` for a rising
+input is -82.5 ps in the model of release 1.0 and -55.0 ps in the new one, and the clock-to-output of ``cpl_data[5]``
+(rising, at 5.76 fF) is 392.1 ps in the old model, 387.4 ps late and 273.8 ps early in the new ones (runs/051).
+
+The resets are timed like the other inputs. Their arcs give a parent the slack that the ``set_max_delay`` of the
+constraints gives flat. ``scan_en`` and ``test_mode`` have no arc, since the functional mode holds them constant.
+
+Read-back
+^^^^^^^^^
+
+The read-back times each corner's models in a parent that holds only the block, with the budgets applied as above,
+and compares every port's slack, the worse of rise and fall, with flat timing, for setup and hold, and the outputs
+again at 1 fF and 20 fF. It fails when a model reads better than flat by more than 2 ps at any port. ``make
+views-readback VIEWS_MODELS=DIR`` times other models against the flat slack of the last ``make views``.
+
+On the release database (runs/051) the models of release 1.0 fail at every corner, and the new ones pass. The table
+gives the worst difference over the ports, model less flat, so a positive figure is a model that reads better.
+
+=======  ================  ================  ================  ================  ================
+corner   input setup       input hold        output setup      output hold       reset setup
+         1.0 / new         1.0 / new         1.0 / new         1.0 / new         1.0 / new
+=======  ================  ================  ================  ================  ================
+SS       +51.2 / 0.0 ps    +47.1 / 0.0 ps    +0.2 / 0.0 ps     +191.8 / 0.0 ps   +254.5 / 0.0 ps
+TT       +37.6 / 0.0 ps    +35.3 / 0.0 ps    +1.0 / 0.0 ps     +139.9 / 0.0 ps   +201.6 / 0.0 ps
+FF       +31.6 / 0.0 ps    +30.6 / 0.0 ps    +0.4 / 0.0 ps     +120.8 / 0.0 ps   +176.2 / 0.0 ps
+=======  ================  ================  ================  ================  ================
+
+With the models of release 1.0, all 928 timed inputs read better than flat by more than 2 ps for setup and for
+hold, and all 663 timed outputs for hold. At the other loads the outputs compare as follows.
+
+=======  ================  ================  ================  ================
+corner   setup at 1 fF     hold at 1 fF      setup at 20 fF    hold at 20 fF
+         1.0 / new         1.0 / new         1.0 / new         1.0 / new
+=======  ================  ================  ================  ================
+SS       -1.5 / +0.1 ps    +192.0 / +0.3 ps  +18.0 / +0.1 ps   +191.9 / +0.3 ps
+TT       -1.2 / +0.1 ps    +140.2 / +0.2 ps  +24.3 / +0.1 ps   +139.5 / +0.2 ps
+FF       -0.9 / +0.1 ps    +121.2 / +0.1 ps  +29.6 / +0.1 ps   +120.2 / +0.1 ps
+=======  ================  ================  ================  ================
+
+The new models read the worst port slack of flat timing at every corner.
 
 =======  ================  ================  ================  ================
 corner   input setup       input hold        output setup      output hold
-         flat / model      flat / model      flat / model      flat / model
 =======  ================  ================  ================  ================
-SS       24.7 / 72.9 ps    18.3 / 51.0 ps    46.7 / 44.8 ps    91.2 / 117.2 ps
-TT       164.3 / 200.1 ps  12.6 / 32.9 ps    146.4 / 145.6 ps  60.8 / 79.4 ps
-FF       230.3 / 258.9 ps  3.8 / 17.6 ps     205.9 / 204.8 ps  42.5 / 56.7 ps
+SS       21.7 ps           15.3 ps           46.7 ps           91.1 ps
+TT       162.5 ps          10.7 ps           146.4 ps          60.8 ps
+FF       228.9 ps          2.5 ps            205.9 ps          42.4 ps
 =======  ================  ================  ================  ================
 
-Output setup agrees within 2 ps. Output hold reads 14 to 26 ps better in the model, because the model holds one
-clock-to-output arc for each output, the late one, which a parent then uses for hold as well. Inputs read 14 to 33 ps
-better for hold and 29 to 48 ps better for setup. runs/047 gave the same pattern (inputs 29 to 46 ps better for setup).
+We compared the flat port slack of ``make views`` once, outside the flow, with the timing report of the sign-off run
+of runs/051, which gives the worst path of every register and output. The output slack agrees at all 663 outputs and
+every corner. For an input the report only bounds the slack, by the registers whose worst path starts there, and no
+input reads better than that bound. Before the flat timing had the clock drivers, 800 of those 880 inputs read
+better than it for setup at SS by more than 2 ps (up to 3.3 ps).
 
-Most of the input difference is the on-chip variation derate of the constraints (5% on cells and nets, 10% on the
-macros). ``write_timing_model`` times its arcs without derates, port delays or port loads, whatever the session has
-set, so the model describes an underated block. A probe on the tree database of runs/050, with placement estimates
-and scripts kept outside the repository, found the models written with and without the derates identical at SS and
-FF. In flat timing the derates move the reference register's clock, from which the port budgets count, late for setup
-and early for hold, stretch the data path and move the capture clock the other way:
-
-=======  ==============================  ==============================  ==============================
-corner   input setup, flat / flat        input setup, model              input hold, flat / flat
-         without derates                                                 without derates / model
-=======  ==============================  ==============================  ==============================
-SS       36.7 / 77.2 ps                  88.3 ps                         18.4 / 44.0 / 46.7 ps
-FF       198.4 / 224.0 ps                229.8 ps                        0.8 / 20.1 / 19.9 ps
-=======  ==============================  ==============================  ==============================
-
-On the worst input setup path at SS the derates cost 40.5 ps: 11.9 ps at the reference pin, 16.6 ps on the data path
-and 11.9 ps on the capture clock. The remaining 5 to 11 ps lie between the reference pin's arrival and the mean
-arrival that the parent adds, and in the model's check arc. A parent that times the block from the models must
-therefore keep the derate's share as margin on the inputs (about 52 ps for setup and 28 ps for hold at SS on that
-database) or judge the ports flat. It must not add a driving cell on the block's inputs, because the models' arcs
-already hold the ``BUFx4_ASAP7_75t_L`` of the port budgets.
+The agreement of the new models is exact by construction at the budgets, drive and load of the constraints, and
+within 0.3 ps at 1 fF and 20 fF, because a parent interpolates a table between its own load points, which do not
+fall on those loads. Beyond 20 fF the tables follow the straight line, which nothing has checked. The input checks
+are single values, as ``write_timing_model`` writes them, so they hold for the ``BUFx4_ASAP7_75t_L`` drive of the
+budgets only. No margin needs to be kept on the ports.
 
 The models list ``VDD`` and ``VSS`` as plain input pins, and the 64 constant bits of ``rreq_data`` (Interface of the
 lookup engine, READ request) have no arc.
@@ -273,8 +341,8 @@ What the parent must provide
   Interface of the lookup engine, Core reset.
 - A transport engine that keeps the credit contract above.
 - A ring master that configures the block after power-up and after every ring reset, and a unique ``RING_NODE_ID``.
-- Drivers and loads at the ports as assumed above, and the port budgets, judged flat or with the models' differences
-  above as margin.
+- Drivers and loads at the ports as assumed above, and the port budgets, judged flat or with both models of each
+  corner.
 - ``VDD`` and ``VSS`` on M8 and M9, with the parent's share of the IR drop.
 - ``scan_en`` and ``test_mode`` at 0 in functional operation, and the 16 scan chains (``scan_in[i]`` to ``scan_out[i]``)
   connected to the tester's chains. Chain 15 is clocked by ``ring_clk``.
