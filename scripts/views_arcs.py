@@ -290,6 +290,11 @@ def derate(root, early_root, clocks, budgets, loads, arrivals, flat, other_loads
         direction = pin.attribute("direction")
         if direction != budget["kind"]:
             raise ArcError(f"port {port} is {direction} in the model and has an {budget['kind']} budget")
+        handled = {"setup_rising", "hold_rising"} if direction == "input" else {"rising_edge"}
+        for group in pin.groups("timing"):
+            if group.attribute("related_pin") != clock_name or group.attribute("timing_type") not in handled:
+                raise ArcError(f"port {port} has a {group.attribute('timing_type')} arc from "
+                               f"{group.attribute('related_pin')}, which is not set from its budget of {clock_name}")
 
         # Input checks, the same in both models
         if direction == "input":

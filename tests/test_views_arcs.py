@@ -229,9 +229,16 @@ def test_interpolation_extrapolates_past_the_ends():
 
 
 def test_output_timed_flat_without_arc_fails():
-    model = MODEL.replace("timing_type : rising_edge;", "timing_type : falling_edge;")
+    root = arcs.read_liberty(MODEL)
+    pin = arcs.pins(root.groups("library")[0].groups("cell")[0])["result"]
+    pin.items = [item for item in pin.items if not isinstance(item, arcs.Group)]
     with pytest.raises(arcs.ArcError, match="output result is timed flat but the model has no arc"):
-        generate(model=model)
+        generate(model=arcs.write_liberty(root))
+
+
+def test_falling_edge_arc_fails():
+    with pytest.raises(arcs.ArcError, match="port result has a falling_edge arc from clk"):
+        generate(model=MODEL.replace("timing_type : rising_edge;", "timing_type : falling_edge;"))
 
 
 def test_flat_port_missing_from_model_fails():
@@ -249,6 +256,13 @@ def test_budget_by_transition_is_refused():
     constraints = CONSTRAINTS + "set_input_delay 5.0000 -clock [get_clocks {clk}] -rise -max [get_ports {valid}]\n"
     with pytest.raises(arcs.ArcError, match="port delay not understood"):
         generate(constraints=constraints)
+
+
+def test_arc_from_another_clock_fails():
+    setup = 'related_pin : "clk";\n        timing_type : setup_rising;\n        rise_constraint(scalar) {\n          values("-60'
+    assert setup in MODEL
+    with pytest.raises(arcs.ArcError, match="port valid has a setup_rising arc from ring_clk"):
+        generate(model=MODEL.replace(setup, setup.replace('"clk"', '"ring_clk"')))
 
 
 def test_clock_without_uncertainty_fails():
