@@ -358,10 +358,9 @@ set outputs {}
 foreach port [all_outputs] {
     lappend outputs [get_full_name $port]
 }
-foreach flat_file [lsort [glob -nocomplain $views/readback/flat_${corner}_*fF.txt]] {
-    regexp {_([\d.]+)fF\.txt$} $flat_file -> load
+foreach load $::env(VIEWS_LOADS) {
     set_load $load [all_outputs]
-    compare "outputs at $load fF" $flat_file $readback/model_${corner}_${load}fF.txt $outputs
+    compare "outputs at $load fF" $views/readback/flat_${corner}_${load}fF.txt $readback/model_${corner}_${load}fF.txt $outputs
 }
 
 if {$::optimistic > 10} {

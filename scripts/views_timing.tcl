@@ -85,8 +85,8 @@ close $figures
 
 # Flat timing as sign-off reads it
 # The clock ports get their driving cell back, because sign-off times the
-# ports with it: its delay is derated late at the reference register and
-# early at the capturing one, about 3 ps of input slack at SS.
+# ports with it. Its delay is derated late at the reference register and early
+# at the capturing one, which costs about 3 ps of input slack at SS.
 foreach driver $::clock_drivers {
     lassign $driver options port
     set_driving_cell {*}$options $port
