@@ -238,7 +238,7 @@ CI_PLACED := -o $(RESULTS)/3_place.odb
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
 	@failed=""; \
-	/usr/bin/python3 -m pytest -q tests/test_model.py || failed="$$failed pytest"; \
+	/usr/bin/python3 -m pytest -q tests/test_model.py tests/test_views_arcs.py || failed="$$failed pytest"; \
 	$(MAKE) --no-print-directory function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory reset-x > $(CI_LOGS)/reset-x.log 2>&1 & reset=$$!; \
 	if $(MAKE) --no-print-directory place; then \

@@ -354,9 +354,15 @@ Each corner session extracts the database with the platform's rules, as sign-off
 the result back as SPEF before the constraints, because the port budgets count from the mean clock arrival. The
 database is never written after extraction, which drops the router's patches. The read-back links a parent that holds
 only the block, from the tech, cell and macro LEFs, the block's LEF and Liberty, and compares every pin with the
-netlist's ports. It then times the model against the port budgets and prints the port slack beside that of the flat
-session. The two disagreed by up to 55 ps on runs/045, because ``write_timing_model`` leaves out the derates of the
-constraints (Integration of the lookup engine, Views). The GDS is read in
+netlist's ports.
+
+After ``write_timing_model`` the session puts the driving cell back on the clock ports, times the block flat as sign-off
+does and writes every port's slack, then the outputs' slack at 1 fF and 20 fF (``VIEWS_LOADS``), reading the SPEF again
+after each load. ``scripts/views_arcs.py`` writes a late and an early model of each corner from these (Integration of the
+lookup engine, Views), because ``write_timing_model`` leaves out the derates of the constraints and writes one late
+clock-to-output arc, so its own model read up to 51 ps better than flat on inputs and 192 ps on output hold (runs/051).
+The read-back times both models in a parent that holds only the block and fails at any port that reads better than flat
+by more than 2 ps. The GDS is read in
 KLayout, and its top cell must match the LEF's outline. Any failure fails the target, and ``build/views/readback.txt``
 collects the lines for a run record.
 
@@ -384,5 +390,5 @@ own checks of ``signoff-run``           11 min
 ======================================  ==================================
 
 Detailed routing, in its own stage and again in ``eco``, needs the most memory by far, so a machine for this block should
-have at least 40 GB. ``make views`` on the final database of runs/051 took 15 min at three threads, mostly in the
-three extractions.
+have at least 40 GB. ``make views`` on the final database of runs/051 took 14 min 39 s to 16 min 33 s at three
+threads, mostly in the three extractions.
