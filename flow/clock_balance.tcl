@@ -1,12 +1,12 @@
 # Cluster drivers sized to the mean arrival
 #
 # The tree builder balances its own levels only coarsely, so the clusters
-# below its leaves arrive up to 40 ps apart. Each clock gate and cluster
-# driver drives its registers alone, so its size moves just its own cluster:
-# a driver whose registers arrive late at the slow corner is made one size
-# larger, an early one one size smaller, for a few rounds. Each size moves
-# its neighbours too, through the load on their leaf, so the sizes of the
-# round with the narrowest spread are kept. No driver goes below the size
+# below its leaves arrive up to 40 ps apart. Each clock gate, cluster driver
+# and macro clock buffer drives its own sinks alone, so its size moves just
+# its own cluster: a driver whose sinks arrive late at the slow corner is made
+# one size larger, an early one one size smaller, for a few rounds. Each size
+# moves its neighbours too, through the load on their leaf, so the sizes of
+# the round with the narrowest spread are kept. No driver goes below the size
 # that its cluster needs for the clock pin slew (flow/clock_sizes.tcl),
 # since runs/047 had early clusters balanced down to weak drivers whose pins
 # missed 60 ps at TT.
@@ -33,11 +33,22 @@ proc late_arrival {pin corner} {
 }
 
 # Mean late arrival at the registers below each driver, by driver name
+# The read clocks of the register files have no timing check, so the timer
+# leaves them out of the register clock pins, and the macro pins are added.
 proc cluster_arrivals {corner} {
     sta::find_timing_cmd 1
     set totals [dict create]
     set counts [dict create]
-    foreach pin [all_registers -clock_pins] {
+    set pins [all_registers -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    foreach pin [lsort -unique $pins] {
         set net [[sta::sta_to_db_pin $pin] getNet]
         if {$net eq "NULL"} continue
         set driver [$net getFirstOutput]
@@ -61,7 +72,8 @@ proc cluster_arrivals {corner} {
 proc balance_clusters {} {
     set drivers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst findITerm GCLK] ne "NULL" || [string match clkdrv_* [$inst getName]]} {
+        if {[$inst findITerm GCLK] ne "NULL" || [string match clkdrv_* [$inst getName]] ||
+            [string match clkbuf_macro_* [$inst getName]]} {
             lappend drivers $inst
         }
     }
@@ -88,10 +100,17 @@ proc balance_clusters {} {
 
         set resized 0
         foreach inst $sized arrival $arrivals {
+            # A macro clock buffer aims one band earlier, so that the macros
+            # are clocked no later than the registers that feed them. Each ps
+            # that a macro is late costs hold buffers at its inputs.
+            set target $mean
+            if {[string match clkbuf_macro_* [$inst getName]]} {
+                set target [expr {$mean - $::balance_band}]
+            }
             set step 0
-            if {$arrival > $mean + $::balance_band} {
+            if {$arrival > $target + $::balance_band} {
                 set step 1
-            } elseif {$arrival < $mean - $::balance_band} {
+            } elseif {$arrival < $target - $::balance_band} {
                 set step -1
             }
             if {$step == 0} continue
@@ -109,7 +128,15 @@ proc balance_clusters {} {
             set index [lsearch -exact $ladder $size]
             if {$index >= 0} {
                 set next [lindex $ladder [expr {$index + $step}]]
-                if {$next eq "" || $index + $step < [lsearch -exact $ladder $floor]} continue
+                if {$next eq "" || $index + $step < [lsearch -exact $ladder $floor]} {
+                    # An early driver at its smallest size moves one flavour
+                    # slower instead (SLVT, LVT, RVT), as in the eco stage,
+                    # which keeps its footprint and pins.
+                    set slower [dict get {ASAP7_75t_SL ASAP7_75t_L ASAP7_75t_L ASAP7_75t_R ASAP7_75t_R {}} $suffix]
+                    if {$step > 0 || $slower eq ""} continue
+                    set next $size
+                    set suffix $slower
+                }
                 set master [[ord::get_db] findMaster ${next}_$suffix]
                 if {$master eq "NULL"} {
                     utl::error FLW 952 "no master ${next}_$suffix."

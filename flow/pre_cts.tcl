@@ -82,22 +82,45 @@ set ::clock_root_net clk_root
 source [file join [file dirname [info script]] clock_sizes.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
 
-# Macro clock pins off the clock net
+# Macro clock pins on buffers of their own
 # The tree builder puts macros on a tree of their own, apart from the
-# registers. Their pins are taken off here and get leaf buffers of the
-# register tree in post_cts.tcl.
-set ::macro_clock_pins {}
+# registers. Each macro clock pin therefore gets a buffer beside it, which
+# the builder clusters with the cluster drivers around it like any other
+# sink. Hung on the leaf nets after the tree was built, in runs/051, ten of
+# these buffers loaded one leaf, which became the slowest of the tree and
+# clocked its macros 26 to 39 ps after their feeders.
+set halo 3000
+set index 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             utl::error FLW 930 "[$inst getName]/[[$iterm getMTerm] getName] has no clock net."
         }
-        lappend ::macro_clock_pins [list $iterm [$net getName]]
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+            set x [expr {[$box xMin] - $halo}]
+        } else {
+            set x [expr {[$box xMax] + $halo}]
+        }
+        set name clkbuf_macro_$index
+        set master_name [driver_size buffer 1 0]_ASAP7_75t_$::clock_vt
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+        [$buffer findITerm A] connect $net
+        set pin_net [odb::dbNet_create $block ${name}_net]
+        $pin_net setSigType CLOCK
+        [$buffer findITerm Y] connect $pin_net
         $iterm disconnect
+        $iterm connect $pin_net
+        $buffer setLocation $x $pin_y
+        $buffer setPlacementStatus PLACED
+        incr index
     }
 }
-utl::info FLW 931 "[llength $::macro_clock_pins] macro clock pins held out of the tree."
+utl::info FLW 931 "$index macro clock pins on buffers of their own."
 global_connect
