@@ -266,6 +266,61 @@ foreach corner $::env(CORNERS) {
 }
 puts ""
 
+# Macros against their feeders
+# A macro clocked after the registers that feed it takes hold buffers at its
+# inputs. The feeders are the clock pins that start a path to a data input of
+# the macro, and their mean and earliest arrival at SS are printed beside the
+# macro's own, with no limit.
+set macro_clocks [dict create]
+foreach sink $macro_sinks {
+  lassign $sink pin name master
+  set arrivals [sink_arrivals $pin $clock_name]
+  if {[dict exists $arrivals slow]} {
+    dict lappend macro_clocks [get_full_name [$pin instance]] [dict get $arrivals slow]
+  }
+}
+puts "Macros against their feeders, slow (ps):"
+puts [format "  %-50s %8s %8s %8s %8s" macro clock feeders mean earliest]
+set later 0
+set latest_lag ""
+dict for {macro clocks} $macro_clocks {
+  set clock [expr {[tcl::mathop::+ {*}$clocks] / [llength $clocks]}]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni {clk rclk wclk} && [$pin net] ne "NULL"} {
+      lappend inputs $pin
+    }
+  }
+  set feeders {}
+  if {[llength $inputs]} {
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_property $start direction] ne "input"} continue
+      set arrivals [sink_arrivals $start $clock_name]
+      if {[dict exists $arrivals slow]} {
+        lappend feeders [dict get $arrivals slow]
+      }
+    }
+  }
+  if {[llength $feeders] == 0} {
+    puts [format "  %-50s %8.1f %8d" $macro $clock 0]
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$feeders] / [llength $feeders]}]
+  puts [format "  %-50s %8.1f %8d %8.1f %8.1f" $macro $clock [llength $feeders] $mean \
+    [tcl::mathfunc::min {*}$feeders]]
+  if {$clock > $mean} {
+    incr later
+  }
+  if {$latest_lag eq "" || $clock - $mean > $latest_lag} {
+    set latest_lag [expr {$clock - $mean}]
+  }
+}
+if {$latest_lag ne ""} {
+  puts [format "  %d of %d macros clocked after the mean of their feeders, the latest by %+.1f ps" \
+    $later [dict size $macro_clocks] $latest_lag]
+}
+puts ""
+
 # Limits
 foreach corner $::env(CORNERS) {
   if {![info exists insertion($corner)]} continue
