@@ -75,7 +75,9 @@ proc group_leaf_buffers {net_name} {
         foreach group [gate_clusters $sinks $k] {
             set name clkbuf_group_$added
             set cell [make_instance $name $lib_cell]
+            # make_net appends a number to the name, so the net is renamed.
             set group_net [make_net clknet_group_$added]
+            [sta::sta_to_db_net $group_net] rename clknet_group_$added
             connect_pin [get_nets $parent] [sta::Instance_find_pin $cell A]
             connect_pin $group_net [sta::Instance_find_pin $cell Y]
             set x 0
