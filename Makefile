@@ -24,7 +24,7 @@ YOSYS_INPUTS := $(RTL) flow/config.mk
 SYNTH_INPUTS := $(wildcard constraints/*.sdc) flow/post_synth.tcl flow/scan_swap.tcl flow/checks.tcl
 FLOORPLAN_INPUTS := flow/config.mk flow/wire_rc.tcl $(wildcard flow/layer_rc.tcl) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl flow/check_supply.tcl flow/checks.tcl
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/pre_resize.tcl flow/post_resize.tcl flow/post_place.tcl flow/checks.tcl
+PLACE_INPUTS := flow/config.mk flow/spares.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/pre_resize.tcl flow/post_resize.tcl flow/post_place.tcl flow/checks.tcl
 CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/clock_sizes.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/cts_repair.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS := flow/config.mk flow/pre_grt.tcl flow/post_grt.tcl flow/checks.tcl
 ROUTE_INPUTS := flow/config.mk

@@ -4,13 +4,35 @@
 # register without a clock or a combinational loop fails the stage.
 proc check_constraints {stage} {
     with_output_to_variable report {
-        check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
     }
+
+    # The timer counts a clock pin held by a tie cell as unclocked. Only the
+    # spare flops have one, and sign-off takes them as constant.
+    with_output_to_variable unclocked {
+        check_setup -verbose -no_clock
+    }
+    set tied 0
+    foreach line [split $unclocked \n] {
+        if {![string match "  *" $line]} continue
+        set pin [string trim $line]
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        set driver {}
+        if {[llength $net] == 1} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        }
+        if {[llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            incr tied
+        } else {
+            append report "Unclocked register pin, not tied: $pin\n"
+        }
+    }
+
     if {[string trim $report] ne ""} {
         puts $report
         utl::error FLW 910 "$stage: check_setup is not clean."
     }
-    utl::info FLW 911 "$stage: check_setup is clean."
+    utl::info FLW 911 "$stage: check_setup is clean ($tied register clock pins tied)."
 }
 
 # SLVT cells against the limit of the platform, in percent of the standard

@@ -84,7 +84,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 # and ports and leave a third of each bin for the tree, repair and hold buffers.
 export PLACE_DENSITY = 0.62
 
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare cell groups go in fixed before global placement. The hook after it
+# stitches the chains and then adds the spare flops.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
