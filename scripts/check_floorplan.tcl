@@ -455,9 +455,73 @@ proc first_stage {inst pattern} {
   return 0
 }
 
+# Spare cells: each group fixed and whole, every input on the group's tie, every output open.
+# SPARES_TAKEN names the spares that a fix has wired into the logic.
+set spares_taken [expr {[info exists ::env(SPARES_TAKEN)] ? $::env(SPARES_TAKEN) : {}}]
+set spare_group {TIELOx1 1 INVx2 2 BUFx2 1 BUFx4 1 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AO22x1 1 SDFHx1 1}
+set before $::failures
+set groups [dict create]
+set spare_count [dict create]
+foreach inst $cells {
+  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} continue
+  set master [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] ""]
+  dict lappend groups $group $inst
+  dict incr spare_count $master
+}
+set spare_flops [dict create]
+dict for {group members} $groups {
+  set found [dict create]
+  set tie_net NULL
+  foreach inst $members {
+    dict incr found [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] ""]
+    if {[$inst getName] eq "${group}_tie"} {
+      set tie_net [[$inst findITerm L] getNet]
+    }
+  }
+  if {[lsort -stride 2 $found] ne [lsort -stride 2 $spare_group]} {
+    fail spares "$group holds [lsort -stride 2 $found], not $spare_group"
+    continue
+  }
+  foreach inst $members {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      fail spares "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {$name in $spares_taken} continue
+    set flop [expr {[[$inst getMaster] findMTerm SI] ne "NULL"}]
+    if {[$inst isDoNotTouch] == $flop} {
+      fail spares "$name is [expr {$flop ? "" : "not "}]dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set net [$iterm getNet]
+      set pin "$name/[[$iterm getMTerm] getName]"
+      if {[$iterm getIoType] eq "INPUT" && ($net eq "NULL" || $net ne $tie_net)} {
+        fail spares "$pin is not on the tie of $group"
+      }
+      if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && $net ne $tie_net} {
+        fail spares "$pin drives [$net getName]"
+      }
+    }
+    if {$flop} {
+      dict set spare_flops $name 1
+    }
+  }
+}
+if {[dict size $groups] == 0} {
+  fail spares "no spare groups"
+}
+if {$::failures == $before} {
+  set kinds [lmap {master count} [lsort -stride 2 $spare_count] {list $count $master}]
+  pass spares [format "%d groups, %d cells (%s), fixed, inputs tied low and outputs open but %d taken" \
+    [dict size $groups] [tcl::mathop::+ {*}[dict values $spare_count]] [join $kinds ", "] \
+    [llength $spares_taken]]
+}
+
 set registers [dict create]
 foreach inst $cells {
   set master [$inst getMaster]
+  if {[dict exists $spare_flops [$inst getName]]} continue
   if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"
       && ([$master findMTerm QN] ne "NULL" || [$master findMTerm Q] ne "NULL")} {
     dict set registers [$inst getName] $inst

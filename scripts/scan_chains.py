@@ -145,6 +145,12 @@ def role_of(cell):
     return "logic"
 
 
+def is_tie(cell):
+    outputs = cell.outputs()
+    return (not cell.inputs() and len(outputs) == 1
+            and liberty.parse_function(cell.pins[outputs[0]]["function"] or "x") in (("const", 0), ("const", 1)))
+
+
 def scan_polarity(cell):
     """The output pin of a scan flop and whether it inverts SI, in shift."""
     state = cell.ff["state"]
@@ -209,6 +215,11 @@ class Design:
     def pin_net(self, index, pin):
         bits = self.netlist.instances[index][2].get(pin, [])
         return self.net(bits[0]) if bits else None
+
+    def tied(self, index, pin):
+        """Whether a tie cell drives the pin."""
+        driver = self.driver.get(self.pin_net(index, pin))
+        return driver is not None and is_tie(self.cells[self.master(driver[0])])
 
     def forward(self, start, outputs):
         """Scan inputs and output ports reached from a net through buffers and
@@ -344,10 +355,22 @@ def trace(netlist, cells, macros):
             raise TraceError(f"chain {chain} is clocked by {'the falling edge of ' if not rising else ''}{source or 'nothing'}")
         results.append({"chain": chain, "clock": source, "members": members, "inverted": inversions % 2})
 
-    orphans = [plain(netlist.instances[index][1]) for index in scan if index not in owner]
+    # Spare flops stay off the chains: every input is held by a tie cell and no output is read.
+    spares = []
+    orphans = []
+    for index in scan:
+        if index in owner:
+            continue
+        cell = cells[netlist.instances[index][0]]
+        tied = all(design.tied(index, pin) for pin in cell.inputs())
+        read = any(design.loads.get(design.pin_net(index, pin)) for pin in cell.outputs())
+        if tied and not read:
+            spares.append(index)
+        else:
+            orphans.append(plain(netlist.instances[index][1]))
     if orphans:
         raise TraceError(f"{len(orphans)} scan flops are on no chain, for example {orphans[0]}")
-    return results
+    return results, spares
 
 
 def module_names(paths):
@@ -372,7 +395,7 @@ def main():
         netlist = Netlist(arguments.netlist)
         used = {master for master, _, _ in netlist.instances}
         cells = liberty.read_cells(liberty.kit_liberty(arguments.flow_home), used - macros)
-        chains = trace(netlist, cells, macros)
+        chains, spares = trace(netlist, cells, macros)
         models = [liberty.write_model(cells[name]) for name in sorted(cells)]
     except (TraceError, liberty.LibertyError) as error:
         print(f"FAIL: {error}")
@@ -406,6 +429,7 @@ def main():
     gates = sum(1 for master, _, _ in netlist.instances if master in cells and role_of(cells[master]) == "gate")
     flops = sum(len(chain["members"]) for chain in chains)
     print(f"{flops} scan flops on {len(chains)} chains, none with an asynchronous set or clear, and {gates} clock gates")
+    print(f"{len(spares)} spare scan flops off the chains, inputs tied and outputs open")
     for chain in chains:
         print(f"chain {chain['chain']:2d}  {chain['clock']:<8}  {len(chain['members']):4d} flops  "
               f"{'inverted' if chain['inverted'] else 'true'}")
