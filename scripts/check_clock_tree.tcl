@@ -150,17 +150,23 @@ if {$expected_macros == 0 || [dict size $found_macros] == 0} {
 }
 
 # Register clock pins
-# Clock gates pass the clock on and are not leaves, so they are left out.
+# Clock gates pass the clock on and are not leaves, so they are left out, and
+# so are the spare flops, whose clock pins a tie cell holds.
 set register_sinks {}
 set other_domains [dict create]
+set tied_clocks 0
 foreach pin [all_registers -clock_pins] {
   set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
   if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} continue
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
   if {$clock_name in $clocks} {
     lappend register_sinks [list $pin [get_full_name $pin] register]
   } elseif {[llength $clocks] > 0} {
     dict incr other_domains [join $clocks ,]
+  } elseif {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    incr tied_clocks
   } else {
     fail sinks "register pin [get_full_name $pin] has no clock"
   }
@@ -221,6 +227,9 @@ dict for {master count} $found_macros {
 }
 dict for {clocks count} $other_domains {
   puts "  not counted: $count registers on $clocks"
+}
+if {$tied_clocks} {
+  puts "  not counted: $tied_clocks registers with a tied clock pin (spare flops)"
 }
 puts ""
 puts [format "%-8s %10s %10s %10s %14s %14s" corner "min (ps)" "max (ps)" "skew (ps)" "macro min" "macro max"]

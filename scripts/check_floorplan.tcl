@@ -513,9 +513,9 @@ if {[dict size $groups] == 0} {
 }
 if {$::failures == $before} {
   set kinds [lmap {master count} [lsort -stride 2 $spare_count] {list $count $master}]
-  pass spares [format "%d groups, %d cells (%s), fixed, inputs tied low and outputs open but %d taken" \
-    [dict size $groups] [tcl::mathop::+ {*}[dict values $spare_count]] [join $kinds ", "] \
-    [llength $spares_taken]]
+  set taken [expr {[llength $spares_taken] ? ", [llength $spares_taken] taken by a fix" : ""}]
+  pass spares [format "%d groups, %d cells (%s), fixed, inputs tied low and outputs open%s" \
+    [dict size $groups] [tcl::mathop::+ {*}[dict values $spare_count]] [join $kinds ", "] $taken]
 }
 
 set registers [dict create]
