@@ -15,10 +15,11 @@ set spare_cells {
     aoi22 AOI22x1 oai22 OAI22x1 mux2 AO22x1
 }
 
-# Grid pitch of 28 um in x and 120 rows (32.4 um) in y. 48 of its 50 points
-# get a group, 624 spare instances in all, 1.0% of the 62,518 of runs/051.
-set pitch_x [expr {round(28.0 * $dbu)}]
-set pitch_rows 120
+# Grid pitch of 22 um in x and 88 rows (23.76 um) in y. 52 of its 84 points
+# lie outside the macros and their halos, 676 spare instances in all, 1.1% of
+# the 62,518 of runs/051.
+set pitch_x [expr {round(22.0 * $dbu)}]
+set pitch_rows 88
 set halo [expr {round(2.0 * $dbu)}]
 
 set flop_master [$db findMaster $spare_flop]
@@ -80,29 +81,29 @@ foreach row [$block getRows] {
     dict lappend ::spare_rows [[$row getBBox] yMin] $row
 }
 
-# The place nearest a grid point within half a pitch each way. A point in a
-# macro thus moves to the channel or edge beside it, and gets no group only
-# when the macro and its halo fill the whole window. Without the move, the
-# cells in the channels of the context store were up to 95 um from a group.
-proc group_place {px py width reach_x reach_y} {
+# The place nearest a grid point, in the rows within four rows of it. Points
+# in a macro or its halo get no group.
+proc group_place {px py width} {
+    if {[in_keepout $px $py [expr {$px + 1}] [expr {$py + 1}]]} {
+        return {}
+    }
     set best {}
     set best_distance 0
     dict for {y segments} $::spare_rows {
         foreach row $segments {
             set box [$row getBBox]
             set height [$box dy]
-            set dy [expr {abs($y + $height / 2 - $py)}]
-            if {$dy > $reach_y || ($best ne {} && $dy >= $best_distance)} continue
+            if {abs($y + $height / 2 - $py) > 4 * $height} continue
             set site_width [[$row getSite] getWidth]
             set start [expr {$px - $width / 2}]
             set start [expr {[$box xMin] + ($start - [$box xMin]) / $site_width * $site_width}]
             set found 0
-            for {set step 0} {!$found && $step * $site_width <= $reach_x} {incr step} {
+            for {set step 0} {!$found && $step * $site_width < 20000} {incr step} {
                 foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
                     set x1 [expr {$x + $width}]
                     if {$x < [$box xMin] || $x1 > [$box xMax]} continue
                     if {![free_span $y $x $x1] || [in_keepout $x $y $x1 [expr {$y + $height}]]} continue
-                    set distance [expr {abs($x + $width / 2 - $px) + $dy}]
+                    set distance [expr {abs($x + $width / 2 - $px) + abs($y + $height / 2 - $py)}]
                     if {$best eq {} || $distance < $best_distance} {
                         set best [list $x $y [$row getOrient]]
                         set best_distance $distance
@@ -123,7 +124,7 @@ set groups 0
 set spares {}
 for {set py [expr {[$core yMin] + $pitch_y / 2}]} {$py < [$core yMax]} {incr py $pitch_y} {
     for {set px [expr {[$core xMin] + $pitch_x / 2}]} {$px < [$core xMax]} {incr px $pitch_x} {
-        set place [group_place $px $py $group_width [expr {$pitch_x / 2}] [expr {$pitch_y / 2}]]
+        set place [group_place $px $py $group_width]
         if {$place eq {}} continue
         lassign $place x y orient
         set prefix [format "spare_%02d" $groups]
