@@ -35,7 +35,8 @@ without a change leaves its stage alone. ``make signoff`` starts from a clean bu
      - outline, macros, pins, taps, power grid, timing repair to zero setup slack
    * - ``place``
      - ``3_place.odb``
-     - global placement, scan stitching into 16 chains, repair of slew and capacitance, detailed placement
+     - spare cell groups, global placement, scan stitching into 16 chains and the spare flops, repair of slew and
+       capacitance, detailed placement
    * - ``cts``
      - ``4_cts.odb``
      - root buffer at the ``clk`` pin, clock gates cloned and registers clustered behind drivers, the tree builder
@@ -107,8 +108,14 @@ share, and every check in it fails the stage with an ``FLW`` error.
    * - ``post_floorplan.tcl``
      - ``POST_FLOORPLAN_TCL``
      - SLVT share after the floorplan's repair, and ``scan_en`` left free for the rest of the flow
-   * - ``scan_stitch.tcl``
+   * - ``spares.tcl``
+     - ``PRE_GLOBAL_PLACE_TCL``
+     - the spare cell groups on their grid, fixed, with a blockage where each group's flop will go (Spare cells)
+   * - ``post_global_place.tcl``
      - ``POST_GLOBAL_PLACE_TCL``
+     - ``scan_stitch.tcl``, then the spare flops in the places that the blockages held
+   * - ``scan_stitch.tcl``
+     - sourced by ``post_global_place.tcl``
      - 16 chains by location, 0 to 14 on ``clk`` and 15 on ``ring_clk``, each a serpentine through its own strip,
        and a ``BUFx2`` LVT buffer beside each of the 32 scan ports
    * - ``pre_resize.tcl``, ``post_resize.tcl``
@@ -336,6 +343,117 @@ end breaks the spacing to it. A probe with a band of 0.5 um along the die edge l
 but the long wires moved into that band, and on its routed database 25 of the 200 paths were over 5% (other paths,
 the estimate optimistic), against 4 on the routed database of runs/051. The obstructions are out of the flow again, so
 the flow is that of release 1.0.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a functional fix after tape-out can be made in metal and vias alone. There are
+52 groups of 13 cells, 676 instances in all, which is 1.1% of the 62,518 instances of runs/051. ``flow/spares.tcl``
+places the groups before global placement, so that the placer works around them, and fixes every cell in its place.
+
+The groups lie on a grid of 22 um by 88 rows (23.76 um) over the core. Each of the 52 grid points (of 84) that lie
+outside the macros and their 2 um halos takes the nearest free span of one row within four rows of it. Each group is
+5.45 um long and holds the cells below, west to east after the flop.
+
+=========  =========  ======  ==================================================================
+cell       per group  in all  what a fix uses it for
+=========  =========  ======  ==================================================================
+SDFHx1     1          52      a missing register or pipeline stage
+TIELOx1    1          52      holds every input of the group low
+INVx2      2          104     an inverted term, the select of the mux
+BUFx2      1          52      a buffer on a net that the fix makes long
+BUFx4      1          52      the same for a longer net or more loads
+NAND2x1    2          104     with the inverters, any small function in two levels
+NOR2x1     2          104
+AOI22x1    1          52      an and-or term in one cell, or AOI21 with one input left on the tie
+OAI22x1    1          52      an or-and term, or OAI21
+AO22x1     1          52      a two-input mux with an inverter on the select (the kit has no MUX2)
+=========  =========  ======  ==================================================================
+
+Most fixes after tape-out add or invert a term in a cone of logic, or move a condition by one cycle. The inverters and
+the NAND and NOR gates build any such term, the complex gates and the mux do it in one level where a path is short of
+time, the buffers restore the slew of a net that the fix makes long, and the flop adds the cycle. About 1% of the
+instances is the usual share for spares, and the groups take 76.6 um2, 0.81% of the cell area of runs/051. On the
+placed design of the experiment below, half the standard cells lie within 11.9 um of a group (Manhattan distance from
+the cell to the group's tie) and 90% within 32.2 um. The cells in the channels of the context store are the farthest,
+up to 95.0 um, because the grid points on its macros get no group. Moving those points into the channels brought every
+cell within 37 um, but in two experiment placements of that kind (48 and 57 groups) the skew of the tree stage rose to
+85.5 and 104.1 ps at SS, over the 80 ps limit, so the flow keeps the plain grid.
+
+Every input of a group is tied low by its own ``TIELOx1``, and every output is open. The gates and the tie are
+``dont_touch``, so the buffer removal before global placement, ``repair_design`` and ``repair_timing`` pass over them.
+The ``eco`` stage repairs with the same commands and legalizes only new and resized cells, and it refills around the
+fixed spares. ``global_connect`` skips a ``dont_touch`` cell (``ODB-0383``, one warning for each spare in every
+later stage), so the spares get their supplies before they are marked. The flop is not ``dont_touch``, because a
+``dont_touch`` flop stops the tree builder (``ODB-0370``). No repair touches it anyway, since with its clock tied and
+its output open it is on no timed path. ``flow/scan_stitch.tcl`` puts every SDF cell on a chain, so the flops are added
+by ``flow/post_global_place.tcl`` right after stitching, each in the place west of its group's tie that a placement
+blockage held until then. The spare flops are on no chain, and their clock pins on no clock net.
+
+The spares are LVT, like the flops and ties. At SS an LVT ``NAND2x1`` takes 27.9 ps (20 ps input slew, 2.88 fF),
+against 34.5 ps in RVT, which most of the logic is, and 23.7 ps in SLVT (the kit's Liberty). SLVT spares would be
+faster still, but when a repair takes the SLVT share over its limit, ``slvt_share`` in ``flow/checks.tcl`` sets the
+SLVT cells with the most slack back to LVT first. Spares have no timed path, so they would go first, and as
+``dont_touch`` cells they would stop the stage. A fix can't change the flavour later, because the threshold implants
+are base layers. Leakage does not decide it: the 52 groups leak 0.42 uW in LVT and 4.2 uW in SLVT at TT.
+
+The checks know the spares. The timer lists a register clock pin that a tie cell holds as unclocked, and
+``check_constraints`` in ``flow/checks.tcl`` and ``scripts/check_clock_tree.tcl`` take such pins as constant, as
+sign-off does, while an unclocked pin that is not tied still fails. ``scripts/check_floorplan.tcl`` holds every group
+to its contents, fixed, with its inputs on its tie and its outputs open, and leaves the spare flops out of the chain
+count. ``scripts/scan_chains.py`` takes a scan flop off the chains only when ties drive all its inputs and nothing
+reads its outputs. Sign-off needs no entry for them. Its structure check counts constant outputs at the ports only, so
+the spares' open outputs are not among them, equivalence holds without a setting, and its constraint checks take the
+tied clock pins as constant.
+
+Taking a spare
+^^^^^^^^^^^^^^
+
+A fix starts from the final database of the release and changes only the signal wires and the vias from V1 to M7.
+Everything at and below M1 stays as it is (the cells with their M1 pins, and the rails), and so does the supply mesh on
+M8 and M9. No cell is added, removed, moved, resized or given another flavour. The gates come from the groups next to
+the logic that the fix changes. For each spare that it takes, the fix clears ``dont_touch``, moves the inputs that it
+uses from the tie onto their nets and connects the output, and leaves unused inputs on the tie. A spare flop takes its
+clock from the leaf net of the nearest cluster driver. Cells that the fix takes out of the logic stay in place with
+their outputs open. Every net whose pins changed loses its wire and is routed again between
+``global_route -start_incremental`` and ``-end_incremental``, then by ``detailed_route``, as in the ``eco`` stage.
+
+The fix is signed off as a release is, with these additions:
+
+- the sign-off configuration gets a ``[frozen]`` entry with the release's ``6_final.odb`` as ``start``,
+  ``keep = ["placement", "base_layers", "pins", "outline"]`` and ``layers = ["M1", "M8", "M9"]``, so that a moved cell
+  or a change on a base or supply layer fails;
+- ``files.synth`` is the netlist synthesized from the fixed RTL, which ``equiv`` proves the database equal to;
+- ``SPARES_TAKEN`` names the spares that the fix took, so that ``scripts/check_floorplan.tcl`` still holds the others
+  to their ties;
+- a spare flop that the fix takes goes onto a chain in metal too (its SI from the previous flop and its output to the
+  next flop or the port buffer, its SE on ``scan_en``), and ``scripts/scan_shift_sim.sh`` must shift every chain.
+
+Experiment
+^^^^^^^^^^
+
+The placement and tree stages of this flow ran at 4 threads from the floorplan of runs/051, as an experiment and not a
+committed run. The placement stage without spares reproduces the placed database of runs/051 exactly at 4 threads, so the
+differences below come from the spares and the placement that moves around them.
+
+=====================================  ==================================  ==================================
+figure                                 with spares (experiment)            runs/051
+=====================================  ==================================  ==================================
+spare cells after each placement step  676, all fixed, 624 ``dont_touch``  none
+and after the tree
+setup WNS after placement, SS          +10.5 ps                            +10.1 ps
+clock gate clones, cluster drivers     551, 222                            531, 219
+insertion and skew at SS, tree stage   299.5 ps, 72.0 ps (11,403 sinks)    304.3 ps, 72.9 ps (11,403 sinks)
+SLVT share after the tree              4.2% of 61,705 cells                4.2% of 61,064 cells
+scan chains                            16, holding all 11,784 registers    the same
+=====================================  ==================================  ==================================
+
+On the placed database, ``scripts/check_floorplan.tcl``, ``scripts/scan_shift_sim.sh`` (all 16 chains shift) and
+``signoff run --early`` pass, and so do the sign-off checks structure, crossings, equiv and gatesim, run with
+``files.odb`` pointed at ``3_place.odb``. Routing, fill, the ``eco`` stage and the final database were not run, so DRC,
+LVS, routing, timing after extraction, power, IR drop, the sign-off checks on the final netlist and the own checks of
+``signoff-run`` on ``6_final.odb`` are still to be seen with the spares.
+
 Hand-off views
 --------------
 
