@@ -8,10 +8,10 @@ export DESIGN_NAME := $(shell python3 -c 'import json, sys; print(json.load(open
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform/asap7
 
-# Runs repeat exactly only at a fixed thread count. 12 of the 15 cores: at 6
-# the detailed route took 50 to 54 min on one machine and over 1 h 30 min on a
-# slower one (46 min for its first iteration alone), where a whole run no longer
-# fits in a working day.
+# 12 of the 15 cores. At 6 the detailed route took 50 to 54 min on one machine
+# and over 1 h 30 min on a slower one (46 min for its first iteration alone),
+# where a whole run no longer fits in a working day. runs/049 at 6 threads and
+# runs/051 at 12 gave the same routed results.
 export NUM_CORES = 12
 
 # LVT first: it gives the flops, ties, fillers and clock buffers. RVT and SLVT
@@ -84,6 +84,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 # and ports and leave a third of each bin for the tree, repair and hold buffers.
 export PLACE_DENSITY = 0.62
 
+# Spare cell groups go in fixed before global placement. The hook after it
+# stitches the chains and then adds the spare flops.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl

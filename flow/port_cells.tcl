@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-proc port_buffer {bterm} {
+proc port_cell {bterm} {
   set net [$bterm getNet]
   set cells {}
   foreach iterm [$net getITerms] {
@@ -32,7 +32,7 @@ set moved 0
 set skipped {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
-  set buffer [port_buffer $bterm]
+  set buffer [port_cell $bterm]
   if {$buffer eq "NULL"} {
     lappend skipped [$bterm getName]
     continue
