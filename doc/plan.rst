@@ -355,6 +355,23 @@ that moves toward its register shortens the input path, so input hold at FF (+2.
 ``u_response_ingress.port_group[12]``) can only fall, and the hold repair after the tree covers port inputs like any other
 path.
 
+Spare cells
+^^^^^^^^^^^
+
+The block carries 52 groups of spare cells, 676 instances or 1.1% of the 62,518 of runs/051, so that a fix after
+tape-out needs only metal and vias. Most late fixes add or invert a term in a cone of logic or move a condition by a
+cycle. Inverters, NAND2 and NOR2 build any such term, AOI22, OAI22 and an AO22 used as a mux do it in one level on a
+tight path (ASAP7 has no MUX2 cell), two buffers drive the longer nets of a fix, and a scan flop adds the cycle. Each
+group holds one SDFHx1, TIELOx1, BUFx2, BUFx4, AOI22x1, OAI22x1 and AO22x1 and two each of INVx2, NAND2x1 and NOR2x1,
+in one row 5.45 um long. The groups sit on a 22 um by 23.76 um grid outside the macros and their halos, which puts half
+the cells within 12 um of one and the farthest, in the context store's channels, 95 um away. Every input is tied low by
+the group's own tie cell and every output is open. The gates and the tie are fixed and ``dont_touch``, and the flop is
+fixed but not ``dont_touch``, because the tree builder stops on such a flop (ODB-0370); its clock is tied low, so it is
+no sink of the tree and no member of a scan chain. They are LVT like the flops: faster than the RVT of most of the logic,
+outside the SLVT share, and a metal fix cannot change a flavour later. ``flow/spares.tcl`` places the groups before
+global placement, and the flops are added after the chains are stitched. Doc/flow.rst, Spare cells, says how a fix takes
+one.
+
 Power grid and routing
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -386,12 +403,19 @@ in this order:
    register now sits exactly one cell below the tree.
 5. Gates and drivers are sized by their cluster: ICGx2 or BUFx6f up to 8 registers, ICGx3 or BUFx8 up to 16, ICGx4 or
    BUFx10 above, and one size up for each 20 um of extent (a few small clusters are still spread out).
-6. The tree builder builds from the root to these cluster drivers only, with leaves of at most 10 drivers within 30 um.
-7. Each macro clock pin gets a buffer (a BUF cell, the size of its nearest free-register driver) on that driver's leaf net,
-   so the macros are clocked with their registers rather than about 60 ps after them.
-8. Before timing repair, each cluster driver is resized one step at a time (ICGx2 to ICGx5, BUFx6f to BUFx16f) toward the
-   mean arrival of all clusters at SS, and the sizes of the narrowest round are kept. No driver goes below the size of
-   step 5.
+6. The tree builder builds from the root to the cluster drivers and macro buffers only, with leaves of at most 10
+   drivers within 30 um.
+7. The builder wires each last branch point of its H-tree to its leaf buffers as one net. In runs/051 these nets ran to 7
+   to 16 leaves over up to 156 um, and a far leaf arrived 35 ps after a near one, with an input slew of up to 150 ps at
+   SS. Each such net therefore drives a buffer for every group of up to four of its leaves, placed in the middle of the
+   group, so that every leaf is equally deep and has a short wire (``flow/clock_leaves.tcl``).
+8. Each macro clock pin gets a BUF cell beside it before the tree is built, and the builder clusters it into its leaves
+   with the drivers around it. Hung on the leaf nets after the tree was built (runs/051), ten of these buffers shared
+   one leaf, which became the slowest of the tree and clocked its macros last.
+9. Before timing repair, each cluster driver and macro buffer is resized one step at a time (ICGx2 to ICGx5, BUFx6f to
+   BUFx16f) toward the mean arrival of all clusters at SS, and the sizes of the narrowest round are kept. The macro
+   buffers aim 10 ps before the mean, so that the macros are clocked no later than the registers that feed them. No
+   driver goes below the size of step 5, and an early driver at that size moves one flavour slower instead.
 
 Every cell of the tree is SLVT, which takes about 13% off insertion against LVT. The trunk routes on M5 to M7, where the
 estimate (M5, 19 ohm/um) and extraction agree, and the root nets get the tree builder's double spacing. The global router
@@ -419,6 +443,30 @@ cluster means at 257 to 288 ps and the macro clock pins at 254 to 291 ps, and gi
 routing, which leaves 11 ps to the limit. The tree of runs/048 gives 304.3 ps and 72.9 ps at SS before routing, and 303.1 ps and 78.7 ps extracted on its final
 database. The release run, runs/051, repeats the tree stage exactly and gives 303.2 ps and 78.6 ps at SS and 207.5 ps
 and 64.8 ps at FF extracted.
+
+Steps 7 to 9 were built as an experiment on the placement of runs/051, at 4 threads, and stopped at the global route,
+so it is not a committed run. On its tree database it gives 293.2 ps and 37.6 ps of skew at SS and 203.5 ps and 33.6 ps
+at FF, so the skew aim of 60 ps is met before routing with 22 ps left for routing and extraction. How much routing adds
+is read on the release run.
+
+====================================================  ==================  ======================
+figure (tree database, wires estimated)               runs/051            experiment
+====================================================  ==================  ======================
+insertion, skew at SS                                 304.3 ps, 72.9 ps   293.2 ps, 37.6 ps
+insertion, skew at FF                                 218.5 ps, 60.9 ps   203.5 ps, 33.6 ps
+clock pin slew at TT                                  54.2 ps             54.2 ps
+spread of the leaf outputs at SS                      50.0 ps             28.0 ps
+macros clocked after their feeders' mean              21 of 24, 38.8 ps   13 of 24, 13.6 ps
+hold cells in the tree and global route databases     3,623 and 4,264     3,013 and 3,045
+worst setup, hold after the tree                      +19.2 ps, +7.8 ps   +20.1 ps, +5.3 ps
+worst setup, hold after the global route              +10.6 ps, +4.9 ps   +11.2 ps, -10.8 ps
+====================================================  ==================  ======================
+
+The hold cells are counted in each database (instances named ``hold`` and a number). The repair's own message
+(``RSZ-0032``) gave 444 for the tree stage of runs/051, whose database holds 3,623 of them. The one hold miss after the
+global route of the experiment is a shift hop between two clones of one gate, into
+``u_response_ingress.item_verify.data_term.partial[69]``, which that stage's repair left (``RSZ-0064``) and the repair
+on the routed database takes up.
 
 The picture below shows the tree of runs/048 and runs/051, which are the same, after the tree stage (``4_cts.odb``). Each register clock pin is a small
 square and each macro clock pin a framed square, coloured by its arrival of ``clk`` at SS with the wires estimated from
