@@ -95,7 +95,8 @@ share, and every check in it fails the stage with an ``FLW`` error.
        ``FLOORPLAN_OUTLINE`` once the outline is frozen
    * - ``pins.tcl``
      - ``FOOTPRINT_TCL``
-     - every port on its edge and layer (Plan of the lookup engine, Pins), two tracks a pin
+     - every port on its edge and layer (Plan of the lookup engine, Pins), the link pins of each half edge in the
+       order of their logic (``pin_targets.tcl``, written by ``scripts/write_pin_targets.tcl``), three tracks apart
    * - ``macros.tcl``
      - ``MACRO_PLACEMENT_TCL``
      - the 24 macros as facing pairs along the data flow, R0 or MY only, with 2 um halos
@@ -113,7 +114,10 @@ share, and every check in it fails the stage with an ``FLW`` error.
      - the spare cell groups on their grid, fixed, with a blockage where each group's flop will go (Spare cells)
    * - ``post_global_place.tcl``
      - ``POST_GLOBAL_PLACE_TCL``
-     - ``scan_stitch.tcl``, then the spare flops in the places that the blockages held
+     - ``scan_stitch.tcl``, then the spare flops in the places that the blockages held, then ``port_cells.tcl``
+   * - ``port_cells.tcl``
+     - sourced by ``post_global_place.tcl``
+     - each port's buffer moved into the row beside its pin, for detailed placement to legalize
    * - ``scan_stitch.tcl``
      - sourced by ``post_global_place.tcl``
      - 16 chains by location, 0 to 14 on ``clk`` and 15 on ``ring_clk``, each a serpentine through its own strip,
@@ -126,8 +130,8 @@ share, and every check in it fails the stage with an ``FLW`` error.
      - legal placement, constraints, supplies, SLVT share and the placed timing report
    * - ``pre_cts.tcl``
      - ``PRE_CTS_TCL``
-     - the placer's buffers on ``clk`` removed and a ``BUFx24`` SLVT root locked beside the pin, then the macro clock
-       pins taken off the clock net
+     - the placer's buffers on ``clk`` removed and a ``BUFx24`` SLVT root locked beside the pin, then each macro
+       clock pin on a ``BUFx6f`` SLVT buffer of its own beside it, which the tree builder takes as a sink
    * - ``clock_gates.tcl``
      - sourced by ``pre_cts.tcl``
      - every clock gate cloned once for each local cluster of at most 24 of its registers and 20 um, each clone with
@@ -139,17 +143,21 @@ share, and every check in it fails the stage with an ``FLW`` error.
      - the size of each gate and driver from its cluster's register count and extent, and the 20 um cluster span
    * - ``post_cts.tcl``
      - ``POST_CTS_TCL``
-     - each macro clock pin on a buffer of its own, of the size of the nearest cluster driver and on that driver's
-       leaf net
+     - sources ``clock_leaves.tcl``
+   * - ``clock_leaves.tcl``
+     - sourced by ``post_cts.tcl``
+     - each net from a last branch point of the builder's H-tree to its leaf buffers split into groups of at most
+       four leaves, each behind a buffer of the branch's size placed in the middle of its group
    * - ``cts_repair.tcl``
      - run by the Makefile
      - constraints read again with the tree, so that the port budgets follow the clock, then repair at the tree's
        margins
    * - ``clock_balance.tcl``
      - sourced by ``cts_repair.tcl``
-     - before the repair, each clock gate and cluster driver one size up or down toward the mean arrival of all
-       clusters at the slow corner (10 ps band, up to four rounds), keeping the sizes of the narrowest round, and
-       never below the size that ``clock_sizes.tcl`` gives its cluster
+     - before the repair, each clock gate, cluster driver and macro clock buffer one size up or down toward the mean
+       arrival of all clusters at the slow corner (10 ps band, up to four rounds; the macro buffers aim 10 ps
+       early), keeping the sizes of the narrowest round, never below the size that ``clock_sizes.tcl`` gives its
+       cluster, and an early driver already at that size one flavour slower
    * - ``pre_grt.tcl``, ``post_grt.tcl``
      - ``PRE_GLOBAL_ROUTE_TCL``, ``POST_GLOBAL_ROUTE_TCL``
      - the margins of global routing, then SLVT share, placement, supplies and constraints
