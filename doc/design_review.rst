@@ -164,11 +164,12 @@ clean checkout through sign-off.
        and cluster drivers. A macro buffer with one short load can land well before the registers, or its extra leaf load
        can delay a whole leaf.
      - high
-     - The macro buffers are BUF cells on the leaf net of the nearest free-register driver, at its size, and every macro
-       pin is a sink of ``scripts/check_clock_tree.tcl``. In runs/046 the macro pins arrive at 254 to 291 ps against cluster
-       means of 257 to 288 ps. The balance does not size the macro buffers yet.
+     - The macro buffers are BUF cells placed beside their pins before the tree is built, so the builder clusters them
+       into its leaves like the cluster drivers, and the balance sizes them with the drivers, 10 ps ahead of the mean
+       arrival. Every macro pin is a sink of ``scripts/check_clock_tree.tcl``, which also prints each macro's arrival
+       against its feeders'.
      - ``check_clock_tree.tcl`` on 4_cts and 6_final, sign-off skew
-     - skew within the limit on 6_final (78.7 ps at SS, runs/048; 78.6 ps in the release run, runs/051); the routed repair stage moves early clusters to a slower flavour; macro buffers not yet in the balance, open
+     - skew within the limit on 6_final (78.7 ps at SS, runs/048; 78.6 ps in the release run, runs/051); the routed repair stage moves early clusters to a slower flavour; macro buffers in the balance from 96e80b1 (Plan, Clock tree, steps 8 and 9): 51.8 ps at SS and 40.4 ps at FF on the tree database of runs/054 run B; open until a full run reads it extracted
    * - C2
      - Before routing the tree already misses the 60 ps skew aim (69 ps at SS, 66 ps at FF) and leaves 11 ps to the limit,
        where the stock tree grew by 59 ps from the tree to extraction.
@@ -233,3 +234,90 @@ clean checkout through sign-off.
      - The table gives the latest and the earliest path of one tree, and the trunk is 83 um of wire.
      - Plan, Clock tree
      - fixed in the plan
+
+Pins, spare cells and leaf groups
+---------------------------------
+
+The plan's pins by data flow, spare cells and tree steps 7 to 9 (Plan of the lookup engine, Pins, Spare cells and Clock
+tree) were read against the requirements by one reader who had only those two documents, before any run of them through
+sign-off. P1 to P8 are the faults it showed. Runs A and B are those of runs/054, which stopped before the repair stage,
+so every case that needs extracted timing stays open until a full run of the flow covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 16 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - Input hold at FF is +2.5 ps in runs/051 (``rsp_tid[7]`` into ``u_response_ingress.port_group[12]``), below the
+       hold margins of the tree (10 ps), global route (5 ps) and repair (3 ps) stages, and a pin moved toward its
+       register shortens that path further. A port buffer beside its pin also changes who drives the long wire.
+     - high
+     - Port hold is read at every stage against that stage's margin, and at FF on the extracted database of a full run.
+       The plan no longer says that the move can only be covered by the repair.
+     - sign-off hold at FF, both modes
+     - open: runs/054 reached the global route only (hold +5.1 ps in runs A and B, estimated)
+   * - P2
+     - The tree experiment's one hold miss after the global route (-10.8 ps, a shift hop between two clones into
+       ``item_verify.data_term.partial[69]``) was left by that stage's repair, and the repair on the routed database
+       that should take it up was not run.
+     - high
+     - Steps 7 to 9 enter a release only once a full run passes hold at FF in both modes.
+     - sign-off hold, ``shift`` mode
+     - open: run B, from the pins and spares of the flow, has no hold miss after the global route (+5.1 ps), but its
+       routed repair has not run
+   * - P3
+     - The parent sees more than new pin positions: the pins are no longer in bus order, the port capacitance and the
+       output arcs change with the port buffers, the insertion delay changes with the tree (304.3 to 293.2 ps at SS on
+       the tree experiment), and the targets may move the pins again whenever the netlist changes.
+     - high
+     - The integration notes of a release give the pin order (the abstract LEF), the new models and the insertion per
+       corner, and say what changed since the release before. The targets are written again only with a reason in a
+       record, and never for a metal-only fix.
+     - Integration of the lookup engine, ``make views`` read-back
+     - open until the release's views exist
+   * - P4
+     - The macro buffers aim 10 ps before the mean arrival of all clusters at SS, not before their own feeders, so 13 of
+       24 macros are still after their feeders' mean in the tree experiment (by up to 13.6 ps), and nothing judges it
+       at FF.
+     - medium
+     - ``scripts/check_clock_tree.tcl`` prints each macro against its feeders' mean and earliest arrival. Aiming at the
+       feeders is the next step if hold into the macros needs it.
+     - ``check_clock_tree.tcl``, sign-off hold into the macros at FF
+     - open: printed, no limit set
+   * - P5
+     - The logic farthest from a spare is in the context store's channels (95 um), where the bank muxes and the
+       tightest stage sit, and the groups hold no hold or delay cell, although the design carries over 3,000.
+     - medium
+     - Recorded as a weakness of the plain grid: the grids that moved groups into the channels put the tree stage's
+       skew at 85.5 and 104.1 ps (flow notes, Spare cells). Hold cells for a fix come from a buffer on the tie side.
+     - flow notes, Spare cells
+     - open
+   * - P6
+     - Spare flops sit outside every chain, equivalence sees 52 registers with no RTL counterpart, a fix that takes one
+       needs a clock from a tree leaf, and each tie drives the 28 inputs of its group.
+     - medium
+     - The floorplan and chain checks take a scan flop off the chains only when ties drive all its inputs and nothing
+       reads its outputs, and sign-off's equivalence passed on the placed database with them. The clock of a taken
+       flop and its chain are part of the fix's own sign-off (flow notes, Taking a spare).
+     - ``check_floorplan.tcl``, ``scan_chains.py``, sign-off equivalence, fanout and LVS on a full run
+     - partly covered on the placed database; the fanout of the ties and LVS open until a full run
+   * - P7
+     - The tree experiment ran at 4 threads and stopped at the global route, so its skew, hold and correlation after
+       extraction are unknown, and its setup after the global route (+11.2 ps) is 1.2 ps above that stage's margin.
+     - medium
+     - A full run of the flow from a clean clone at 12 threads, recorded in runs/.
+     - runs/054 run B, then the release run
+     - open: run B reached the global route (skew 51.8 ps at SS on the tree database)
+   * - P8
+     - The pin table uses the first outline and two tracks a pin, where the flow places pins three tracks apart on
+       the frozen outline, and packing pins toward their targets makes them locally denser than the table shows.
+     - low
+     - The table is redone on the frozen outline with the densest stretch of pins.
+     - Plan, Pins
+     - open

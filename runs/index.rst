@@ -44,6 +44,9 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 052      outer band open, global route (probe)   global rte   +10.1       -            +3.5       0         -      -
 052      outer band open, detailed route         route        -           -            -          -         1      -
 053      global route hold buffers (no run)      global rte   -           -            -          -         -      -
+054      A: pins by data flow, global route      global rte   +15.1       0.0          +5.1       0         -      24,875
+054      A: detailed route, before the repair    route        -           -            -          -         0      -
+054      B: pins, spares, leaf groups, global    global rte   +10.5       0.0          +5.1       0         -      24,861
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -79,3 +82,4 @@ The records
 - 051: The clean run of release 1.0
 - 052: Edge strips through the detailed route
 - 053: Repeatability, and the hold buffers of the global route
+- 054: Pins by data flow, spare cells and the leaf groups of the tree

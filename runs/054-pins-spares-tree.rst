@@ -1,0 +1,79 @@
+Pins by data flow, spare cells and the leaf groups of the tree
+==============================================================
+
+Two runs, neither through sign-off. Run A is the pin change alone (commit 975bc9f's flow: pins ordered by
+``flow/pin_targets.tcl`` and port buffers moved beside their pins), built in a working folder from the synthesis of
+runs/051, at 4 threads through the global route and at 8 for the detailed route. Run B is ``make NUM_CORES=12 route``
+from a clean clone of 96e80b1, which adds the spare cells and the clock tree of steps 7 to 9 of Plan of the lookup
+engine, Clock tree. Run B's detailed route was still running when this record was written, so it has no routed figure.
+
+Port nets and port slack
+------------------------
+
+The placer had put each port buffer beside its logic, so 187 of the 1,661 port nets of runs/051's final database reach
+a cell pin more than 20 um from their port (``scripts/port_nets.tcl``), up to 128.5 um (``rreq_data[31]``). With the pins
+in the order of their logic and the buffers beside them, run A's placement has 6 such nets and run B's global route 5.
+Those left are ``clk`` and ``ring_clk`` before the tree (in run B ``ring_clk`` reaches its tree root 35 um away) and the
+scan ports of chains 13 to 15, whose buffers were moved off a macro flush with the east edge. The port net of
+``hreq_valid`` went from 64.3 um to 4.4 um.
+
+``scripts/port_slack.tcl`` on the global route (wires from its guides, SS, functional mode) reads 56.4 ps from the inputs
+and 110.4 ps to the outputs on runs/051's database, 78.9 and 156.9 ps on run A's and 69.2 and 147.6 ps on run B's. The
+worst input path is ``rsp_tid[2]`` into ``u_response_ingress.port_member[11]`` in all three.
+
+Correlation
+-----------
+
+``scripts/check_correlation.tcl`` on run A's routed database (``5_2_route.odb``, before the repair stage, with
+``CORRELATION_ODB`` as in record 052) ended::
+
+   Worst 200 setup paths: mean error -0.34%, largest 5.11%, 1 over 5%
+   WNS (ps): estimate -4.2, extracted here -13.5, sign-off 6.2 (CORRELATION_SIGNOFF_WNS_NS)
+   Correlation check: 1 failures
+
+against 4 of 200 over 5% (largest 5.28%) on runs/051's routed database at the same step. The one path left ends at
+``u_intake.request_mask[12]`` (376.4 ps estimated, 358.1 ps extracted, +5.11%), the endpoint family of every miss since
+runs/047, so the port net was most of the cause but not all of it. Per layer the capacitance is within +0.2% to +0.3% on
+M2 to M4, -0.1% on M5, +2.1% on M6 and -3.3% on M7. The WNS figures are those of a database before its repair, so the
+sign-off figure given to the check is runs/051's and the WNS line means nothing here.
+
+The tree
+--------
+
+Run B's tree stage, ``scripts/check_clock_tree.tcl`` on ``4_cts.odb``::
+
+   PASS  clock tree: 11403 sinks, insertion 294.6 ps and skew 51.8 ps at worst, within 350 and 80
+
+with 204.7 ps and 40.4 ps at FF, and the macro clock pins at 257.4 to 285.3 ps at SS. The tree experiment on runs/051's
+placement gave 37.6 ps (Plan, Clock tree), so the pins and spares of run B cost it 14 ps. The skew aim of 60 ps is met
+before routing, and routing added 5.7 ps at SS to the tree of runs/051.
+
+Figures
+-------
+
+Hold cells are counted in each database (instances named ``hold`` and a number), since the repair's ``RSZ-0032``
+message gives far fewer (444 for the tree stage of runs/051, whose database holds 3,623).
+
+======================================  ==================  ==================  ==================
+figure                                  runs/051            run A (pins)        run B (all three)
+======================================  ==================  ==================  ==================
+threads                                 12                  4, route at 8       12
+spare cells                             none                none                52 groups, 676
+placement WNS, hold                     +10.1, -1.6 ps      +10.6, -2.1 ps      -
+cluster means after the balance         within 64.1 ps      within 90.2 ps      within 57.2 ps
+tree stage: setup, hold                 +19.2, +7.8 ps      +16.6, +4.5 ps      +18.4, +4.5 ps
+hold cells after the tree               3,623               3,943               3,113
+global route wire                       794,854 um          775,278 um          779,737 um
+global route overflow                   0                   0                   0
+global route: setup, hold               +10.6, +4.9 ps      +15.1, +5.1 ps      +10.5, +5.1 ps
+hold cells after the global route       4,264               3,968               3,146
+port nets over 20 um                    187 (final)         6 (placement)       5 (global route)
+port slack at SS, inputs and outputs    56.4, 110.4 ps      78.9, 156.9 ps      69.2, 147.6 ps
+detailed route                          0 violations        0 violations        not finished
+200 paths over 5% before the repair     4 (5.28%)           1 (5.11%)           -
+======================================  ==================  ==================  ==================
+
+Not run: the repair stage, extraction and sign-off of either run, so there is no extracted skew, hold or correlation
+figure of the new flow, and no verdict. Run A's tree balanced worse than runs/051's (90.2 ps against 64.1 ps between
+cluster means), which the leaf groups of run B more than make up. The hold cells after the tree and the global route
+vary by up to 800 between these runs; record 053 traces the global route's share of that to the route of one clock net.
