@@ -40,8 +40,17 @@ but one of our own targets, the correlation of estimate and extraction, is misse
 - Commit b945945, after the release, added routing obstructions in the strips between the core and the die edge,
   against the cause of the correlation miss. runs/052 took it from a clean clone through the detailed route, which did
   not converge (241 violations after the 19th iteration, every one at the port pins in the strips or at the core edge),
-  and was stopped. The obstructions are out of the flow again, so `make signoff` on main runs the flow of release 1.0;
-  main differs from 44cd05b in documents, records and the CI recipe.
+  and was stopped. The obstructions are out of the flow again.
+- Main's flow is no longer that of release 1.0. Since d839002's parents it places the link pins in the order of their
+  logic with each port buffer beside its pin, carries 52 groups of spare cells (676 instances), builds the clock tree
+  with leaf groups and the macro clock buffers in the balance, and writes timing models that carry the derates. None
+  of this has run through sign-off yet, so the figures below stay those of release 1.0, and the next release run is
+  `make signoff` of main. What has run (runs/054): the pin change alone through the detailed route, where 1 of the 200
+  worst setup paths is over 5% before the repair stage (largest 5.11%) against 4 for runs/051 at the same step, and the
+  whole flow from a clean clone of 96e80b1 at 12 threads through the global route (+10.5 ps setup, +5.1 ps hold,
+  estimated; skew 51.8 ps at SS and 40.4 ps at FF on the tree database). The new models were made and read back on
+  the final database of runs/051: release 1.0's models read up to 51.2 ps better than flat timing on inputs and
+  191.8 ps on output hold, and the new ones read flat at every port and corner.
 - `.ci/run` on clean clones with an empty HOME passed (`ci: 7 passed, 0 failed`): of 7885fcc in 21 min 17 s, with
   runs/052 beside it, and of 7d6b5b2, whose flow and checks are those of the commits after it, in 20 min 42 s, with a
   detailed route beside it (29 minutes before, when its steps ran one after another).
@@ -60,7 +69,7 @@ The table gives the figures of runs/051 (commit 44cd05b).
 | lookup interval, workload run | at most 8.0 cycles | 7.646 cycles | runs/051 |
 | contexts | 512 | 512 | RTL |
 | cells at synthesis | about 56,500 as placed | 54,383 | runs/051 |
-| cells as routed | about 67,000 with the tree and hold buffers | 62,518 placed instances, 11,784 registers; 1,086 hold buffers from the tree and global route stages, 37 from the repair stage | runs/051 |
+| cells as routed | about 67,000 with the tree and hold buffers | 62,518 placed instances, 11,784 registers; 4,299 hold cells in `6_final.odb` (3,623 from the tree stage, 641 from the global route, the rest from the repair stage, counted in the databases) | runs/051 |
 | outline (locked) | die area 48,070 to 48,071 um2 | core 266.112 x 166.320 um, die 274.752 x 174.960 um (48,070.6 um2) | runs/051 |
 | SLVT share | at most 28% of instances | 4.00% | runs/051 |
 | DRC (router and deck), LVS | clean | 0 router violations, 0 deck violations beyond a stock block's, LVS passes | runs/051 |
@@ -82,7 +91,10 @@ the flow from RTL to GDS with the repair on the routed database as a stage of it
 (insertion and skew within their limits on the tree and extracted, and the clock pin slew at TT), setup and hold after
 extraction at every corner in both modes, slew and capacitance, the 16 scan chains with buffered ports, the
 four-state reset simulation, the static IR drop, DRC and LVS, the per-layer RC fit, the hand-off views (`make views`,
-read back on the release database) and release 1.0 with its sign-off run.
+read back on the release database), release 1.0 with its sign-off run, and timing models that read every port's flat
+slack with the derates at SS, TT and FF (a late and an early model a corner, read back port by port on the database of
+runs/051, where release 1.0's models fail). Built into main's flow and run through the global route, not through
+sign-off: pins by data flow, spare cells and the clock tree's leaf groups (runs/054).
 
 What is open:
 
@@ -98,17 +110,30 @@ What is open:
   estimate and its repair, and the edge strips (runs/052), obstructions that kept signal wires off the edge tracks but
   also covered the access to the port pins, so that the detailed route did not converge. A probe that left a band of
   0.5 um along the die edge open routed to one violation, but the long wires moved into the band and 25 of the 200
-  paths were over 5% on its routed database, against 4 on that of runs/051. The next step is a shorter port net: the
-  pin of `hreq_valid` lies 64 um from its input buffer. The item is in `signoff/pending` with this figure and cause.
-- The skew aim of 60 ps is missed (78.6 ps extracted at SS in runs/051, limit 80), and the macro clock buffers are not
-  balanced with the clusters (review C1).
-- The timing models read the inputs 29 to 48 ps better for setup and 14 to 33 ps better for hold than flat timing
-  (runs/051), because `write_timing_model` leaves out the derates of the constraints (a probe on the tree database of
-  runs/050). The integration notes give the margin a parent must keep; the models themselves still carry no derate.
-- The detailed router does not repeat at 12 threads: runs/051 left 24,099 violations after the first iteration where
-  runs/050, from the same flow and database, left 24,434, so each run's routed figures are its own. The stages up to
-  the tree do repeat: runs/052 wrote the same synthesis, floorplan, placement and tree databases as runs/051, by the
-  hash that ORFS logs for each.
+  paths were over 5% on its routed database, against 4 on that of runs/051. The fifth attempt is in main's flow: pins in
+  the order of their logic and port buffers beside their pins, which took the port net of `hreq_valid` from 64.3 um to
+  4.4 um and left 1 of the 200 paths over 5% (5.11%, into `u_intake.request_mask[12]`) on a routed database before the
+  repair stage (runs/054). Whether it closes the target is read on the next release run. The item is in
+  `signoff/pending` with these figures and cause.
+- The skew aim of 60 ps is missed in release 1.0 (78.6 ps extracted at SS in runs/051, limit 80). Main's tree puts the
+  macro clock buffers in the balance (review C1) and reads 51.8 ps at SS on the tree database of runs/054; extracted,
+  it has not been read.
+- The views handed over with release 1.0 carry its old models, which read better than flat timing (above). Main's
+  `make views` writes the new ones; they reach a parent with the next release.
+- One run did not repeat. runs/050 left 24,434 violations after the first iteration of its detailed route where
+  runs/051 left 24,099, and its first repair round read other figures. A clean run of eaf2a66 at 12 threads repeated
+  runs/051 exactly, from the stage hashes through the tree to the violations of each routing iteration and the figures
+  of the first repair round, and runs/049 at 6 threads had read the same repair figures, so neither the detailed router
+  at 12 threads nor the thread count is the cause. runs/050 ran from a commit whose flow is release 1.0's, on an
+  earlier machine with other jobs beside it, and none of its files survive, so its cause is not known (runs/053).
+- Hold at FF rests on the route of one clock net. Five of the six worst hold endpoints of runs/051 at FF (+2.7 to +3.0
+  ps, the worst being +2.5 ps) are paths from the response port into `port_data` registers below
+  `clkbuf_3_5_0_clk_root`. That net's wire to leaf 59 read 38 to 63 ps at FF across three global routes of the same
+  tree and 50 ps extracted, which is why the global route stage inserted 642, 26 and 745 hold buffers in runs/051,
+  runs/052 and the probe of runs/052, whatever its 5 ps margin (runs/053).
+- The review of the pins, spares and tree (doc/design_review.rst, P1 to P8) leaves port hold, the shift hop that the
+  tree experiment missed, the parent's view of the moved pins and the spares' reach into the context store's channels
+  open until a full run of main's flow.
 
 RTL freeze: the RTL is frozen at commit 36ff547, and the outline is in the locked limits. From here on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -119,7 +144,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 The test command is `.ci/run`. It installs the Debian packages it needs and runs `make ci`:
 
-- `/usr/bin/python3 -m pytest tests/test_model.py` (the reference model),
+- `/usr/bin/python3 -m pytest tests/test_model.py tests/test_views_arcs.py` (the reference model and the model writer),
 - `signoff run signoff/lookup_engine.toml --only lock,design,bench,mutants,coverage`,
 - the flow from synthesis through detailed placement (`make place`), which stops on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply,
@@ -150,10 +175,12 @@ Other targets: `make model` runs the two Murphi models (needs Debian's `rumur`),
 vectors, `tb/run.sh all` runs the twelve bench runs directly, and `scripts/scan_shift_sim.sh` and
 `scripts/sim_reset_x.sh` run the scan shift and the four-state reset simulations.
 
-`make views` writes the hand-off views of the final database into `build/views` (GDS, abstract LEF, timing models at
-SS, TT and FF, each written in a session of its own, netlists with and without physical cells, SPEF and the SDC of both
-modes) and reads each back; doc/flow.rst and doc/integration.rst describe them. On runs/051 it took 15 minutes at
-3 threads.
+`make views` writes the hand-off views of the final database into `build/views` (GDS, abstract LEF, late and early
+timing models at SS, TT and FF written by `scripts/views_arcs.py` from flat timing, each corner in a session of its own, netlists with and without physical cells, SPEF and the SDC of both
+modes) and reads each back; the read-back fails when a model reads a port better than flat timing by more than 2 ps.
+doc/flow.rst and doc/integration.rst describe them. On the database of runs/051 it took 14 min 39 s to 16 min 33 s
+at 3 threads. `make views-readback VIEWS_MODELS=DIR` times other models against the last flat slack.
+`make pin-targets PIN_TARGETS_ODB=FILE PIN_TARGETS_RUN=NAME` writes `flow/pin_targets.tcl` from a placed database.
 
 `make pictures` redraws `doc/layout.png` and `doc/clock_tree.png` from the routed and tree databases in about a
 minute at 2 threads. `make pictures PICTURES_RESULTS=DIR` draws another run's results, which it only reads, and
