@@ -126,6 +126,14 @@ Placement and supply
 The block should be placed with its north edge toward the host interface and its south edge toward the transport
 engine. The abstract LEF gives every signal pin as a 24 nm by 192 nm shape at the die edge.
 
+In release 1.0 each link's pins were spread in bus order over its half edge. From the next release the pins of each
+half edge are in the order of the logic behind them (Plan of the lookup engine, Pins), three tracks (144 nm) apart and
+packed where that logic sits, so a bus is no longer in bit order along the edge and the handshake pins sit among their
+data pins (``hreq_valid`` near x = 56 um instead of 5.66 um). The sides, halves, layers and shapes stay. The abstract
+LEF of that release gives every position, and the pin order changes again only with a new ``flow/pin_targets.tcl``,
+which is named in the release notes. Each port's buffer sits beside its pin, so the pin capacitance of an input is that
+of one ``BUFx2_ASAP7_75t_L`` input and the port net is about a micron long.
+
 =====  =====  ===========
 edge   layer  signal pins
 =====  =====  ===========
