@@ -51,7 +51,9 @@ but one of our own targets, the correlation of estimate and extraction, is misse
   estimated; skew 51.8 ps at SS and 40.4 ps at FF on the tree database). The new models were made and read back on
   the final database of runs/051: release 1.0's models read up to 51.2 ps better than flat timing on inputs and
   191.8 ps on output hold, and the new ones read flat at every port and corner.
-- `.ci/run` on clean clones with an empty HOME passed (`ci: 7 passed, 0 failed`): of 7885fcc in 21 min 17 s, with
+- `.ci/run` on a clean clone of 90033db (main's flow with pins, spares and leaf groups) with an empty HOME passed
+  (`ci: 7 passed, 0 failed`, the floorplan check now counting the 676 spares) in 25 min 43 s, with the detailed route
+  of runs/054 beside it at 12 threads. Before, on clean clones: of 7885fcc in 21 min 17 s, with
   runs/052 beside it, and of 7d6b5b2, whose flow and checks are those of the commits after it, in 20 min 42 s, with a
   detailed route beside it (29 minutes before, when its steps ran one after another).
 
