@@ -5,7 +5,8 @@ Two runs, neither through sign-off. Run A is the pin change alone (commit 975bc9
 ``flow/pin_targets.tcl`` and port buffers moved beside their pins), built in a working folder from the synthesis of
 runs/051, at 4 threads through the global route and at 8 for the detailed route. Run B is ``make NUM_CORES=12 route``
 from a clean clone of 96e80b1, which adds the spare cells and the clock tree of steps 7 to 9 of Plan of the lookup
-engine, Clock tree. Run B's detailed route was still running when this record was written, so it has no routed figure.
+engine, Clock tree. Run B's detailed route ended with 0 violations (23,831, 4,180, 3,231, 135, 2, 4, 0 after each
+iteration, 1 h 13 min at 12 threads with CI beside it); its repair stage, extraction and sign-off were not run.
 
 Port nets and port slack
 ------------------------
@@ -36,6 +37,20 @@ against 4 of 200 over 5% (largest 5.28%) on runs/051's routed database at the sa
 runs/047, so the port net was most of the cause but not all of it. Per layer the capacitance is within +0.2% to +0.3% on
 M2 to M4, -0.1% on M5, +2.1% on M6 and -3.3% on M7. The WNS figures are those of a database before its repair, so the
 sign-off figure given to the check is runs/051's and the WNS line means nothing here.
+
+The same check on run B's routed database, with the spares and the leaf groups added, ended::
+
+   Worst 200 setup paths: mean error -0.40%, largest 10.44%, 15 over 5%
+   Correlation check: 1 failures
+
+with the capacitance per layer within -0.1% to +0.3% on M2 to M5, +2.4% on M6 and -0.8% on M7. The request mask paths
+are gone from the list, but new ones came: the worst ends at the enable of a clock gate clone,
+``u_completion.port.entries[1].entry_gate.gate_clone_17/ENA`` (759.2 ps estimated, 687.4 ps extracted, +10.44%), then
+``u_context_store.item_kind[510]`` (+7.44%) and ``u_intake.hash_state[52]`` (-6.75%, the estimate optimistic). The
+cause was not traced in this record. The per-layer figures agree, so the difference lies on a few nets, and the leaf
+groups put a new level of buffers and nets into the clock paths that these arrivals contain, which is where to look
+first. So the pin change alone takes the correlation close to its target, and the flow with all three changes misses
+it further than release 1.0 did at the same step.
 
 The tree
 --------
@@ -69,11 +84,11 @@ global route: setup, hold               +10.6, +4.9 ps      +15.1, +5.1 ps      
 hold cells after the global route       4,264               3,968               3,146
 port nets over 20 um                    187 (final)         6 (placement)       5 (global route)
 port slack at SS, inputs and outputs    56.4, 110.4 ps      78.9, 156.9 ps      69.2, 147.6 ps
-detailed route                          0 violations        0 violations        not finished
-200 paths over 5% before the repair     4 (5.28%)           1 (5.11%)           -
+detailed route                          0 violations        0 violations        0 violations
+200 paths over 5% before the repair     4 (5.28%)           1 (5.11%)           15 (10.44%)
 ======================================  ==================  ==================  ==================
 
-Not run: the repair stage, extraction and sign-off of either run, so there is no extracted skew, hold or correlation
+Not run: the repair stage and sign-off of either run, so there is no extracted skew, hold or correlation
 figure of the new flow, and no verdict. Run A's tree balanced worse than runs/051's (90.2 ps against 64.1 ps between
 cluster means), which the leaf groups of run B more than make up. The hold cells after the tree and the global route
 vary by up to 800 between these runs; record 053 traces the global route's share of that to the route of one clock net.

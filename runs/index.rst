@@ -47,6 +47,7 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 054      A: pins by data flow, global route      global rte   +15.1       0.0          +5.1       0         -      24,875
 054      A: detailed route, before the repair    route        -           -            -          -         0      -
 054      B: pins, spares, leaf groups, global    global rte   +10.5       0.0          +5.1       0         -      24,861
+054      B: detailed route, before the repair    route        -           -            -          -         0      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable

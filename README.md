@@ -47,8 +47,9 @@ but one of our own targets, the correlation of estimate and extraction, is misse
   of this has run through sign-off yet, so the figures below stay those of release 1.0, and the next release run is
   `make signoff` of main. What has run (runs/054): the pin change alone through the detailed route, where 1 of the 200
   worst setup paths is over 5% before the repair stage (largest 5.11%) against 4 for runs/051 at the same step, and the
-  whole flow from a clean clone of 96e80b1 at 12 threads through the global route (+10.5 ps setup, +5.1 ps hold,
-  estimated; skew 51.8 ps at SS and 40.4 ps at FF on the tree database). The new models were made and read back on
+  whole flow from a clean clone of 96e80b1 at 12 threads through the detailed route (global route +10.5 ps setup,
+  +5.1 ps hold, estimated; skew 51.8 ps at SS and 40.4 ps at FF on the tree database; 0 router violations; 15 of the
+  200 paths over 5% before the repair stage). The new models were made and read back on
   the final database of runs/051: release 1.0's models read up to 51.2 ps better than flat timing on inputs and
   191.8 ps on output hold, and the new ones read flat at every port and corner.
 - `.ci/run` on a clean clone of 90033db (main's flow with pins, spares and leaf groups) with an empty HOME passed
@@ -115,7 +116,9 @@ What is open:
   paths were over 5% on its routed database, against 4 on that of runs/051. The fifth attempt is in main's flow: pins in
   the order of their logic and port buffers beside their pins, which took the port net of `hreq_valid` from 64.3 um to
   4.4 um and left 1 of the 200 paths over 5% (5.11%, into `u_intake.request_mask[12]`) on a routed database before the
-  repair stage (runs/054). Whether it closes the target is read on the next release run. The item is in
+  repair stage (runs/054, the pin change alone). With the spares and the tree's leaf groups as well, main's whole flow
+  left 15 of 200 over 5% at that step (largest 10.44%, at a clock gate clone's enable, per layer within -0.8% to +2.4%),
+  for a cause not yet traced, so the target is further off on main than in release 1.0 at the same step. The item is in
   `signoff/pending` with these figures and cause.
 - The skew aim of 60 ps is missed in release 1.0 (78.6 ps extracted at SS in runs/051, limit 80). Main's tree puts the
   macro clock buffers in the balance (review C1) and reads 51.8 ps at SS on the tree database of runs/054; extracted,
