@@ -96,7 +96,7 @@ extraction at every corner in both modes, slew and capacitance, the 16 scan chai
 four-state reset simulation, the static IR drop, DRC and LVS, the per-layer RC fit, the hand-off views (`make views`,
 read back on the release database), release 1.0 with its sign-off run, and timing models that read every port's flat
 slack with the derates at SS, TT and FF (a late and an early model a corner, read back port by port on the database of
-runs/051, where release 1.0's models fail). Built into main's flow and run through the global route, not through
+runs/051, where release 1.0's models fail). Built into main's flow and run through the detailed route, not through
 sign-off: pins by data flow, spare cells and the clock tree's leaf groups (runs/054).
 
 What is open:
