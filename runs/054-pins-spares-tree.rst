@@ -46,11 +46,27 @@ The same check on run B's routed database, with the spares and the leaf groups a
 with the capacitance per layer within -0.1% to +0.3% on M2 to M5, +2.4% on M6 and -0.8% on M7. The request mask paths
 are gone from the list, but new ones came: the worst ends at the enable of a clock gate clone,
 ``u_completion.port.entries[1].entry_gate.gate_clone_17/ENA`` (759.2 ps estimated, 687.4 ps extracted, +10.44%), then
-``u_context_store.item_kind[510]`` (+7.44%) and ``u_intake.hash_state[52]`` (-6.75%, the estimate optimistic). The
-cause was not traced in this record. The per-layer figures agree, so the difference lies on a few nets, and the leaf
-groups put a new level of buffers and nets into the clock paths that these arrivals contain, which is where to look
-first. So the pin change alone takes the correlation close to its target, and the flow with all three changes misses
-it further than release 1.0 did at the same step.
+``u_context_store.item_kind[510]`` (+7.44%) and ``u_intake.hash_state[52]`` (-6.75%, the estimate optimistic). A probe
+afterwards (``report_checks`` to the three endpoints with the stored guides' estimate, then with the same extraction as
+the check, at SS, on run B's ``5_2_route.odb``) traced them to data nets, not to the clock: the check compares the delay
+from the launching register's output to the endpoint, so the leaf groups' nets are not in it.
+
+* Into ``gate_clone_17/ENA`` the common stretch of both reports runs through ``place10405``, ``place10404``, ``_84001_``,
+  ``_84002_`` and three repair buffers. Each of their nets reads 13 to 34% more capacitance estimated than extracted
+  (19.9 against 14.9 fF at ``place10404``, a BUFx2 with 9 loads; 16.8 against 14.6, 15.4 against 12.9 and 13.6 against
+  11.5 fF), and the weak drivers turn that into 9 to 16 ps a stage.
+* Into ``item_kind[510]`` the path has slews of 140 to 280 ps through ``_77384_`` (INVx1), ``_77385_`` (NAND2x1) and
+  ``_77387_`` (NOR2x1), and two nets read 24 to 32% more estimated (17.5 against 13.3 fF, 16.8 against 13.5 fF); the 88
+  ps difference comes from those stages.
+* Into ``hash_state[52]`` from ``hreq_valid`` the estimate is optimistic: the nets of ``place10993`` (70 loads, 62.2 fF)
+  and ``place10992`` (47 loads, 41.2 fF) have nearly equal capacitance in both, but ``place10992``'s stage takes 125.6
+  ps extracted against 103.9 estimated and its load ``_73262_`` 96.7 against 80.0, which is the wire's resistance to
+  the far loads, not its capacitance.
+
+So the new misses are nets whose stored guides overstate the routed wire, on paths with weak drivers that the repair
+stage has not yet sized, and two high-fanout nets whose resistance the estimate understates. The leaf groups are not
+the cause; the spares change the placement, and with it which 200 paths are worst. Whether the misses survive the
+repair stage is for the final database of a full run, which the sign-off check reads.
 
 The tree
 --------
