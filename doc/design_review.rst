@@ -320,4 +320,5 @@ so every case that needs extracted timing stays open until a full run of the flo
      - low
      - The table is redone on the frozen outline with the densest stretch of pins.
      - Plan, Pins
-     - open
+     - closed: the table gives the frozen outline at three tracks, with the longest run and the densest 10 um of
+       the release run's placement (runs/055)

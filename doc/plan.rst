@@ -319,17 +319,25 @@ the logic), with 2 um halos and channels wide enough for their pins. A macro is 
 Pins
 ^^^^
 
-=====  ================================================  ====  =====  ====================
-edge   ports                                             pins  layer  length at two tracks
-=====  ================================================  ====  =====  ====================
-north  ``hreq_*`` west half, ``clk``, ``cpl_*`` east     838   M5     80 um of 252
-south  ``rreq_*`` west half, ``rsp_*`` east half         656   M5     63 um of 252
-west   ``ring_*``                                        132   M4     13 um of 157
-east   ``rst_n``, ``scan_*``, ``test_mode``              35    M4     4 um of 157
-=====  ================================================  ====  =====  ====================
+The table is taken from the frozen outline (274.75 um by 174.96 um) with pins three tracks (0.144 um) apart, as
+``flow/pins.tcl`` places them; its last two columns are read from the pins that the flow placed in the release run's
+placement (``3_2_place_iop.odb`` of runs/055, by a probe that sorts each edge's pin centres).
 
-Both layers have a 48 nm pitch, and we allow two tracks per pin. The widest half edge is ``cpl_*`` (515 pins, 49 um of
-126 um).
+=====  ==============================================  ====  =====  ===============  ===============  ===========
+edge   ports                                           pins  layer  at three tracks  longest run at   most pins in
+                                                                                     three tracks     any 10 um
+=====  ==============================================  ====  =====  ===============  ===============  ===========
+north  ``hreq_*`` west half, ``clk``, ``cpl_*`` east   838   M5     121 um of 275    137 (19.6 um)    70
+south  ``rreq_*`` west half, ``rsp_*`` east half       656   M5     94 um of 275     102 (14.5 um)    70
+west   ``ring_*``                                      132   M4     19 um of 175     118 (16.9 um)    70
+east   ``rst_n``, ``scan_*``, ``test_mode``            35    M4     5 um of 175      none (2.5 um)    5
+=====  ==============================================  ====  =====  ===============  ===============  ===========
+
+Both layers have a 48 nm pitch. The widest half edges are ``rsp_*`` (525 pins, 75.6 um at three tracks of the 129 um
+between 0.51 and 0.98 of the edge) and ``cpl_*`` (515 pins, 74.2 um). Packing pins toward their targets makes them
+locally as dense as the spacing allows: on every link edge some 10 um stretch holds 70 pins, the most that three tracks
+fit, and the longest unbroken run at that spacing is 137 pins (19.6 um, north). The ``ring_*`` pins take 30.2 um of the
+west edge's 171 um, 118 of them in one run. The east pins keep an even spread, at least 2.5 um apart.
 
 Within its half edge, each link pin is placed where the logic behind it sits. ``scripts/write_pin_targets.tcl`` reads a
 placed database and records, for every pin of the host, transport and ring links, the mean position along its edge of the
