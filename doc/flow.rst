@@ -399,7 +399,7 @@ by ``flow/post_global_place.tcl`` right after stitching, each in the place west 
 blockage held until then. The spare flops are on no chain, and their clock pins on no clock net.
 
 The spares are LVT, like the flops and ties. At SS an LVT ``NAND2x1`` takes 27.9 ps (20 ps input slew, 2.88 fF),
-against 34.5 ps in RVT, which most of the logic is, and 23.7 ps in SLVT (the kit's Liberty). SLVT spares would be
+against 34.5 ps in RVT, which most of the logic is (80% of runs/051's logic cells), and 23.7 ps in SLVT (the kit's Liberty). SLVT spares would be
 faster still, but when a repair takes the SLVT share over its limit, ``slvt_share`` in ``flow/checks.tcl`` sets the
 SLVT cells with the most slack back to LVT first. Spares have no timed path, so they would go first, and as
 ``dont_touch`` cells they would stop the stage. A fix can't change the flavour later, because the threshold implants

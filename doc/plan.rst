@@ -375,7 +375,8 @@ in one row 5.45 um long. The groups sit on a 22 um by 23.76 um grid outside the 
 the cells within 12 um of one and the farthest, in the context store's channels, 95 um away. Every input is tied low by
 the group's own tie cell and every output is open. The gates and the tie are fixed and ``dont_touch``, and the flop is
 fixed but not ``dont_touch``, because the tree builder stops on such a flop (ODB-0370); its clock is tied low, so it is
-no sink of the tree and no member of a scan chain. They are LVT like the flops: faster than the RVT of most of the logic,
+no sink of the tree and no member of a scan chain. They are LVT like the flops: faster than the RVT of most of the logic (36,276 of
+the 45,381 logic cells of runs/051's final database, 80%, leaving out flops, clock gates, clock and hold cells),
 outside the SLVT share, and a metal fix cannot change a flavour later. ``flow/spares.tcl`` places the groups before
 global placement, and the flops are added after the chains are stitched. Doc/flow.rst, Spare cells, says how a fix takes
 one.
