@@ -161,6 +161,31 @@ pin-targets:
 		openroad -exit -no_init -threads 2 scripts/write_pin_targets.tcl
 
 # Everything CI runs of the flow
+# Port slack, setup at SS and hold at each corner, on the tree database (wires
+# from placement) and the global route (its stored routes), with the
+# constraints that each stage wrote, and on the final database with its
+# extraction and constraints/func.sdc as sign-off reads them; each against the
+# hold margin of the stage that wrote the database
+.PHONY: port-slack
+margin = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+port-slack: | $(PLATFORM_DIR)/config.mk
+	PORT_SLACK_ODB=$(RESULTS)/4_cts.odb PORT_SLACK_SDC=$(RESULTS)/4_cts.sdc PORT_HOLD_MARGIN_PS=$(call margin,CTS_HOLD_SLACK_MARGIN) $(ORFS) run \
+		RUN_SCRIPT=$(abspath scripts/port_slack.tcl) RUN_LOG_NAME_STEM=port_slack_cts
+	PORT_SLACK_ODB=$(RESULTS)/5_1_grt.odb PORT_SLACK_SDC=$(RESULTS)/5_1_grt.sdc PORT_SLACK_GUIDES=$(RESULTS)/route.guide \
+		PORT_HOLD_MARGIN_PS=$(call margin,GRT_HOLD_SLACK_MARGIN) $(ORFS) run \
+		RUN_SCRIPT=$(abspath scripts/port_slack.tcl) RUN_LOG_NAME_STEM=port_slack_grt
+	PORT_SLACK_ODB=$(RESULTS)/6_final.odb PORT_SLACK_SPEF=$(RESULTS)/6_final.spef \
+		PORT_HOLD_MARGIN_PS=$(call margin,ECO_HOLD_SLACK_MARGIN) $(ORFS) run \
+		RUN_SCRIPT=$(abspath scripts/port_slack.tcl) RUN_LOG_NAME_STEM=port_slack_final
+
+# Instances, registers, clock, hold and spare cells of the tree, global route
+# and final databases (scripts/cell_counts.tcl)
+.PHONY: cell-counts
+cell-counts:
+	for stage in 4_cts 5_1_grt 6_final; do \
+		CELL_COUNTS_ODB=$(RESULTS)/$$stage.odb openroad -exit -no_init -no_splash -threads 1 scripts/cell_counts.tcl || exit 1; \
+	done
+
 .PHONY: ci-flow check-floorplan early
 
 ci-flow: place check-floorplan early

@@ -18,9 +18,17 @@ Those left are ``clk`` and ``ring_clk`` before the tree (in run B ``ring_clk`` r
 scan ports of chains 13 to 15, whose buffers were moved off a macro flush with the east edge. The port net of
 ``hreq_valid`` went from 64.3 um to 4.4 um.
 
-``scripts/port_slack.tcl`` on the global route (wires from its guides, SS, functional mode) reads 56.4 ps from the inputs
-and 110.4 ps to the outputs on runs/051's database, 78.9 and 156.9 ps on run A's and 69.2 and 147.6 ps on run B's. The
-worst input path is ``rsp_tid[2]`` into ``u_response_ingress.port_member[11]`` in all three.
+``scripts/port_slack.tcl`` on the global route (``make port-slack``: the routes stored in the database and the
+constraints that the stage wrote, so the reference register of the port budgets is the one its repair used; SS,
+functional mode) reads 11.8 ps from the inputs and 41.8 ps to the outputs on runs/051's database, 15.1 and 45.0 ps on
+run A's and 18.5 and 45.1 ps on run B's. The worst input paths are ``rsp_tid[8]`` into
+``u_response_ingress.port_group[5]`` (runs/051), ``rsp_tid[6]`` into ``port_group[4]`` (run A) and ``hreq_valid`` into
+``u_intake.hash_chunk[57]`` (run B). Input hold at FF reads +4.9, +6.2 and +10.2 ps against the stage's 5 ps margin; in
+runs/051 the stage's worst hold (+4.9 ps) is that port path. This record first gave 56.4 and 110.4, 78.9 and 156.9,
+69.2 and 147.6 ps: those came from the stage's ``route.guide``, which the stage writes before its own repair, so the
+nets that the repair added had no wire, and they are withdrawn. On the final database of runs/051 the script, reading
+the extraction before the constraints as sign-off does, gives 22.8 and 45.6 ps, and input hold +2.5 ps at FF, equal
+to sign-off's.
 
 Correlation
 -----------
@@ -97,9 +105,10 @@ hold cells after the tree               3,623               3,943               
 global route wire                       794,854 um          775,278 um          779,737 um
 global route overflow                   0                   0                   0
 global route: setup, hold               +10.6, +4.9 ps      +15.1, +5.1 ps      +10.5, +5.1 ps
+input hold at FF, global route          +4.9 ps             +6.2 ps             +10.2 ps
 hold cells after the global route       4,264               3,968               3,146
 port nets over 20 um                    187 (final)         6 (placement)       5 (global route)
-port slack at SS, inputs and outputs    56.4, 110.4 ps      78.9, 156.9 ps      69.2, 147.6 ps
+port slack at SS, inputs and outputs    11.8, 41.8 ps       15.1, 45.0 ps       18.5, 45.1 ps 
 detailed route                          0 violations        0 violations        0 violations
 200 paths over 5% before the repair     4 (5.28%)           1 (5.11%)           15 (10.44%)
 ======================================  ==================  ==================  ==================

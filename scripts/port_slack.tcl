@@ -1,9 +1,15 @@
-# Worst setup slack from the input ports and to the output ports
+# Worst setup and hold slack from the input ports and to the output ports
 #
 # Run through the flow's make run with PORT_SLACK_ODB set to a database. With
-# PORT_SLACK_GUIDES (the route.guide of a global route) the wires are estimated
-# from the global routes, and otherwise from placement. Timed at the slow corner
-# in the functional mode.
+# PORT_SLACK_SPEF the wires are those of that extraction; with PORT_SLACK_GUIDES
+# (the route.guide of a global route) they are estimated from the global routes,
+# and otherwise from placement. Setup is timed at the slow corner and hold at
+# each corner of CORNERS, in the functional mode. With PORT_HOLD_MARGIN_PS (the
+# hold margin of the stage that wrote the database) a hold figure below it is
+# marked "below the margin"; the script measures and does not judge.
+# PORT_SLACK_SDC names the constraints (constraints/func.sdc by default); the
+# constraints that a stage wrote give the port budgets as that stage's repair
+# saw them, with the reference register that it picked.
 
 set odb_file $::env(PORT_SLACK_ODB)
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
@@ -11,7 +17,11 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
 } else {
   set rc_file $::env(PLATFORM_DIR)/setRC.tcl
 }
-foreach file [list $odb_file constraints/func.sdc $rc_file] {
+set sdc_file constraints/func.sdc
+if {[info exists ::env(PORT_SLACK_SDC)] && $::env(PORT_SLACK_SDC) ne ""} {
+  set sdc_file $::env(PORT_SLACK_SDC)
+}
+foreach file [list $odb_file $sdc_file $rc_file] {
   if {![file readable $file]} {
     puts "FAIL  inputs: $file is missing"
     exit 1
@@ -25,23 +35,48 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $odb_file
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $rc_file
 
-if {[info exists ::env(PORT_SLACK_GUIDES)]} {
+# The constraints pick the register nearest the mean clock arrival as the
+# reference of the port budgets when they are read. With an extraction they are
+# read after it, as sign-off reads them. The estimates need the timing graph,
+# and the timer crashes on the constraints once that exists (signal 11 in
+# delaysInvalidFromFanin), so there the constraints come first and the
+# reference is picked without wires, as in the flow's own stage sessions.
+set ::clock_tree_built 1
+if {![info exists ::env(PORT_SLACK_SPEF)]} {
+  read_sdc $sdc_file
+}
+
+if {[info exists ::env(PORT_SLACK_SPEF)]} {
+  if {![file readable $::env(PORT_SLACK_SPEF)]} {
+    puts "FAIL  inputs: $::env(PORT_SLACK_SPEF) is missing"
+    exit 1
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(PORT_SLACK_SPEF)
+  }
+  read_sdc $sdc_file
+  set wires "extraction ([file tail $::env(PORT_SLACK_SPEF)])"
+} elseif {[info exists ::env(PORT_SLACK_GUIDES)]} {
   source $::env(FASTROUTE_TCL)
-  read_guides $::env(PORT_SLACK_GUIDES)
+  if {[grt::have_routes]} {
+    # The routes stored with the database include the nets that the stage's
+    # own repair added after it wrote its guides.
+    set wires "global routes stored in the database"
+  } else {
+    read_guides $::env(PORT_SLACK_GUIDES)
+    set wires "global routes from [file tail $::env(PORT_SLACK_GUIDES)]"
+  }
   estimate_parasitics -global_routing
-  set wires "global routes"
 } else {
   estimate_parasitics -placement
   set wires "placement"
 }
 
-proc worst {args} {
+proc worst {delay args} {
   set best {}
-  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 {*}$args] {
+  foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 {*}$args] {
     set slack [get_property $path slack]
     if {$best eq {} || $slack < [lindex $best 0]} {
       set best [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
@@ -54,7 +89,22 @@ proc worst {args} {
   return $best
 }
 
-lassign [worst -from [all_inputs -no_clocks] -corner slow] slack startpoint endpoint
+lassign [worst max -from [all_inputs -no_clocks] -corner slow] slack startpoint endpoint
+puts "constraints: $sdc_file"
 puts [format "port slack: inputs %.1f ps at SS (%s to %s), wires from %s" $slack $startpoint $endpoint $wires]
-lassign [worst -to [all_outputs] -corner slow] slack startpoint endpoint
+lassign [worst max -to [all_outputs] -corner slow] slack startpoint endpoint
 puts [format "port slack: outputs %.1f ps at SS (%s to %s), wires from %s" $slack $startpoint $endpoint $wires]
+set margin {}
+if {[info exists ::env(PORT_HOLD_MARGIN_PS)] && $::env(PORT_HOLD_MARGIN_PS) ne ""} {
+  set margin $::env(PORT_HOLD_MARGIN_PS)
+}
+foreach corner $::env(CORNERS) {
+  foreach {side selection} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
+    lassign [worst min {*}$selection -corner $corner] slack startpoint endpoint
+    set note ""
+    if {$margin ne {} && $slack < $margin} {
+      set note ", below the margin of $margin ps"
+    }
+    puts [format "port hold: %s %.1f ps at %s (%s to %s)%s" $side $slack $corner $startpoint $endpoint $note]
+  }
+}
