@@ -186,6 +186,10 @@ modes) and reads each back; the read-back fails when a model reads a port better
 doc/flow.rst and doc/integration.rst describe them. On the database of runs/051 it took 14 min 39 s to 16 min 33 s
 at 3 threads. `make views-readback VIEWS_MODELS=DIR` times other models against the last flat slack.
 `make pin-targets PIN_TARGETS_ODB=FILE PIN_TARGETS_RUN=NAME` writes `flow/pin_targets.tcl` from a placed database.
+`make port-slack` reads the worst port slack, setup at SS and hold at SS and FF, on the tree, global route and final
+databases (`scripts/port_slack.tcl`; the first two with the constraints that their stage wrote, the last with its
+extraction as sign-off reads it), and `make cell-counts` counts the instances, registers, clock, hold and spare cells
+of the same three databases (`scripts/cell_counts.tcl`); both only measure.
 
 `make pictures` redraws `doc/layout.png` and `doc/clock_tree.png` from the routed and tree databases in about a
 minute at 2 threads. `make pictures PICTURES_RESULTS=DIR` draws another run's results, which it only reads, and
