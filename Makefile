@@ -263,7 +263,7 @@ CI_PLACED := -o $(RESULTS)/3_place.odb
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
 	@failed=""; \
-	/usr/bin/python3 -m pytest -q tests/test_model.py tests/test_views_arcs.py || failed="$$failed pytest"; \
+	/usr/bin/python3 -m pytest -q tests/test_model.py tests/test_views_arcs.py tests/test_pin_table.py || failed="$$failed pytest"; \
 	$(MAKE) --no-print-directory function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory reset-x > $(CI_LOGS)/reset-x.log 2>&1 & reset=$$!; \
 	if $(MAKE) --no-print-directory place; then \
@@ -360,6 +360,14 @@ PICTURES_RESULTS := $(RESULTS)
 PICTURES_DOC := doc
 PICTURES_THREADS := 2
 PICTURES_RUN = $(ORFS) NUM_CORES=$(PICTURES_THREADS) run
+
+# Pin table of the views' abstract LEF, committed as doc/pins.csv with the run
+# that made the views
+.PHONY: pin-table
+pin-table:
+	@test -n "$(PIN_TABLE_RUN)" || { echo "pin-table: name the run in PIN_TABLE_RUN" >&2; exit 1; }
+	python3 scripts/pin_table.py $(VIEWS)/lef/lookup_engine.lef "$(PIN_TABLE_RUN)" > doc/pins.csv.tmp
+	mv doc/pins.csv.tmp doc/pins.csv
 
 .PHONY: pictures
 

@@ -149,7 +149,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 The test command is `.ci/run`. It installs the Debian packages it needs and runs `make ci`:
 
-- `/usr/bin/python3 -m pytest tests/test_model.py tests/test_views_arcs.py` (the reference model and the model writer),
+- `/usr/bin/python3 -m pytest tests/test_model.py tests/test_views_arcs.py tests/test_pin_table.py` (the reference model, the model writer and the pin table writer),
 - `signoff run signoff/lookup_engine.toml --only lock,design,bench,mutants,coverage`,
 - the flow from synthesis through detailed placement (`make place`), which stops on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply,
