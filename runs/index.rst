@@ -48,6 +48,8 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 054      A: detailed route, before the repair    route        -           -            -          -         0      -
 054      B: pins, spares, leaf groups, global    global rte   +10.5       0.0          +5.1       0         -      24,861
 054      B: detailed route, before the repair    route        -           -            -          -         0      -
+055      release 1.1, eco round 1 (estimated)    route        +7.0        -            +3.0       -         0      -
+055      release 1.1, sign-off                   final        +7.2        0.0          +0.8       -         0      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -84,3 +86,4 @@ The records
 - 052: Edge strips through the detailed route
 - 053: Repeatability, and the hold buffers of the global route
 - 054: Pins by data flow, spare cells and the leaf groups of the tree
+- 055: The clean run of release 1.1
