@@ -169,7 +169,7 @@ clean checkout through sign-off.
        arrival. Every macro pin is a sink of ``scripts/check_clock_tree.tcl``, which also prints each macro's arrival
        against its feeders'.
      - ``check_clock_tree.tcl`` on 4_cts and 6_final, sign-off skew
-     - skew within the limit on 6_final (78.7 ps at SS, runs/048; 78.6 ps in the release run, runs/051); the routed repair stage moves early clusters to a slower flavour; macro buffers in the balance from 96e80b1 (Plan, Clock tree, steps 8 and 9): 51.8 ps at SS and 40.4 ps at FF on the tree database of runs/054 run B; open until a full run reads it extracted
+     - skew within the limit on 6_final (78.7 ps at SS, runs/048; 78.6 ps in the release run, runs/051); the routed repair stage moves early clusters to a slower flavour; macro buffers in the balance from 96e80b1 (Plan, Clock tree, steps 8 and 9): 51.8 ps at SS and 40.4 ps at FF on the tree database of runs/054 run B; closed by runs/055, release 1.1: 56.9 ps at SS and 44.8 ps at FF extracted, within the 60 ps aim, insertion 283.2 ps, clock pin slew 59.5 ps at TT against 60
    * - C2
      - Before routing the tree already misses the 60 ps skew aim (69 ps at SS, 66 ps at FF) and leaves 11 ps to the limit,
        where the stock tree grew by 59 ps from the tree to extraction.
@@ -261,7 +261,9 @@ so every case that needs extracted timing stays open until a full run of the flo
      - Port hold is read at every stage against that stage's margin, and at FF on the extracted database of a full run.
        The plan no longer says that the move can only be covered by the repair.
      - sign-off hold at FF, both modes
-     - open: runs/054 reached the global route only (hold +5.1 ps in runs A and B, estimated)
+     - covered by runs/055, thin: sign-off hold at FF passes in both modes at +0.8 ps (``rsp_tid[4]`` into
+       ``u_response_ingress.port_context[4]``), below the repair's 3 ps margin; ``make port-slack`` reads input hold at
+       FF of 8.6 ps after the tree (margin 10), 10.2 ps after the global route (margin 5) and 1.4 ps extracted
    * - P2
      - The tree experiment's one hold miss after the global route (-10.8 ps, a shift hop between two clones into
        ``item_verify.data_term.partial[69]``) was left by that stage's repair, and the repair on the routed database
@@ -269,8 +271,8 @@ so every case that needs extracted timing stays open until a full run of the flo
      - high
      - Steps 7 to 9 enter a release only once a full run passes hold at FF in both modes.
      - sign-off hold, ``shift`` mode
-     - open: run B, from the pins and spares of the flow, has no hold miss after the global route (+5.1 ps), but its
-       routed repair has not run
+     - closed: the full run of steps 7 to 9 (runs/055) passes sign-off hold in both modes at every corner (+0.8 ps
+       at FF, a functional port path)
    * - P3
      - The parent sees more than new pin positions: the pins are no longer in bus order, the port capacitance and the
        output arcs change with the port buffers, the insertion delay changes with the tree (304.3 to 293.2 ps at SS on
@@ -280,7 +282,8 @@ so every case that needs extracted timing stays open until a full run of the flo
        corner, and say what changed since the release before. The targets are written again only with a reason in a
        record, and never for a metal-only fix.
      - Integration of the lookup engine, ``make views`` read-back
-     - open until the release's views exist
+     - closed: the integration notes of release 1.1 give the pin table of its abstract LEF (``doc/pins.csv``), the
+       models, the insertion per corner and what changed since release 1.0 (runs/055)
    * - P4
      - The macro buffers aim 10 ps before the mean arrival of all clusters at SS, not before their own feeders, so 13 of
        24 macros are still after their feeders' mean in the tree experiment (by up to 13.6 ps), and nothing judges it
@@ -289,7 +292,8 @@ so every case that needs extracted timing stays open until a full run of the flo
      - ``scripts/check_clock_tree.tcl`` prints each macro against its feeders' mean and earliest arrival. Aiming at the
        feeders is the next step if hold into the macros needs it.
      - ``check_clock_tree.tcl``, sign-off hold into the macros at FF
-     - open: printed, no limit set
+     - open: printed, no limit set; in runs/055, 18 of 24 macros are after their feeders' mean by up to 14.2 ps
+       extracted at SS, and sign-off hold passes (the worst hold path is a port path)
    * - P5
      - The logic farthest from a spare is in the context store's channels (95 um), where the bank muxes and the
        tightest stage sit, and the groups hold no hold or delay cell, although the design carries over 3,000.
@@ -306,14 +310,16 @@ so every case that needs extracted timing stays open until a full run of the flo
        reads its outputs, and sign-off's equivalence passed on the placed database with them. The clock of a taken
        flop and its chain are part of the fix's own sign-off (flow notes, Taking a spare).
      - ``check_floorplan.tcl``, ``scan_chains.py``, sign-off equivalence, fanout and LVS on a full run
-     - partly covered on the placed database; the fanout of the ties and LVS open until a full run
+     - closed: in runs/055, sign-off's equivalence, LVS and electrical checks (fanout included) pass with the 52
+       groups in the final database, and the chain and floorplan checks pass
    * - P7
      - The tree experiment ran at 4 threads and stopped at the global route, so its skew, hold and correlation after
        extraction are unknown, and its setup after the global route (+11.2 ps) is 1.2 ps above that stage's margin.
      - medium
      - A full run of the flow from a clean clone at 12 threads, recorded in runs/.
      - runs/054 run B, then the release run
-     - open: run B reached the global route (skew 51.8 ps at SS on the tree database)
+     - closed: runs/055, a full run from a clean clone at 12 threads: skew 56.9 ps extracted at SS, setup +7.2 ps,
+       hold +0.8 ps; correlation missed (15 of 200 paths over 5%)
    * - P8
      - The pin table uses the first outline and two tracks a pin, where the flow places pins three tracks apart on
        the frozen outline, and packing pins toward their targets makes them locally denser than the table shows.
