@@ -84,7 +84,7 @@ which in practice means a buffer or register close to each pin.
 With the block's timing models, a budget becomes a delay at the block's pin by way of the mean clock arrival of the
 corner (``lookup_engine_CORNER.arrival`` beside each model). An input's delay at the pin is its budget plus the mean
 arrival, and an output's is its budget less the mean arrival. At TT, for example, ``hreq_data`` arrives at most
-425 + 179 = 604 ps after the edge of ``clk`` at the block's pin (the release database, runs/051). The read-back of ``make views``
+425 + 177 = 602 ps after the edge of ``clk`` at the block's pin (the database of release 1.1, runs/055). The read-back of ``make views``
 times the models this way.
 
 Clock insertion
@@ -94,24 +94,25 @@ The parent balances ``clk`` at the block's pin against its own registers, using 
 block the pin drives one input, a ``BUFx24`` root buffer placed beside it, so the parent's driver sees a short wire and
 a small load.
 
-The figures below are those of the release database (runs/051), the views' columns from ``make views`` on it, with the
-tree described in Plan of the lookup engine, Clock tree (303.2 ps and 78.6 ps over every sink at SS, extracted).
-runs/045, with the stock tree, had 333 ps, 257 ps and 217 ps of mean arrival at sign-off.
+The figures below are those of the database of release 1.1 (runs/055), the views' columns from ``make views`` on it,
+with the tree described in Plan of the lookup engine, Clock tree (283.2 ps and 56.9 ps over every sink at SS,
+extracted). Release 1.0 (runs/051) had 239.9, 191.9 and 167.7 ps of mean arrival at sign-off and 221.0, 179.4 and
+159.0 ps in its views; runs/045, with the stock tree, had 333 ps, 257 ps and 217 ps at sign-off.
 
 =======  ====================  ====================  ============================  =====================
 corner   mean arrival,         mean arrival,         clock tree paths of the       mean arrival of
          sign-off              views                 model, shortest to longest    ``ring_clk``, views
 =======  ====================  ====================  ============================  =====================
-SS       239.9 ps              221.0 ps              184.0 to 269.4 ps             86.7 ps
-TT       191.9 ps              179.4 ps              145.8 to 221.8 ps             71.5 ps
-FF       167.7 ps              159.0 ps              126.2 to 198.7 ps             64.0 ps
+SS       240.3 ps              221.4 ps              186.7 to 250.3 ps             76.1 ps
+TT       189.5 ps              177.0 ps              148.7 to 203.8 ps             60.9 ps
+FF       163.2 ps              154.6 ps              129.1 to 180.6 ps             53.4 ps
 =======  ====================  ====================  ============================  =====================
 
 Sign-off counts the ``BUFx4_ASAP7_75t_L`` that drives ``clk`` in the constraints, and the views leave it out, because
-``write_timing_model`` would add its delay to every arc. The difference between the two columns (19 ps at SS, 12 ps at
-TT, 9 ps at FF) is that buffer, which drives only the root buffer's input. The model's range is its minimum and
+``write_timing_model`` would add its delay to every arc. The difference between the two columns (19 ps at SS, 12.5 ps at
+TT, 8.6 ps at FF) is that buffer, which drives only the root buffer's input. The model's range is its minimum and
 maximum clock tree path for a rising edge at the ``clk`` pin, and it is what a parent's tree builder sees of the block.
-Sign-off's mean arrival of ``ring_clk`` is 115.4, 89.3 and 76.2 ps.
+Sign-off's mean arrival of ``ring_clk`` is 100.4, 76.6 and 64.6 ps.
 
 Placement and supply
 --------------------
@@ -126,11 +127,12 @@ Placement and supply
 The block should be placed with its north edge toward the host interface and its south edge toward the transport
 engine. The abstract LEF gives every signal pin as a 24 nm by 192 nm shape at the die edge.
 
-In release 1.0 each link's pins were spread in bus order over its half edge. From the next release the pins of each
-half edge are in the order of the logic behind them (Plan of the lookup engine, Pins), three tracks (144 nm) apart and
+In release 1.0 each link's pins were spread in bus order over its half edge. From release 1.1 the pins of each half
+edge are in the order of the logic behind them (Plan of the lookup engine, Pins), three tracks (144 nm) apart and
 packed where that logic sits, so a bus is no longer in bit order along the edge and the handshake pins sit among their
-data pins (``hreq_valid`` near x = 56 um instead of 5.66 um). The sides, halves, layers and shapes stay. The abstract
-LEF of that release gives every position, and the pin order changes again only with a new ``flow/pin_targets.tcl``,
+data pins (``hreq_valid`` at x = 54.30 um instead of 5.68 um). The sides, halves, layers and shapes stay. The abstract
+LEF of the release gives every position, and ``doc/pins.csv`` lists them, written from the LEF of runs/055 by
+``scripts/pin_table.py`` (``make pin-table``). The pin order changes again only with a new ``flow/pin_targets.tcl``,
 which is named in the release notes. Each port's buffer sits beside its pin, so the pin capacitance of an input is that
 of one ``BUFx2_ASAP7_75t_L`` input and the port net is about a micron long.
 
@@ -152,8 +154,8 @@ IR drop
 ^^^^^^^
 
 The block's share of the static IR drop is 3% of the supply per rail (21 mV at 0.70 V), counted from its M8 and M9 pins
-down. Sign-off measured 1.15% (8.05 mV) with the workload's activity, 181.0 mW in all, and the grid fed at the M9 pins
-(runs/051). The drop in the parent's grid down to those pins adds to the block's, so the parent must hold its own share
+down. Sign-off measured 1.15% (8.05 mV) with the workload's activity, 180.8 mW in all, and the grid fed at the M9 pins
+(runs/055; 181.0 mW in runs/051). The drop in the parent's grid down to those pins adds to the block's, so the parent must hold its own share
 separately.
 
 Test pins and scan chains
@@ -163,7 +165,7 @@ In functional operation ``scan_en`` and ``test_mode`` are held at 0. In scan shi
 with 4 ns budgets at every port. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly during
 test. Every scan flop is an ``SDFH`` cell with only an inverted output, so a chain with an odd number of flops returns its
 pattern inverted. The chains of the final netlist, as traced and shifted by ``scripts/scan_shift_sim.sh`` on the release
-database (runs/051), are these.
+databases (runs/051 and runs/055, the same in both), are these. The 52 spare flops of release 1.1 are on no chain.
 
 ========  ============  =====  ========
 chains    clock         flops  inverted
@@ -277,8 +279,11 @@ and compares every port's slack, the worse of rise and fall, with flat timing, f
 again at 1 fF and 20 fF. It fails when a model reads better than flat by more than 2 ps at any port. ``make
 views-readback VIEWS_MODELS=DIR`` times other models against the flat slack of the last ``make views``.
 
-On the release database (runs/051) the models of release 1.0 fail at every corner, and the new ones pass. The table
-gives the worst difference over the ports, model less flat, so a positive figure is a model that reads better.
+The models of release 1.1 were read back on its own database (runs/055): at every corner no port reads better than
+flat timing by more than 2 ps, with a worst difference of 0.0 ps at the constraints' load and +0.2 ps of output hold
+at 1 fF and 20 fF. On the release database of 1.0 (runs/051) the models of release 1.0 fail at every corner, and the
+new ones pass. The table gives the worst difference over the ports there, model less flat, so a positive figure is a
+model that reads better.
 
 =======  ================  ================  ================  ================  ================
 corner   input setup       input hold        output setup      output hold       reset setup
@@ -301,15 +306,21 @@ TT       -1.2 / +0.1 ps    +140.2 / +0.2 ps  +24.3 / +0.1 ps   +139.5 / +0.2 ps
 FF       -0.9 / +0.1 ps    +121.2 / +0.1 ps  +29.6 / +0.1 ps   +120.2 / +0.1 ps
 =======  ================  ================  ================  ================
 
-The new models read the worst port slack of flat timing at every corner.
+The new models read the worst port slack of flat timing at every corner. Release 1.1 (runs/055) against release 1.0
+(runs/051):
 
-=======  ================  ================  ================  ================
-corner   input setup       input hold        output setup      output hold
-=======  ================  ================  ================  ================
-SS       21.7 ps           15.3 ps           46.7 ps           91.1 ps
-TT       162.5 ps          10.7 ps           146.4 ps          60.8 ps
-FF       228.9 ps          2.5 ps            205.9 ps          42.4 ps
-=======  ================  ================  ================  ================
+=======  ====================  ====================  ====================  ====================
+corner   input setup           input hold            output setup          output hold
+         1.1 / 1.0             1.1 / 1.0             1.1 / 1.0             1.1 / 1.0
+=======  ====================  ====================  ====================  ====================
+SS       7.2 / 21.7 ps         11.6 / 15.3 ps        51.3 / 46.7 ps        94.9 / 91.1 ps
+TT       137.2 / 162.5 ps      5.4 / 10.7 ps         140.4 / 146.4 ps      63.3 / 60.8 ps
+FF       191.8 / 228.9 ps      0.8 / 2.5 ps          193.3 / 205.9 ps      44.3 / 42.4 ps
+=======  ====================  ====================  ====================  ====================
+
+In release 1.1 the worst input setup path is ``hreq_valid`` into ``u_intake.hash_chunk[59]`` and the worst input hold
+path ``rsp_tid[4]`` into ``u_response_ingress.port_context[4]``; both are the worst paths of the whole block at their
+corner, so the block has little input margin to give. The budgets are met as they stand.
 
 We compared the flat port slack of ``make views`` once, outside the flow, with the timing report of the sign-off run
 of runs/051, which gives the worst path of every register and output. The output slack agrees at all 663 outputs and
@@ -340,6 +351,28 @@ The SRAM macros come with a typical view only. Every corner times them with that
 
 The macros have no layout in the kit, so the GDS holds them as empty cells and the parent's DRC and LVS can't see
 inside them.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 is commit 19af202 (tag ``v1.1``), from runs/055. The RTL is the same (frozen at 36ff547), and so are the
+ports, the outline, the port budgets and the constraints. For a parent:
+
+- Pins: same sides, halves, layers and shapes, but new positions and a new order within each half edge (above, and
+  ``doc/pins.csv``). A parent's pin-facing logic and any fixed routes to the block must be placed again.
+- Port loads: each port's first or last cell is a buffer beside its pin, so the pin capacitance of an input is that of
+  one ``BUFx2_ASAP7_75t_L`` input and the port net about a micron.
+- Timing models: two a corner (late and early), which read each port's flat slack with the derates; the hand-kept
+  margin of release 1.0's notes is gone. A parent must read the ``_early`` model for hold.
+- Clock: the insertion delay at the ``clk`` pin is within 1 ps of release 1.0's at SS and 4.5 ps shorter at FF
+  (sign-off's mean arrival, table above), and the model's clock tree paths are narrower (186.7 to 250.3 ps at SS,
+  against 184.0 to 269.4). ``ring_clk`` arrives 15 ps earlier at SS. A parent balanced to release 1.0 should balance
+  again with these figures.
+- Port slack: the input margins are thinner (table above), most at ``hreq_valid`` (7.2 ps of setup at SS) and at
+  ``rsp_tid`` (0.8 ps of hold at FF).
+- Spare cells: 52 groups of 13 cells (676 instances) inside the block, for a later metal-only fix (Implementation
+  flow, Spare cells). They have no port and change nothing at the boundary; the netlist holds them, with their inputs
+  tied low and their outputs open.
 
 What the parent must provide
 ----------------------------

@@ -360,8 +360,10 @@ The targets follow one placement and the next placement follows the pins, so the
 netlist or the floorplan changes, and committed with the name of the run they came from. The pins change the parent's view
 but not its budgets: the abstract LEF of each release gives the positions, and the port constraints stay as they are. A pin
 that moves toward its register shortens the input path, so input hold at FF (+2.5 ps in runs/051, ``rsp_tid[7]`` into
-``u_response_ingress.port_group[12]``) can only fall, and the hold repair after the tree covers port inputs like any other
-path.
+``u_response_ingress.port_group[12]``) can only fall. Each stage's repair
+covers port inputs like any other path, and ``make port-slack`` reads port hold at every stage against that stage's
+margin. In release 1.1 (runs/055) input hold at FF is +0.8 ps at sign-off (``rsp_tid[4]`` into
+``u_response_ingress.port_context[4]``), a pass with little to spare.
 
 Spare cells
 ^^^^^^^^^^^
