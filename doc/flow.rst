@@ -350,7 +350,8 @@ layer above or below, which the obstruction covers, or runs up on the pin's own 
 end breaks the spacing to it. A probe with a band of 0.5 um along the die edge left open routed to one violation,
 but the long wires moved into that band, and on its routed database 25 of the 200 paths were over 5% (other paths,
 the estimate optimistic), against 4 on the routed database of runs/051. The obstructions are out of the flow again, so
-the flow is that of release 1.0.
+the flow is that of release 1.0. Release 1.1 (runs/055), with the pins by data flow, has 15 of the 200 paths over 5% on its
+final database; record 054 traces them to data nets, not to the port nets.
 
 Spare cells
 -----------

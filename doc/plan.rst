@@ -457,21 +457,26 @@ and 64.8 ps at FF extracted.
 
 Steps 7 to 9 were built as an experiment on the placement of runs/051, at 4 threads, and stopped at the global route,
 so it is not a committed run. On its tree database it gives 293.2 ps and 37.6 ps of skew at SS and 203.5 ps and 33.6 ps
-at FF, so the skew aim of 60 ps is met before routing with 22 ps left for routing and extraction. How much routing adds
-is read on the release run.
+at FF, so the skew aim of 60 ps is met before routing with 22 ps left for routing and extraction. The clean run of
+release 1.1 (runs/055), with the pins and spare cells as well, gives 294.6 ps and 51.8 ps at SS on its tree database
+and 283.2 ps and 56.9 ps at SS, 190.5 ps and 44.8 ps at FF extracted, so the aim is met on the extracted layout, with
+5.1 ps added by routing and extraction at SS.
 
-====================================================  ==================  ======================
-figure (tree database, wires estimated)               runs/051            experiment
-====================================================  ==================  ======================
-insertion, skew at SS                                 304.3 ps, 72.9 ps   293.2 ps, 37.6 ps
-insertion, skew at FF                                 218.5 ps, 60.9 ps   203.5 ps, 33.6 ps
-clock pin slew at TT                                  54.2 ps             54.2 ps
-spread of the leaf outputs at SS                      50.0 ps             28.0 ps
-macros clocked after their feeders' mean              21 of 24, 38.8 ps   13 of 24, 13.6 ps
-hold cells in the tree and global route databases     3,623 and 4,264     3,013 and 3,045
-worst setup, hold after the tree                      +19.2 ps, +7.8 ps   +20.1 ps, +5.3 ps
-worst setup, hold after the global route              +10.6 ps, +4.9 ps   +11.2 ps, -10.8 ps
-====================================================  ==================  ======================
+====================================================  ==================  ======================  ==================
+figure (tree database, wires estimated)               runs/051            experiment              runs/055
+====================================================  ==================  ======================  ==================
+insertion, skew at SS                                 304.3 ps, 72.9 ps   293.2 ps, 37.6 ps       294.6 ps, 51.8 ps
+insertion, skew at FF                                 218.5 ps, 60.9 ps   203.5 ps, 33.6 ps       204.7 ps, 40.4 ps
+clock pin slew at TT                                  54.2 ps             54.2 ps                 -
+spread of the leaf outputs at SS                      50.0 ps             28.0 ps                 -
+macros clocked after their feeders' mean              21 of 24, 38.8 ps   13 of 24, 13.6 ps       17 of 24, 15.2 ps
+hold cells in the tree and global route databases     3,623 and 4,264     3,013 and 3,045         3,113 and 3,146
+worst setup, hold after the tree                      +19.2 ps, +7.8 ps   +20.1 ps, +5.3 ps       +18.4 ps, +4.5 ps
+worst setup, hold after the global route              +10.6 ps, +4.9 ps   +11.2 ps, -10.8 ps      +10.5 ps, +5.1 ps
+====================================================  ==================  ======================  ==================
+
+A dash is a figure that was not read on that run. At sign-off, runs/055 reads a clock pin slew of 59.5 ps at TT,
+against 47.1 ps in runs/051 and the limit of 60.
 
 The hold cells are counted in each database (instances named ``hold`` and a number). The repair's own message
 (``RSZ-0032``) gave 444 for the tree stage of runs/051, whose database holds 3,623 of them. The one hold miss after the

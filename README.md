@@ -4,12 +4,12 @@
 hashes it with CRC-64, reads the bucket of a hash table in remote memory with an RDMA READ, follows the fingerprint
 match or the overflow chain, reads the item, checks its CRC-32C, version and key, and returns the item on a 512-bit
 completion link. Up to 512 lookups are in flight at once, one in each context. The block is flat, in ASAP7 at
-1.0625 GHz (941 ps), with about 56,500 standard cells as placed (62,518 instances as routed in release 1.0, with the clock tree and
-hold buffers) and 24 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
+1.0625 GHz (941 ps), with about 56,500 standard cells as placed (62,091 instances as routed in release 1.1, with the clock tree,
+hold buffers and 676 spare cells) and 24 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the floorplan of the routed block of release 1.0 (runs/051). The macros are filled by type
+The picture shows the floorplan of the routed block of release 1.1 (runs/055). The macros are filled by type
 (fakeram_256x64 yellow, fakeregfile_128x64 blue, fakeram7_64x256 green), the standard-cell rows are beige, and the
 signal wires of every layer are pale grey. The clock nets are drawn over them in the colour of their layer (M2 orange,
 M3 purple, M4 brown, M5 red, M6 blue, M7 green) and widened to 0.4 um, so that they show at this scale. The legend gives
@@ -23,65 +23,57 @@ placed design of the CI run on commit 60e5f37 is in `doc/placement.png` (`script
 
 ## Status
 
-Release 1.0 is commit 44cd05b (tag `v1.0`), the design and flow of runs/051. The design is not signed off: the sign-off run passes,
-but one of our own targets, the correlation of estimate and extraction, is missed (below).
+Release 1.1 is commit 19af202 (tag `v1.1`), the design and flow of runs/055. The design is not signed off: the
+sign-off run passes with the release bars, but one of our own targets, the correlation of estimate and extraction, is
+missed (below). Release 1.0 (commit 44cd05b, tag `v1.0`, runs/051) stays buildable from its tag. The figures in this
+README come from runs/055 unless a row names another run.
 
-- runs/051 ran `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 44cd05b, `build/` on an empty folder, at 12
-  threads. The sign-off run ended
-  `SIGNOFF PASS lookup_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`
-  (the clone lay where the locked limits are not found). `signoff run signoff/lookup_engine.toml --release` on the same
-  database, from a clone of 44cd05b where they are found, ended
+- runs/055 ran `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 19af202, `build/` on an empty folder, at 12
+  threads, in 3 h 8 min. It repeated the stage databases of runs/054's run B (commit 96e80b1, the same flow) bit for
+  bit through the detailed route. The sign-off run ended
+  `SIGNOFF PASS lookup_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and
+  `signoff run signoff/lookup_engine.toml --release` on the same database and clone ended
   `SIGNOFF PASS lookup_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
-- Our own checks of that run: the clock tree passes on `4_cts.odb` (304.3 ps, 72.9 ps) and on `6_final.odb` (303.2 ps,
-  78.6 ps), SLVT is 4.00% of 62,518 instances, the floorplan, pin
-  sides and chains pass, and all 16 chains shift on the final netlist; the correlation check fails (6 of the 200 worst
-  setup paths over 5%), so `make signoff` ended with `signoff: failed: check_correlation.tcl`.
-- `make views` on its final database built every view and read each back (runs/051), and the pictures are drawn from it.
-- Commit b945945, after the release, added routing obstructions in the strips between the core and the die edge,
-  against the cause of the correlation miss. runs/052 took it from a clean clone through the detailed route, which did
-  not converge (241 violations after the 19th iteration, every one at the port pins in the strips or at the core edge),
-  and was stopped. The obstructions are out of the flow again.
-- Main's flow is no longer that of release 1.0. Since d839002's parents it places the link pins in the order of their
-  logic with each port buffer beside its pin, carries 52 groups of spare cells (676 instances), builds the clock tree
-  with leaf groups and the macro clock buffers in the balance, and writes timing models that carry the derates. None
-  of this has run through sign-off yet, so the figures below stay those of release 1.0, and the next release run is
-  `make signoff` of main. What has run (runs/054): the pin change alone through the detailed route, where 1 of the 200
-  worst setup paths is over 5% before the repair stage (largest 5.11%) against 4 for runs/051 at the same step, and the
-  whole flow from a clean clone of 96e80b1 at 12 threads through the detailed route (global route +10.5 ps setup,
-  +5.1 ps hold, estimated; skew 51.8 ps at SS and 40.4 ps at FF on the tree database; 0 router violations; 15 of the
-  200 paths over 5% before the repair stage). The new models were made and read back on
-  the final database of runs/051: release 1.0's models read up to 51.2 ps better than flat timing on inputs and
-  191.8 ps on output hold, and the new ones read flat at every port and corner.
-- `.ci/run` on a clean clone of 90033db (main's flow with pins, spares and leaf groups) with an empty HOME passed
-  (`ci: 7 passed, 0 failed`, the floorplan check now counting the 676 spares) in 25 min 43 s, with the detailed route
-  of runs/054 beside it at 12 threads. Before, on clean clones: of 7885fcc in 21 min 17 s, with
-  runs/052 beside it, and of 7d6b5b2, whose flow and checks are those of the commits after it, in 20 min 42 s, with a
-  detailed route beside it (29 minutes before, when its steps ran one after another).
+- Our own checks of that run: the clock tree passes on `4_cts.odb` (294.6 ps, 51.8 ps at SS) and on `6_final.odb`
+  (283.2 ps, 56.9 ps at SS; 190.5 ps, 44.8 ps at FF), SLVT is 3.86% of 62,091 instances, the floorplan, pin sides and
+  chains pass, and all 16 chains shift on the final netlist; the correlation check fails (15 of the 200 worst setup
+  paths over 5%), so `make signoff` ended with `signoff: failed: check_correlation.tcl`.
+- `make views` on its final database built every view and read each back: no port of any corner's late or early model
+  reads better than flat timing by more than 2 ps (worst 0.0 ps at the constraints' load, +0.2 ps at 1 fF and 20 fF).
+  `doc/pins.csv` is the pin table of its abstract LEF, and the pictures are drawn from it.
+- Since release 1.0 the flow places the link pins in the order of their logic with each port buffer beside its pin,
+  carries 52 groups of spare cells (676 instances), builds the clock tree with leaf groups and the macro clock buffers
+  in the balance, and writes timing models that carry the derates. The integration notes say what changed for a
+  parent.
+- `.ci/run` on a clean clone of 16b0019 with an empty HOME passed (`ci: 7 passed, 0 failed`) in 23 min 53 s, with the
+  release run's detailed route beside it.
 
-The table gives the figures of runs/051 (commit 44cd05b).
+The table gives the figures of runs/055 (commit 19af202), with release 1.0's (runs/051) where they differ.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup after extraction, SS | 941 ps, slack >= 0 | +6.2 ps (func); +146.4 ps at TT, +205.9 ps at FF | runs/051 |
-| hold after extraction, both modes | slack >= 0 | +2.5 ps at FF, +10.7 ps at TT, +15.3 ps at SS | runs/051 |
-| shift mode setup, SS, 10 ns | slack >= 0 | +5.02 ns | runs/051 |
-| insertion delay, skew (own check, every sink) | 350 ps, 80 ps | 304.3 ps, 72.9 ps at SS after the tree; 303.2 ps, 78.6 ps at SS and 207.5 ps, 64.8 ps at FF extracted | runs/051 |
-| clock pin slew at TT (signoff) | 60 ps | 47.1 ps, no pin over | runs/051 |
-| port registers from mean arrival (signoff) | 47 ps | all within (33.4 ps) | runs/051 |
-| slew and capacitance | limits of the cells, 320 ps at SS | no pin over (electrical check passes) | runs/051 |
-| lookup interval, workload run | at most 8.0 cycles | 7.646 cycles | runs/051 |
+| core clock, setup after extraction, SS | 941 ps, slack >= 0 | +7.2 ps (func; release 1.0 +6.2); +137.2 ps at TT, +191.8 ps at FF | runs/055 |
+| hold after extraction, both modes | slack >= 0 | +0.8 ps at FF (release 1.0 +2.5), +5.4 ps at TT, +11.4 ps at SS | runs/055 |
+| shift mode setup, SS, 10 ns | slack >= 0 | +4.98 ns | runs/055 |
+| insertion delay, skew (own check, every sink) | 350 ps, 80 ps | 294.6 ps, 51.8 ps at SS after the tree; 283.2 ps, 56.9 ps at SS and 190.5 ps, 44.8 ps at FF extracted (release 1.0: 303.2 ps, 78.6 ps at SS) | runs/055 |
+| skew aim (plan) | 60 ps | 56.9 ps extracted at SS, met | runs/055 |
+| clock pin slew at TT (signoff) | 60 ps | 59.5 ps, no pin over (release 1.0 47.1 ps) | runs/055 |
+| port registers from mean arrival (signoff) | 47 ps | all within (18.7 ps) | runs/055 |
+| slew and capacitance | limits of the cells, 320 ps at SS | no pin over (electrical check passes) | runs/055 |
+| lookup interval, workload run | at most 8.0 cycles | 7.646 cycles | runs/055 |
 | contexts | 512 | 512 | RTL |
-| cells at synthesis | about 56,500 as placed | 54,383 | runs/051 |
-| cells as routed | about 67,000 with the tree and hold buffers | 62,518 placed instances, 11,784 registers; 4,299 hold cells in `6_final.odb` (3,623 from the tree stage, 641 from the global route, the rest from the repair stage, counted in the databases) | runs/051 |
-| outline (locked) | die area 48,070 to 48,071 um2 | core 266.112 x 166.320 um, die 274.752 x 174.960 um (48,070.6 um2) | runs/051 |
-| SLVT share | at most 28% of instances | 4.00% | runs/051 |
-| DRC (router and deck), LVS | clean | 0 router violations, 0 deck violations beyond a stock block's, LVS passes | runs/051 |
-| static IR drop, workload activity | 3% per rail | 1.15% (8.05 mV) | runs/051 |
-| power, workload | | 181.0 mW, 158.0 mW of it in the macros | runs/051 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20; the three survivors are in doc/testbench.rst | runs/051 |
-| coverage | 90% lines and branches | 100% lines, 99.3% branches | runs/051, CI |
-| scan chains | 16, chain 15 on ring_clk | 15 x 758/759 on clk, 413 on ring_clk, a buffer at each of the 32 ports; all 16 shift on the final netlist | runs/051 |
-| RC fit and correlation | 5% per layer and on 200 paths, 25 ps WNS | per layer +0.3% to +1.9% with the fit of runs/045; 6 of 200 paths over 5% (largest 5.44%, mean +0.99%, missed); WNS +12.9 ps estimated against +6.2 ps at sign-off | runs/051 |
+| cells at synthesis | about 56,500 as placed | 54,383 | runs/055 |
+| cells as routed | about 67,000 with the tree and hold buffers | 62,091 placed instances, 11,836 registers (52 of them spare flops); 3,158 hold cells in `6_final.odb` (3,113 from the tree stage, 33 from the global route, 12 from the repair stage, counted in the databases; release 1.0 4,299); 676 spare cells | runs/055 |
+| outline (locked) | die area 48,070 to 48,071 um2 | core 266.112 x 166.320 um, die 274.752 x 174.960 um (48,070.6 um2) | runs/055 |
+| SLVT share | at most 28% of instances | 3.86% | runs/055 |
+| DRC (router and deck), LVS | clean | 0 router violations, 0 deck violations beyond a stock block's, LVS passes | runs/055 |
+| static IR drop, workload activity | 3% per rail | 1.15% (8.05 mV) | runs/055 |
+| power, workload | | 180.8 mW, 158.0 mW of it in the macros | runs/055 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20; the three survivors are in doc/testbench.rst | runs/055 |
+| coverage | 90% lines and branches | 100% lines, 99.3% branches | runs/055, CI |
+| scan chains | 16, chain 15 on ring_clk | 15 x 758/759 on clk, 413 on ring_clk, a buffer at each of the 32 ports; all 16 shift on the final netlist | runs/055 |
+| RC fit and correlation | 5% per layer and on 200 paths, 25 ps WNS | per layer -0.0% to +3.0%; 15 of 200 paths over 5% (largest 10.48%, mean -0.29%, missed; release 1.0 6 of 200, largest 5.44%); WNS +10.5 ps estimated against +7.2 ps at sign-off | runs/055 |
+| timing models against flat timing | no port better by more than 2 ps | 0.0 ps worst at SS, TT and FF, +0.2 ps at 1 and 20 fF (release 1.0's models: up to +191.8 ps) | runs/055, runs/051 |
 
 The placed design holds 18% more cells than the first estimate of about 48,000, before the tree and hold buffers.
 About 8,000 of them are inverters that restore the polarity of flops, because every ASAP7 flop with a scan twin has only a
@@ -91,54 +83,37 @@ the figure.
 What is closed: the specification and review table, the reference model and the two Murphi models, the full-size RTL
 (frozen), the testbench with its throughput figure, mutants and coverage (both in CI), the constraints of both modes,
 the flow from RTL to GDS with the repair on the routed database as a stage of its own, the clock tree of our own
-(insertion and skew within their limits on the tree and extracted, and the clock pin slew at TT), setup and hold after
-extraction at every corner in both modes, slew and capacitance, the 16 scan chains with buffered ports, the
-four-state reset simulation, the static IR drop, DRC and LVS, the per-layer RC fit, the hand-off views (`make views`,
-read back on the release database), release 1.0 with its sign-off run, and timing models that read every port's flat
-slack with the derates at SS, TT and FF (a late and an early model a corner, read back port by port on the database of
-runs/051, where release 1.0's models fail). Built into main's flow and run through the detailed route, not through
-sign-off: pins by data flow, spare cells and the clock tree's leaf groups (runs/054).
+(insertion and skew within their limits and the 60 ps aim, extracted, with the macro clock buffers in the balance, and
+the clock pin slew at TT), setup and hold after extraction at every corner in both modes, slew and capacitance, the 16
+scan chains with buffered ports, the four-state reset simulation, the static IR drop, DRC and LVS, the per-layer RC
+fit, the hand-off views with timing models that read every port's flat slack with the derates (read back at SS, TT
+and FF), pins by data flow, spare cells, and releases 1.0 and 1.1 with their sign-off runs.
 
 What is open:
 
-- Correlation, our own target, missed in every full run (runs/045, 047, 048, 049 and 051): 6 of the 200 worst setup paths differ by more
-  than 5% between the estimate and extraction in runs/051 (largest 5.44%, the estimate pessimistic), all into
-  `u_intake.request_mask`, as in runs/048 (5.45%) and 049. Per-layer capacitance (+0.3% to +1.9%) and WNS (+12.9 ps
-  against +6.2 ps) meet their limits.
-  On runs/047 these paths were traced to the input port `hreq_valid`, whose 64 um port net runs along the die edge,
-  where extraction finds 0.107 fF/um against the estimate's 0.186. The attempts so far: the per-layer fit of
-  `flow/layer_rc.tcl` (from runs/045), the clock routed on its own layers with its own estimate (runs/047), a wire RC of
-  its own for port nets, which took the paths of runs/047 to none over 5% (largest 4.36%) on that database outside the
-  flow but cannot enter it, since the global route stage's repair estimates inside ORFS with no hook between its
-  estimate and its repair, and the edge strips (runs/052), obstructions that kept signal wires off the edge tracks but
-  also covered the access to the port pins, so that the detailed route did not converge. A probe that left a band of
-  0.5 um along the die edge open routed to one violation, but the long wires moved into the band and 25 of the 200
-  paths were over 5% on its routed database, against 4 on that of runs/051. The fifth attempt is in main's flow: pins in
-  the order of their logic and port buffers beside their pins, which took the port net of `hreq_valid` from 64.3 um to
-  4.4 um and left 1 of the 200 paths over 5% (5.11%, into `u_intake.request_mask[12]`) on a routed database before the
-  repair stage (runs/054, the pin change alone). With the spares and the tree's leaf groups as well, main's whole flow
-  left 15 of 200 over 5% at that step (largest 10.44%, at a clock gate clone's enable, per layer within -0.8% to +2.4%),
-  for a cause not yet traced, so the target is further off on main than in release 1.0 at the same step. The item is in
-  `signoff/pending` with these figures and cause.
-- The skew aim of 60 ps is missed in release 1.0 (78.6 ps extracted at SS in runs/051, limit 80). Main's tree puts the
-  macro clock buffers in the balance (review C1) and reads 51.8 ps at SS on the tree database of runs/054; extracted,
-  it has not been read.
-- The views handed over with release 1.0 carry its old models, which read better than flat timing (above). Main's
-  `make views` writes the new ones; they reach a parent with the next release.
-- One run did not repeat. runs/050 left 24,434 violations after the first iteration of its detailed route where
-  runs/051 left 24,099, and its first repair round read other figures. A clean run of eaf2a66 at 12 threads repeated
-  runs/051 exactly, from the stage hashes through the tree to the violations of each routing iteration and the figures
-  of the first repair round, and runs/049 at 6 threads had read the same repair figures, so neither the detailed router
-  at 12 threads nor the thread count is the cause. runs/050 ran from a commit whose flow is release 1.0's, on an
-  earlier machine with other jobs beside it, and none of its files survive, so its cause is not known (runs/053).
-- Hold at FF rests on the route of one clock net. Five of the six worst hold endpoints of runs/051 at FF (+2.7 to +3.0
-  ps, the worst being +2.5 ps) are paths from the response port into `port_data` registers below
-  `clkbuf_3_5_0_clk_root`. That net's wire to leaf 59 read 38 to 63 ps at FF across three global routes of the same
-  tree and 50 ps extracted, which is why the global route stage inserted 642, 26 and 745 hold buffers in runs/051,
-  runs/052 and the probe of runs/052, whatever its 5 ps margin (runs/053).
-- The review of the pins, spares and tree (doc/design_review.rst, P1 to P8) leaves port hold, the shift hop that the
-  tree experiment missed, the parent's view of the moved pins and the spares' reach into the context store's channels
-  open until a full run of main's flow.
+- Correlation, our own target, missed in every full run (runs/045, 047, 048, 049, 051 and 055). In release 1.1, 15 of
+  the 200 worst setup paths differ by more than 5% between the estimate and extraction (largest 10.48%, into a clock
+  gate clone's enable in `u_completion`; then `u_context_store.item_kind[510]` and thirteen `u_intake.hash_state`
+  registers). Per-layer capacitance (-0.0% to +3.0%) and WNS (+10.5 ps against +7.2 ps) meet their limits. Release
+  1.0's misses (6, all into `u_intake.request_mask`, from the port net of `hreq_valid` along the die edge) are gone with
+  the pins by data flow, but the placement that came with the spares and leaf groups brought new ones: data nets whose
+  stored global routes overstate the routed wire by 13 to 34% on weakly driven paths, and two high-fanout nets after
+  `hreq_valid` (70 and 47 loads) whose resistance the estimate understates (runs/054, runs/055). Five attempts are in
+  `signoff/pending` with their figures. Release 1.0's figure (6 of 200, largest 5.44%) is still the best.
+- Thin margins in release 1.1: hold at FF is +0.8 ps (`rsp_tid[4]` into `u_response_ingress.port_context[4]`, below the
+  repair stage's 3 ps margin as the flow reads it), input setup at SS is +7.2 ps (`hreq_valid` into
+  `u_intake.hash_chunk`, against 21.7 ps of input port slack in release 1.0), and the clock pin slew at TT is 59.5 ps
+  against the limit of 60. Sign-off passes all three.
+- The flow's stage sessions read the constraints before their wires, so the register that the port budgets count from
+  is picked without wires, where sign-off picks it with them; on the final database of runs/051 that read input hold
+  at FF 1.6 ps worse than sign-off (`scripts/port_slack.tcl`, runs/054).
+- 18 of the 24 macros are clocked after their feeders' mean arrival (up to 14.2 ps extracted at SS); the macro buffers
+  aim at the mean of all clusters, not at their feeders (review P4). Hold into the macros passes.
+- Spare cells do not reach the context store's channels (95 um from the nearest group), and no group holds a hold or
+  delay cell (review P5).
+- One run did not repeat: runs/050, from a commit whose flow is release 1.0's, on an earlier machine with other jobs
+  beside it; none of its files survive, so its cause is not known (runs/053). Every later clean run repeated its
+  predecessor: eaf2a66 repeated runs/051, and runs/055 repeated runs/054's run B through the detailed route.
 
 RTL freeze: the RTL is frozen at commit 36ff547, and the outline is in the locked limits. From here on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -169,10 +144,11 @@ rerunning only when the content of its inputs changes, then `make signoff-run`, 
 `signoff run signoff/lookup_engine.toml` in full and our own checks on the routed database: the clock tree over every
 sink on `4_cts.odb` and `6_final.odb`, the SLVT share, the correlation of estimate and extraction, the floorplan and pin
 sides, and the scan shift simulation through every chain. `make signoff-run SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`. At 12 threads on a machine of 15 cores and 47 GB, runs/051 took 29 minutes to the tree, 18 minutes of
-global routing, 1 h 22 min of detailed routing (28.8 GB), 49 and 53 minutes for the two rounds of the repair stage
-(33.6 GB, most of each in its detailed route), 7 minutes for the final stage, 38 minutes for the sign-off run (with `make views`
-and the release run beside it) and 11 minutes for our own checks, 4 h 48 min in all. A machine for the block needs at least 40 GB.
+`runs/signoff.csv`. At 12 threads on a machine of 15 cores and 47 GB, runs/055 took 23 minutes to the tree, 11 minutes of
+global routing, 1 h 5 min of detailed routing (30.0 GB), 41 and 4 minutes for the two rounds of the repair stage (the
+second found nothing to repair), 6 minutes for the final stage, 25 minutes for the sign-off run (with `make views`
+and the release run beside it) and 13 minutes for our own checks, 3 h 8 min in all; runs/051, whose repair needed two
+full rounds, took 4 h 48 min. A machine for the block needs at least 40 GB.
 `tests/cases/targets_bad/run.sh` shows each own check failing on a bad input; it needs the routed database.
 `scripts/fit_rc.tcl` fits `flow/layer_rc.tcl` to a routed database.
 
@@ -183,9 +159,10 @@ vectors, `tb/run.sh all` runs the twelve bench runs directly, and `scripts/scan_
 `make views` writes the hand-off views of the final database into `build/views` (GDS, abstract LEF, late and early
 timing models at SS, TT and FF written by `scripts/views_arcs.py` from flat timing, each corner in a session of its own, netlists with and without physical cells, SPEF and the SDC of both
 modes) and reads each back; the read-back fails when a model reads a port better than flat timing by more than 2 ps.
-doc/flow.rst and doc/integration.rst describe them. On the database of runs/051 it took 14 min 39 s to 16 min 33 s
+doc/flow.rst and doc/integration.rst describe them. On the database of runs/055 it took 19 minutes
 at 3 threads. `make views-readback VIEWS_MODELS=DIR` times other models against the last flat slack.
 `make pin-targets PIN_TARGETS_ODB=FILE PIN_TARGETS_RUN=NAME` writes `flow/pin_targets.tcl` from a placed database.
+`make pin-table PIN_TABLE_RUN=NAME` writes `doc/pins.csv` from the last views' abstract LEF.
 `make port-slack` reads the worst port slack, setup at SS and hold at SS and FF, on the tree, global route and final
 databases (`scripts/port_slack.tcl`; the first two with the constraints that their stage wrote, the last with its
 extraction as sign-off reads it), and `make cell-counts` counts the instances, registers, clock, hold and spare cells
