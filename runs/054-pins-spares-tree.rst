@@ -28,7 +28,9 @@ runs/051 the stage's worst hold (+4.9 ps) is that port path. This record first g
 69.2 and 147.6 ps: those came from the stage's ``route.guide``, which the stage writes before its own repair, so the
 nets that the repair added had no wire, and they are withdrawn. On the final database of runs/051 the script, reading
 the extraction before the constraints as sign-off does, gives 22.8 and 45.6 ps, and input hold +2.5 ps at FF, equal
-to sign-off's.
+to sign-off's. Read with the constraints before the extraction, as the flow's stage sessions read
+them, so that the reference register of the budgets is picked without wires, the same database gives 24.3 and 44.1 ps
+and input hold +0.9 ps at FF.
 
 Correlation
 -----------

@@ -136,6 +136,10 @@ The script's final figures differ from sign-off's (7.2 ps and 0.8 ps, equal to t
 2.5 ps on the final database. The input setup margin fell with the pins: ``hreq_valid`` now sits beside its logic, and
 its paths into ``u_intake.hash_chunk`` through two buffers of 70 and 47 loads are the worst of the design.
 
+``scripts/port_nets.tcl`` on ``6_final.odb``: 5 of the 1,661 port nets reach a pin more than 20 um from their port
+(``ring_clk`` 35.0 um to its root buffer, and four scan ports of chains 14 and 15 to their buffers), against 187 in
+runs/051.
+
 ``make cell-counts``: hold cells 3,113 after the tree, 3,146 after the global route and 3,158 in ``6_final.odb``
 (runs/051: 3,623, 4,264, 4,299); 676 spare cells; 513 clock buffers and drivers; 546 clock gates.
 
