@@ -45,8 +45,9 @@ README come from runs/055 unless a row names another run.
   carries 52 groups of spare cells (676 instances), builds the clock tree with leaf groups and the macro clock buffers
   in the balance, and writes timing models that carry the derates. The integration notes say what changed for a
   parent.
-- `.ci/run` on a clean clone of 16b0019 with an empty HOME passed (`ci: 7 passed, 0 failed`) in 23 min 53 s, with the
-  release run's detailed route beside it.
+- `.ci/run` on a clean clone of 9f0e9db with an empty HOME passed (`ci: 7 passed, 0 failed`) in 19 min 22 s with
+  nothing beside it, and on one of 16b0019 in 23 min 53 s with the release run's detailed route beside it; the commits
+  after 9f0e9db change documents only.
 
 The table gives the figures of runs/055 (commit 19af202), with release 1.0's (runs/051) where they differ.
 
