@@ -25,15 +25,16 @@ SYNTH_INPUTS := $(wildcard constraints/*.sdc) flow/post_synth.tcl flow/scan_swap
 FLOORPLAN_INPUTS := flow/config.mk flow/wire_rc.tcl $(wildcard flow/layer_rc.tcl) flow/floorplan.tcl flow/pins.tcl flow/pin_targets.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/post_floorplan.tcl flow/check_supply.tcl flow/checks.tcl
 PLACE_INPUTS := flow/config.mk flow/spares.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/pre_resize.tcl flow/post_resize.tcl flow/post_place.tcl flow/checks.tcl
-CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/clock_sizes.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/post_cts.tcl flow/cts_repair.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
-GRT_INPUTS := flow/config.mk flow/pre_grt.tcl flow/post_grt.tcl flow/checks.tcl
+CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/clock_sizes.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/post_cts.tcl \
+	flow/cts_balance.tcl flow/cts_repair.tcl flow/clock_slew.tcl flow/critical_nets.tcl flow/load_wires.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
+GRT_INPUTS := flow/config.mk flow/pre_grt.tcl flow/grt_wires.tcl flow/grt_repair.tcl flow/clock_slew.tcl flow/clock_sizes.tcl flow/post_grt.tcl flow/load_wires.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS := flow/config.mk
 # Filler cells of every flavour: the filler placer wants a filler of each
 # flavour that the rows hold (DPL-0050: no fillers found for RVTN).
 FILLERS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 FILL_FIELDS := echo $(FILLERS);
-ECO_INPUTS := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_sizes.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
-FINAL_INPUTS := flow/config.mk flow/pre_final.tcl flow/post_final.tcl flow/checks.tcl
+ECO_INPUTS := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_sizes.tcl flow/load_wires.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
+FINAL_INPUTS := flow/config.mk flow/pre_final.tcl flow/post_final.tcl flow/final_timing.tcl flow/load_wires.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
 
 define content_hash
 $(STAMPS)/$(1).hash: $(2) FORCE
@@ -100,13 +101,19 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
 	$(ORFS) clean_cts
 	$(ORFS) do-4_1_cts
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_repair.tcl) RUN_LOG_NAME_STEM=4_2_cts_repair
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_balance.tcl) RUN_LOG_NAME_STEM=4_2_cts_balance
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_repair.tcl) RUN_LOG_NAME_STEM=4_3_cts_repair
+	$(ORFS) run CORNERS=typ CLOCK_SLEW_STAGE=cts RUN_SCRIPT=$(abspath flow/clock_slew.tcl) RUN_LOG_NAME_STEM=4_4_clock_slew
 
 grt: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash | $(RESULTS)/4_cts.odb
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
+	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_1_grt_routes.odb
+	mv $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_1_1_grt_routes.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/grt_repair.tcl) RUN_LOG_NAME_STEM=5_1_2_grt_repair
+	$(ORFS) run CORNERS=typ CLOCK_SLEW_STAGE=grt RUN_SCRIPT=$(abspath flow/clock_slew.tcl) RUN_LOG_NAME_STEM=5_1_3_clock_slew
 
 # Detailed routing
 route: $(RESULTS)/5_2_route.odb
@@ -148,6 +155,7 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/final_timing.tcl) RUN_LOG_NAME_STEM=6_final_timing
 	$(ORFS) do-gds
 
 # Pin targets
@@ -164,8 +172,9 @@ pin-targets:
 # Port slack, setup at SS and hold at each corner, on the tree database (wires
 # from placement) and the global route (its stored routes), with the
 # constraints that each stage wrote, and on the final database with its
-# extraction and constraints/func.sdc as sign-off reads them; each against the
-# hold margin of the stage that wrote the database
+# extraction and constraints/func.sdc as sign-off reads them, one corner a
+# session (SS, TT, FF); each against the hold margin of the stage that wrote
+# the database
 .PHONY: port-slack
 margin = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 port-slack: | $(PLATFORM_DIR)/config.mk
@@ -174,9 +183,11 @@ port-slack: | $(PLATFORM_DIR)/config.mk
 	PORT_SLACK_ODB=$(RESULTS)/5_1_grt.odb PORT_SLACK_SDC=$(RESULTS)/5_1_grt.sdc PORT_SLACK_GUIDES=$(RESULTS)/route.guide \
 		PORT_HOLD_MARGIN_PS=$(call margin,GRT_HOLD_SLACK_MARGIN) $(ORFS) run \
 		RUN_SCRIPT=$(abspath scripts/port_slack.tcl) RUN_LOG_NAME_STEM=port_slack_grt
-	PORT_SLACK_ODB=$(RESULTS)/6_final.odb PORT_SLACK_SPEF=$(RESULTS)/6_final.spef \
-		PORT_HOLD_MARGIN_PS=$(call margin,ECO_HOLD_SLACK_MARGIN) $(ORFS) run \
-		RUN_SCRIPT=$(abspath scripts/port_slack.tcl) RUN_LOG_NAME_STEM=port_slack_final
+	for corner in slow typ fast; do \
+		PORT_SLACK_ODB=$(RESULTS)/6_final.odb PORT_SLACK_SPEF=$(RESULTS)/6_final.spef \
+		PORT_HOLD_MARGIN_PS=$(call margin,ECO_HOLD_SLACK_MARGIN) $(ORFS) run CORNERS=$$corner \
+		RUN_SCRIPT=$(abspath scripts/port_slack.tcl) RUN_LOG_NAME_STEM=port_slack_final_$$corner || exit 1; \
+	done
 
 # Instances, registers, clock, hold and spare cells of the tree, global route
 # and final databases (scripts/cell_counts.tcl)

@@ -40,11 +40,13 @@ without a change leaves its stage alone. ``make signoff`` starts from a clean bu
    * - ``cts``
      - ``4_cts.odb``
      - root buffer at the ``clk`` pin, clock gates cloned and registers clustered behind drivers, the tree builder
-       above the drivers, macro clock pins beside their drivers, then the drivers balanced and timing repair in a
-       session of its own
+       above the drivers, macro clock pins beside their drivers, then the drivers balanced in a session of its own,
+       which writes its estimate as SPEF, the repair in another that reads those wires before the constraints
+       (planned fanout and driver sizes first), and the clock pin slew read at TT alone
    * - ``grt``
      - ``5_1_grt.odb``
-     - global routing and its repair
+     - global routing without repair (``5_1_1_grt_routes.odb``, its estimate as SPEF), then the repair in a session of
+       its own that reads those wires before the constraints
    * - ``route``
      - ``5_2_route.odb``
      - detailed routing, no repair
@@ -59,7 +61,8 @@ without a change leaves its stage alone. ``make signoff`` starts from a clean bu
        extraction of the first round's result still shows
    * - ``final``
      - ``6_final.odb``, ``6_final.gds``, ``6_final.v``
-     - extraction, the final report with our checks, and the merged GDS
+     - extraction, the final report with our checks, the final timing reports in a session that reads the extraction
+       before the constraints, and the merged GDS
    * - ``signoff-run``
      - ``build/signoff``
      - ``signoff run`` on the final database in both modes, then our own checks (clock tree on ``4_cts.odb`` and
@@ -148,26 +151,54 @@ share, and every check in it fails the stage with an ``FLW`` error.
      - sourced by ``post_cts.tcl``
      - each net from a last branch point of the builder's H-tree to its leaf buffers split into groups of at most
        four leaves, each behind a buffer of the branch's size placed in the middle of its group
+   * - ``load_wires.tcl``
+     - sourced by every session below that times or repairs
+     - ``load_with_wires``: the database, then its wires as SPEF at every corner (the stage's estimate, or the
+       extraction), then ``constraints/func.sdc`` with the tree built, so that the port budgets count from the register
+       that the clock with its wires reaches nearest the mean, as sign-off picks it; the picks are logged
+       (``FLW-0993``), and a net that the SPEF left without parasitics stops the stage (``FLW-0992``)
+   * - ``cts_balance.tcl``
+     - run by the Makefile
+     - the tree builder's database with the constraints, ``clock_balance.tcl``, then ``4_2_cts_balance.odb`` and its
+       placement estimate as SPEF
    * - ``cts_repair.tcl``
      - run by the Makefile
-     - constraints read again with the tree, so that the port budgets follow the clock, then repair at the tree's
-       margins
-   * - ``clock_balance.tcl``
+     - the balanced tree through ``load_with_wires``, ``critical_nets.tcl``, then repair at the tree's margins, and the
+       port hold at each corner against the tree's hold margin (``FLW-0917``, endpoints under it named by ``FLW-0918``)
+   * - ``critical_nets.tcl``
      - sourced by ``cts_repair.tcl``
+     - planned fanout: each net of more than 40 loads whose driver is within 30 ps of the worst setup slack at SS gets
+       its loads split by location into groups of at most 16, each behind a ``BUFx4f`` placed in the middle of its group;
+       driver sizes: each driver within 60 ps of the worst with more than 100 ps of output slew at SS goes to the next
+       larger cell of its function and flavour, up to three rounds (Plan of the lookup engine, Planned fanout and driver
+       sizes)
+   * - ``clock_slew.tcl``
+     - run by the Makefile with ``CORNERS=typ``
+     - the clock pin slew of the tree database at TT alone: the five worst pins with their drivers, a warning over the
+       tree's aim of 48 ps and a failure over sign-off's 60 ps
+   * - ``clock_balance.tcl``
+     - sourced by ``cts_balance.tcl``
      - before the repair, each clock gate, cluster driver and macro clock buffer one size up or down toward the mean
        arrival of all clusters at the slow corner (10 ps band, up to four rounds; the macro buffers aim 10 ps
        early), keeping the sizes of the narrowest round, never below the size that ``clock_sizes.tcl`` gives its
        cluster, and an early driver already at that size one flavour slower
-   * - ``pre_grt.tcl``, ``post_grt.tcl``
+   * - ``pre_grt.tcl``, ``grt_wires.tcl``
      - ``PRE_GLOBAL_ROUTE_TCL``, ``POST_GLOBAL_ROUTE_TCL``
-     - the margins of global routing, then SLVT share, placement, supplies and constraints
+     - the margins of global routing; the routes' estimate written as SPEF (``SKIP_INCREMENTAL_REPAIR = 1``: the stock
+       session read the tree stage's constraints before any wire, so it routes only)
+   * - ``grt_repair.tcl``
+     - run by the Makefile
+     - the routed database through ``load_with_wires``, then the stock stage's repair (design rules, then timing, each
+       with detailed placement and an incremental route), ``post_grt.tcl`` (SLVT share, placement, supplies,
+       constraints, reports), the port hold against the stage's margin, the guides and ``5_1_grt.odb``
    * - ``eco_extract.tcl``
      - run by the Makefile
      - the round's input extracted with the platform's rules (``5_4_eco.spef`` from ``5_3_fillcell.odb``, then
        ``5_5_eco.spef`` from ``5_4_eco.odb``)
    * - ``eco.tcl``
      - run by the Makefile
-     - the SPEF read over a placement estimate, so that the nets the stage changes are estimated, then, in the first
+     - the extraction through ``load_with_wires``, so that the port budgets count from sign-off's register, then the
+       SPEF read over a placement estimate, so that the nets the stage changes are estimated, then, in the first
        round only, the clock tree touched up where routing left it (drivers sized up for the clock pin slew, a cluster still over it halved,
        early clusters moved to a slower flavour), repair at the ``eco`` margins with a 20% slew margin, no buffer
        removed, gate cloned or pin swapped, then delay cells (``HB1xp67``, else ``BUFx2``) at hold endpoints still
@@ -178,7 +209,11 @@ share, and every check in it fails the stage with an ``FLW`` error.
      - resistance for M8 and M9 (PSM-0021 otherwise), and the extracted SPEF read at every corner
    * - ``post_final.tcl``
      - ``POST_FINAL_REPORT_TCL``
-     - placement, supplies, constraints and SLVT share on the final database, and its reports
+     - placement, supplies, constraints and SLVT share on the final database
+   * - ``final_timing.tcl``
+     - run by the Makefile
+     - the final database's reports and port hold, with ``6_final.spef`` read before ``constraints/func.sdc`` and
+       ``scan_en`` at its functional value
    * - ``wire_rc.tcl``
      - ``LAYER_PARASITICS_FILE``
      - layer RC of the estimates from ``layer_rc.tcl``, with the clock wire estimated on M5
@@ -235,6 +270,14 @@ global route                           10 ps   5 ps    wires follow their routes
 ``eco``                                5 ps    3 ps    sign-off extracts again on its own, and the nets that the
                                                        repair routes again move a little
 =====================================  ======  ======  ==========================================================
+
+The tree stage's clock pin slew aim is 48 ps at TT on its database, with wires estimated from placement
+(``flow/clock_slew.tcl``): routing and extraction moved runs/055's worst pins by up to 5 ps, and the final database is
+held to 54 ps, 6 ps under sign-off's limit of 60. The ``eco`` stage keeps its own clock check at 75 ps at SS.
+
+Each repair stage ends by reading its port paths' hold at each corner against its own hold margin, with its own wires
+and its own pick of the reference register (``FLW-0917``); ``make port-slack`` reads the same on the tree, global route
+and final databases afterwards.
 
 The ``eco`` stage holds endpoints whose hold path passes a cell that it added 5 ps above its hold margin, since those
 paths are timed on estimated nets, which read slower than extraction. That allowance was not enough on long new nets:

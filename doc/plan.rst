@@ -404,8 +404,10 @@ in this order:
 1. ``clk`` enters in the middle of the north edge, 83 um of wire from the middle of the core. A BUFx24 root sits at the pin and is
    locked there, so the port's driver (BUFx4 in the specification's port limits) sees one short wire and one input.
 2. Every clock gate is cloned once for each local cluster of at most 24 of its registers, and each clone is placed in the
-   middle of its cluster. A cluster of four or more registers that spreads over more than 20 um is halved again, because a
-   cluster stretched along a macro channel (up to 70 um in runs/047) missed the clock pin slew. A clone has the gate's
+   middle of its cluster. A cluster of two or more registers that spreads over more than 20 um is halved again, because a
+   cluster stretched along a macro channel (up to 70 um in runs/047) missed the clock pin slew. Up to release 1.1 only
+   clusters of four or more were halved, and a clone of ``u_context_store.output_gate`` with three registers over 86 um
+   set the worst clock pin slew of runs/055 (60.9 ps at TT on the tree database, 59.5 ps at sign-off). A clone has the gate's
    clock, enable and test enable (``scan_en``), so it gates exactly as the gate did. The 31 gates become 562 on the
    placement of runs/048.
 3. The clones' test enables are fed through BUFx4 buffers, one for each group of at most 8 clones of a gate, because a
@@ -427,6 +429,15 @@ in this order:
    BUFx16f) toward the mean arrival of all clusters at SS, and the sizes of the narrowest round are kept. The macro
    buffers aim 10 ps before the mean, so that the macros are clocked no later than the registers that feed them. No
    driver goes below the size of step 5, and an early driver at that size moves one flavour slower instead.
+
+The tree stage aims at a clock pin slew of 48 ps at TT on its database, with wires estimated from placement, and the
+global route at 50 ps on its routes. A session of its own reads each at that corner alone (``flow/clock_slew.tcl``): it
+names the worst pins with their drivers, warns over the aim and fails the stage over 54 ps on the tree and 56 ps on the
+global route. Routing and extraction moved the worst pin of runs/055 by up to 5.3 ps (60.9 ps on the tree database,
+55.6 ps on the global route and 59.5 ps at sign-off), so the tree's aim leaves 6 ps to the 54 ps that the final
+database is held to, and 12 ps to sign-off's limit. Splitting the small clusters adds clones but leaves the levels of
+the tree as they are. Insertion must stay under the 350 ps limit and skew under the 60 ps aim at SS extracted; the
+macros and their buffers are not touched.
 
 Every cell of the tree is SLVT, which takes about 13% off insertion against LVT. The trunk routes on M5 to M7, where the
 estimate (M5, 19 ohm/um) and extraction agree, and the root nets get the tree builder's double spacing. The global router
@@ -467,7 +478,7 @@ figure (tree database, wires estimated)               runs/051            experi
 ====================================================  ==================  ======================  ==================
 insertion, skew at SS                                 304.3 ps, 72.9 ps   293.2 ps, 37.6 ps       294.6 ps, 51.8 ps
 insertion, skew at FF                                 218.5 ps, 60.9 ps   203.5 ps, 33.6 ps       204.7 ps, 40.4 ps
-clock pin slew at TT                                  54.2 ps             54.2 ps                 -
+clock pin slew at TT                                  54.2 ps             54.2 ps                 60.9 ps
 spread of the leaf outputs at SS                      50.0 ps             28.0 ps                 -
 macros clocked after their feeders' mean              21 of 24, 38.8 ps   13 of 24, 13.6 ps       17 of 24, 15.2 ps
 hold cells in the tree and global route databases     3,623 and 4,264     3,013 and 3,045         3,113 and 3,146
@@ -475,7 +486,8 @@ worst setup, hold after the tree                      +19.2 ps, +7.8 ps   +20.1 
 worst setup, hold after the global route              +10.6 ps, +4.9 ps   +11.2 ps, -10.8 ps      +10.5 ps, +5.1 ps
 ====================================================  ==================  ======================  ==================
 
-A dash is a figure that was not read on that run. At sign-off, runs/055 reads a clock pin slew of 59.5 ps at TT,
+A dash is a figure that was not read on that run; runs/055's clock pin slew on its tree database was read afterwards on a
+repeat of its tree stage (the same database hash). At sign-off, runs/055 reads a clock pin slew of 59.5 ps at TT,
 against 47.1 ps in runs/051 and the limit of 60.
 
 The hold cells are counted in each database (instances named ``hold`` and a number). The repair's own message
@@ -516,6 +528,46 @@ left for the bank mux, wire and the 5% derate           588    estimate
 Paths that start at a macro are kept to about 12 levels of logic, which leaves about half of this for wire and repair. A path
 into a macro has 941 - 28 - 60 - 50 (flop clock to output) - 50 (macro setup, estimate) = 753 ps, and a path between flops
 about 780 ps, for about 25 levels. Every 512-bit fanout (CRC-32C, fingerprint compares, buffer macros) starts from a register.
+
+Port budgets in the stage sessions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port budgets count from the register nearest the mean clock arrival, which the constraints pick when they are read.
+Sign-off reads them after its extraction. Up to release 1.1 every stage session read them before its wires, so it picked
+on a clock without wire delay, and its port paths counted from another register: runs/055's repair stage read +3.0 ps
+of hold where sign-off read +0.8 ps at FF, into ``u_response_ingress.port_context[4]``. Every stage session that times
+or repairs the block (tree, global route, ``eco``, final) therefore reads its wires first and the constraints after
+them (``flow/load_wires.tcl``): the extraction on the routed database, and elsewhere the stage's own estimate, written
+as SPEF in the session before, because the timer crashes when the constraints are read once an estimate has built its
+timing graph. On the tree that SPEF is written after the tree is built and balanced, so it holds every net of the tree;
+the cells that the repair adds after it (planned buffers, hold cells) are estimated from placement as before. A net
+that the SPEF misses stops the stage. The sessions load the slow and fast corners together and sign-off one corner at a
+time, so their pick can still differ by a register, and each repair stage ends by reading its port hold at each corner
+against its own hold margin. ``make port-slack`` reads the tree and global route databases as their stages wrote
+them, and the final database one corner a session, as sign-off does.
+
+Planned fanout and driver sizes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The placement stage buffers a net for slew and capacitance only. In runs/055 the worst setup path, ``hreq_valid`` into
+``u_intake.hash_chunk[59]`` (+7.2 ps at SS), ran through two such buffers with 70 and 47 loads (158 ps of slew at SS on
+the tree database), and the estimate understated their wires. Before its repair, the tree stage therefore gives every
+net of more than 40 loads whose driver is within 30 ps of the worst setup slack at SS a planned tree: its loads split by
+location into groups of at most 16, each behind a BUFx4f placed in the middle of its group; the repair then sizes the
+buffers. Ports are not touched, since the tree starts behind the port's own buffer, and the nets fed from
+``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` through buffers and inverters are left out by name. A faster
+input path is also a faster hold path, so the tree stage's hold repair and its port hold report cover the loads of
+``hreq_valid``. On runs/055's tree database that treats four nets (the two of ``hreq_valid``, a
+third behind it and an OR2 with 48 loads), with 14 buffers.
+
+Drivers of long nets are sized before routing. On a weakly driven net the wire is most of the stage's delay, so an error
+of the estimate in its capacitance passes almost whole into the path: runs/055's correlation misses ran through nets
+that the global route read 13 to 34% heavier than extraction, behind drivers with 140 to 280 ps of slew. Before its
+repair, the tree stage takes every driver within 60 ps of the worst setup slack at SS (about the 200 worst paths) whose
+output slew at SS is over 100 ps to the next larger cell of the same function and flavour, for up to three rounds. A
+driver already at its largest cell (a scan flop has one size) gets a BUFx4f beside it for all its loads instead. On
+runs/055's tree database, before its repair, the sizing took 43 drivers up; 33 were at their largest. It keeps the flavour, so the SLVT share does
+not move, and the cells grow by a few square micrometres each against the outline's free area.
 
 Flow
 ----

@@ -162,3 +162,35 @@ proc stage_reports {stage} {
     close $file
     puts [exec cat $summary]
 }
+
+# Worst hold of the port paths at each corner, as this session reads them,
+# against the stage's hold margin (ps). Endpoints under it are named, and the
+# record of the run says why they stand.
+proc port_hold {stage margin} {
+    foreach corner $::env(CORNERS) {
+        foreach {side selection} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
+            set worst ""
+            set under {}
+            foreach path [find_timing_paths -path_delay min {*}$selection -corner $corner \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+                set slack [get_property $path slack]
+                set endpoint [get_full_name [get_property $path endpoint]]
+                if {$worst eq "" || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_full_name [get_property $path startpoint]] $endpoint]
+                }
+                if {$slack < $margin} {
+                    lappend under [format "%s (%.1f ps)" $endpoint $slack]
+                }
+            }
+            if {$worst eq ""} {
+                utl::error FLW 916 "$stage: no hold path for the $side at $corner."
+            }
+            lassign $worst slack from to
+            utl::info FLW 917 [format "%s: port hold, %s, %.1f ps at %s (%s to %s), margin %s ps, %d endpoints under it." \
+                $stage $side $slack $corner $from $to $margin [llength $under]]
+            if {[llength $under]} {
+                utl::warn FLW 918 "$stage: port hold under the margin at $corner: [lrange $under 0 9]"
+            }
+        }
+    }
+}

@@ -14,36 +14,17 @@
 # test enable stays on scan_en.
 
 
-# Split a list of {iterm x y} into k groups of nearly equal size, by halving
-# along the longer side of the group's box.
-proc gate_clusters {sinks k} {
-    if {$k <= 1} {
-        return [list $sinks]
-    }
-    set xs [lmap s $sinks {lindex $s 1}]
-    set ys [lmap s $sinks {lindex $s 2}]
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set k1 [expr {$k / 2}]
-    set k2 [expr {$k - $k1}]
-    set n1 [expr {int(round(double([llength $sorted]) * $k1 / $k))}]
-    return [concat \
-        [gate_clusters [lrange $sorted 0 [expr {$n1 - 1}]] $k1] \
-        [gate_clusters [lrange $sorted $n1 end] $k2]]
-}
-
 # Clusters that spread over more than ::cluster_span are halved again. Halving
 # by count alone let a cluster stretch up to 70 um along a macro channel, and
-# its registers then missed the 60 ps clock pin slew at TT (runs/047).
+# its registers then missed the 60 ps clock pin slew at TT (runs/047). Small
+# clusters are halved too: in runs/055 a clone of u_context_store.output_gate
+# drove three registers over 86 um, and the far one set the worst clock pin
+# slew of the block (59.5 ps at TT at sign-off, 60.9 ps on the tree database).
 proc compact_clusters {clusters} {
     set result {}
     foreach cluster $clusters {
         set extent [cluster_extent [lmap sink $cluster {lrange $sink 1 2}]]
-        if {$extent > $::cluster_span && [llength $cluster] >= 4} {
+        if {$extent > $::cluster_span && [llength $cluster] >= 2} {
             lappend result {*}[compact_clusters [gate_clusters $cluster 2]]
         } else {
             lappend result $cluster

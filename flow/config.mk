@@ -29,6 +29,9 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner, which sign-off times too, for the sessions that read it
+# alone (make port-slack, the clock pin slew of the tree stage)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Constraints
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
@@ -111,9 +114,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_root
 	-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
-# Timing is repaired by flow/cts_repair.tcl in a session of its own, once the
-# constraints have been read again with the tree, so that the port budgets
-# follow the clock arrival. ORFS no longer holds SDC_FILE there, hence a name
+# The tree is balanced by flow/cts_balance.tcl and timing repaired by
+# flow/cts_repair.tcl, each in a session of its own, once the constraints
+# have been read again with the tree and its wires, so that the port budgets
+# follow the clock arrival as sign-off reads it. ORFS no longer holds SDC_FILE there, hence a name
 # of our own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
@@ -134,8 +138,13 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 
+# The stock global route session read the tree stage's constraints before
+# any wire, so it only routes, and flow/grt_wires.tcl writes its routes'
+# estimate as SPEF. flow/grt_repair.tcl repairs in a session of its own, with
+# those wires read before the constraints (flow/load_wires.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_wires.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # After global routing the wires follow their routes, and only the difference
 # between the platform's RC and extraction is left, so setup keeps 10 ps. Hold

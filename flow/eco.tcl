@@ -20,17 +20,6 @@ set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set clock_edits $::env(ECO_CLOCK_EDITS)
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $eco_input.odb 5_1_grt.sdc
-source [file dirname [info script]]/checks.tcl
-
-set block [ord::get_db_block]
-
-# Constraints with the tree
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
-free_scan_enable
-
 # Parasitics from flow/eco_extract.tcl, one set for every corner. This session
 # must not extract, because extract_parasitics drops the router's patches from
 # the database that is routed again below.
@@ -39,7 +28,17 @@ if {![file readable $spef]} {
     utl::error FLW 965 "eco: $spef is missing; run flow/eco_extract.tcl first."
 }
 
-# The placement estimate comes first and the SPEF replaces it on every net.
+# The extraction is read before the constraints, so that the port budgets
+# count from the register that the extracted clock reaches nearest the mean,
+# as sign-off picks it (flow/load_wires.tcl).
+source [file dirname [info script]]/load_wires.tcl
+load_with_wires $eco_input.odb $spef
+source [file dirname [info script]]/checks.tcl
+
+set block [ord::get_db_block]
+free_scan_enable
+
+# The placement estimate comes next and the SPEF replaces it on every net.
 # Nets that the repair changes or adds are then estimated from placement.
 # Without it they had no wire at all (EST-0027, wire load models), and the
 # repair of runs/048 left buffers it saw as met at 415 ps of slew.
@@ -532,6 +531,7 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
 }
 
 check_constraints eco
+port_hold eco $::env(ECO_HOLD_SLACK_MARGIN)
 # Written before any extraction in this session, which would drop the
 # router's patches.
 orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb

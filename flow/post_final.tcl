@@ -6,4 +6,5 @@ check_placement -verbose
 check_supply final
 check_constraints final
 slvt_share final
-stage_reports 6_final
+# The reports of the final database come from flow/final_timing.tcl, which
+# reads the extraction before the constraints, as sign-off does.

@@ -35,7 +35,11 @@ proc clock_root {port_name master_name} {
             odb::dbNet_destroy $output
         }
     }
-    set root [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${port_name}_root]
+    # The root's instance and its net have different names: a SPEF reader
+    # takes the net's node clk_root:1 for a pin of an instance clk_root and
+    # leaves the net without its wire (STA-1652), and a Verilog reader cannot
+    # take a cell and a wire of one name.
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${port_name}_root_cell]
     [$root findITerm A] connect $net
     set root_net [odb::dbNet_create $block ${port_name}_root]
     $root_net setSigType CLOCK

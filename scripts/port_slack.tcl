@@ -4,7 +4,10 @@
 # PORT_SLACK_SPEF the wires are those of that extraction; with PORT_SLACK_GUIDES
 # (the route.guide of a global route) they are estimated from the global routes,
 # and otherwise from placement. Setup is timed at the slow corner and hold at
-# each corner of CORNERS, in the functional mode. With PORT_HOLD_MARGIN_PS (the
+# each corner of CORNERS, in the functional mode; setup at each corner too
+# where slow is not loaded. Sign-off loads one corner a session, and the
+# constraints pick their reference register for the corners loaded, so the
+# Makefile times the final database one corner a session (SS, TT, FF). With PORT_HOLD_MARGIN_PS (the
 # hold margin of the stage that wrote the database) a hold figure below it is
 # marked "below the margin"; the script measures and does not judge.
 # PORT_SLACK_SDC names the constraints (constraints/func.sdc by default); the
@@ -44,7 +47,11 @@ source $rc_file
 # delaysInvalidFromFanin), so there the constraints come first and the
 # reference is picked without wires, as in the flow's own stage sessions.
 set ::clock_tree_built 1
-if {![info exists ::env(PORT_SLACK_SPEF)]} {
+# PORT_SLACK_ORDER=sdc_first reads the constraints before the extraction, as
+# the flow's stage sessions did up to release 1.1, to show what the order
+# moves.
+set sdc_first [expr {[info exists ::env(PORT_SLACK_ORDER)] && $::env(PORT_SLACK_ORDER) eq "sdc_first"}]
+if {![info exists ::env(PORT_SLACK_SPEF)] || $sdc_first} {
   read_sdc $sdc_file
 }
 
@@ -56,8 +63,10 @@ if {[info exists ::env(PORT_SLACK_SPEF)]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(PORT_SLACK_SPEF)
   }
-  read_sdc $sdc_file
-  set wires "extraction ([file tail $::env(PORT_SLACK_SPEF)])"
+  if {!$sdc_first} {
+    read_sdc $sdc_file
+  }
+  set wires "extraction ([file tail $::env(PORT_SLACK_SPEF)]), constraints read [expr {$sdc_first ? {before} : {after}} ] it"
 } elseif {[info exists ::env(PORT_SLACK_GUIDES)]} {
   source $::env(FASTROUTE_TCL)
   if {[grt::have_routes]} {
@@ -89,11 +98,17 @@ proc worst {delay args} {
   return $best
 }
 
-lassign [worst max -from [all_inputs -no_clocks] -corner slow] slack startpoint endpoint
-puts "constraints: $sdc_file"
-puts [format "port slack: inputs %.1f ps at SS (%s to %s), wires from %s" $slack $startpoint $endpoint $wires]
-lassign [worst max -to [all_outputs] -corner slow] slack startpoint endpoint
-puts [format "port slack: outputs %.1f ps at SS (%s to %s), wires from %s" $slack $startpoint $endpoint $wires]
+puts "constraints: $sdc_file, corners loaded: $::env(CORNERS), wires from $wires"
+foreach {name reference} [array get ::clock_arrival::chosen] {
+  puts "reference register: $name"
+}
+set setup_corners [expr {"slow" in $::env(CORNERS) ? "slow" : $::env(CORNERS)}]
+foreach corner $setup_corners {
+  lassign [worst max -from [all_inputs -no_clocks] -corner $corner] slack startpoint endpoint
+  puts [format "port slack: inputs %.1f ps at %s (%s to %s)" $slack $corner $startpoint $endpoint]
+  lassign [worst max -to [all_outputs] -corner $corner] slack startpoint endpoint
+  puts [format "port slack: outputs %.1f ps at %s (%s to %s)" $slack $corner $startpoint $endpoint]
+}
 set margin {}
 if {[info exists ::env(PORT_HOLD_MARGIN_PS)] && $::env(PORT_HOLD_MARGIN_PS) ne ""} {
   set margin $::env(PORT_HOLD_MARGIN_PS)
