@@ -328,3 +328,90 @@ so every case that needs extracted timing stays open until a full run of the flo
      - Plan, Pins
      - closed: the table gives the frozen outline at three tracks, with the longest run and the densest 10 um of
        the release run's placement (runs/055)
+
+Stage sessions, fanout and clock slew
+-------------------------------------
+
+The plan's port budgets in the stage sessions, planned fanout and driver sizes, and the tree's split of small
+clusters and its slew aim (Plan of the lookup engine, Port budgets in the stage sessions, Planned fanout and driver
+sizes, Clock tree) were read against the requirements by one reader who had only those two documents, before the run
+of release 1.2. Q1 to Q8 are the faults it showed. Where the fix went into the plan and the flow before the run, the
+status says so, and the release run (runs/056) covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 16 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Q1
+     - The repair sessions load SS and FF together and pick one reference register for both, where sign-off picks one
+       for each corner alone. FF skew is not SS skew scaled (44.8 ps against 38.3 ps in runs/055), so a register at the
+       SS mean can sit about 6 ps off the FF mean, and a stage that meets its 3 ps hold margin can leave sign-off under
+       it.
+     - high
+     - Every stage logs its picks and ends with its port hold at each corner against its margin. ``make port-slack``
+       reads the final database one corner a session, as sign-off does, so the difference between the stage's reading
+       and sign-off's shows on every run. A pick per corner in one session is not possible with one SDC.
+     - the ``eco`` stage's port hold against sign-off hold at FF, ``make port-slack``
+     - open: release run
+   * - Q2
+     - The tree stage times nets that it creates after its SPEF was written (planned buffers, hold cells), and a SPEF
+       without them would stop the stage or bring back the pick without wires.
+     - high
+     - The SPEF is written after the tree is built and balanced, so it holds every net of the tree, and the pick is
+       made on it. The cells that the repair adds later are estimated from placement. The plan says so.
+     - ``load_with_wires`` (``FLW-0992`` on a missed net), the tree stage's log
+     - fixed in the plan; release run
+   * - Q3
+     - Two of the nets that get a planned tree carry ``hreq_valid``. Faster loads at FF mean less input hold, which
+       only the ``eco`` stage and sign-off would see.
+     - medium
+     - The tree stage's hold repair covers those loads, and its port hold report (``FLW-0917``) reads them against
+       the 10 ps margin.
+     - the tree stage's port hold, sign-off hold at FF
+     - open: release run
+   * - Q4
+     - The scan enable and the resets were kept out of the planned fanout only by the bounds that the constraints give
+       them. A bound under the window would put thousands of scan enable loads behind planned buffers.
+     - low
+     - Nets fed from ``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` through buffers and inverters are left
+       out by name.
+     - ``flow/critical_nets.tcl``
+     - fixed in the flow
+   * - Q5
+     - The slew aim was only a warning, with a failure over 60 ps, and no stage read the slew on the global route,
+       although the worst pin of runs/055 rose 3.9 ps from there to sign-off.
+     - medium
+     - The tree stage fails over 54 ps at TT and the global route, which now reads the slew as well, over 56 ps; each
+       warns over its aim (48 and 50 ps).
+     - ``flow/clock_slew.tcl`` on both databases, sign-off clock pin slew at TT
+     - fixed in the flow; release run
+   * - Q6
+     - Clones that drive one register set the early end of the skew, since the balance cannot size them below ICGx2.
+       runs/055 had 3.1 ps left to the 60 ps aim, and every split adds a clock gate, enable loads, clock power and early
+       registers that need hold cells.
+     - medium
+     - The release run counts the clones and reads skew and insertion on the tree and extracted, and the hold cells.
+     - ``check_clock_tree.tcl``, sign-off skew, hold cell count
+     - open: release run
+   * - Q7
+     - Of the drivers that the rule sized on runs/055's tree database, 33 of 43 were already at their largest cell, so
+       their nets kept their slew and their estimate error. The 60 ps window is read on the tree database, not taken from
+       the 200 paths that the correlation check reads.
+     - medium
+     - A driver at its largest cell gets a buffer beside it for all its loads. The window stays at 60 ps until a
+       final database shows where the 200th path lies.
+     - the correlation check on the release run
+     - fixed in part; release run
+   * - Q8
+     - Three figures were off: runs/055's clock pin slew on the tree database was a dash in the table, the move from
+       the tree to sign-off was 5.3 ps and not 5, and insertion's limit was given with skew's aim.
+     - low
+     - Corrected in the plan.
+     - Plan, Clock tree
+     - fixed in the plan
