@@ -59,14 +59,17 @@ proc eco_figures {label} {
 
 # Clock drivers over the clock pin slew
 # Sign-off holds every register clock pin to 60 ps at TT, a corner that this
-# session does not load. On the tree of runs/047 the slow corner's slew at a
-# clock pin was 1.41 times the typical one (median, 10,941 pins), so a cluster
-# whose clock pins see more than 75 ps at SS gets a larger driver. A cluster
+# session does not load, and the flow aims at 54 ps there. The slow corner's
+# slew is 1.41 times the typical one at the median pin (runs/047), but only
+# 1.17 to 1.19 times at the worst pins of runs/055, whose leaf nets run on
+# M2 to M4 and are mostly wire (69.6 ps at SS for 59.5 ps at TT, 65.6 ps for
+# 55.1 ps). A cluster whose clock pins see more than 63 ps at SS (54 ps times
+# 1.17) therefore gets a larger driver. A cluster
 # still over the limit at the largest size is halved, and the half that moves
 # gets a copy of its driver with the same inputs (runs/048: 23 registers in
 # two rows 15 um apart behind an ICGx5). Each half is then sized for its own
 # registers, as the tree stage sizes them.
-set clock_slew_limit 75.0
+set clock_slew_limit 63.0
 set clock_ladders {
     {ICGx2 ICGx3 ICGx4 ICGx5}
     {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
