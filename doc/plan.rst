@@ -436,7 +436,7 @@ names the worst pins with their drivers, warns over the aim and fails the stage 
 global route. Routing and extraction moved the worst pin of runs/055 by up to 5.3 ps (60.9 ps on the tree database,
 55.6 ps on the global route and 59.5 ps at sign-off), so the tree's aim leaves 6 ps to the 54 ps that the final
 database is held to, and 12 ps to sign-off's limit. The estimate puts every clock net on M5, so it reads the leaf nets
-of the clock gates, which route on M2 to M4, about 12 ps low, and the repair on the routed database holds the clock pins
+of the clock gates, which route on M2 to M4, up to 15 ps low, and the repair on the routed database holds the clock pins
 to 63 ps at SS on the extraction (54 ps times 1.17, the lowest ratio of SS to TT slew at runs/055's worst pins). Splitting the small clusters adds clones but leaves the levels of
 the tree as they are. Insertion must stay under the 350 ps limit and skew under the 60 ps aim at SS extracted; the
 macros and their buffers are not touched.
