@@ -187,6 +187,28 @@ if {[llength $estimated_paths] == 0} {
   fail paths "the estimate gives no setup paths"
 }
 
+# Listed endpoints
+# CORRELATION_ENDPOINTS names a file of endpoint pins, one a line, whose worst
+# setup path at SS is compared as well and shown apart, to follow endpoints
+# from one run to the next. They do not enter the check.
+set listed {}
+if {[info exists ::env(CORRELATION_ENDPOINTS)]} {
+  set channel [open $::env(CORRELATION_ENDPOINTS)]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    set described {}
+    if {$pin ne "NULL" && $pin ne ""} {
+      set found [find_timing_paths -path_delay max -scenes slow -to $pin]
+      if {[llength $found]} {
+        set described [describe [lindex $found 0]]
+      }
+    }
+    lappend listed [list $name $described]
+  }
+}
+
 # Extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -222,6 +244,24 @@ foreach path $estimated_paths {
   }
   lappend path_rows [list [get_full_name $end_pin] $corner $estimated_delay $extracted_delay $error \
     $estimated_slack [lindex $described 6]]
+}
+
+set listed_rows {}
+foreach entry $listed {
+  lassign $entry name path
+  if {$path eq {}} {
+    lappend listed_rows [list $name {} {}]
+    continue
+  }
+  lassign $path start_pin end_pin through corner end_transition estimated_delay estimated_slack
+  set options [list -path_delay max -scenes $corner -from $start_pin]
+  foreach pin $through {
+    lappend options -through $pin
+  }
+  lappend options [expr {$end_transition eq "^" ? "-rise_to" : "-fall_to"}] $end_pin
+  set found [find_timing_paths {*}$options]
+  set described [expr {[llength $found] ? [describe [lindex $found 0]] : {}}]
+  lappend listed_rows [list $name $estimated_delay [expr {$described eq {} ? {} : [lindex $described 5]}]]
 }
 
 # Wire capacitance by layer
@@ -308,10 +348,24 @@ if {[llength $path_errors] > 0} {
   set ranked [lsort -real -decreasing -index end [lmap row $path_rows {
     linsert $row end [expr {abs([lindex $row 4])}]
   }]]
-  foreach row [lrange $ranked 0 9] {
+  foreach row [lrange $ranked 0 [expr {max(9, $path_misses - 1)}]] {
     lassign $row endpoint corner estimated extracted error
     lappend lines [format "  %-50s %-6s %12.1f %12.1f %+7.2f%%" $endpoint $corner $estimated $extracted \
       [expr {100 * $error}]]
+  }
+  lappend lines ""
+}
+if {[llength $listed_rows]} {
+  lappend lines "Listed endpoints, worst path at SS (not part of the check)"
+  lappend lines [format "  %-50s %12s %12s %8s" endpoint "estimate (ps)" "extracted (ps)" error]
+  foreach row $listed_rows {
+    lassign $row name estimated extracted
+    if {$estimated eq {} || $extracted eq {}} {
+      lappend lines [format "  %-50s %12s" $name "no path"]
+    } else {
+      lappend lines [format "  %-50s %12.1f %12.1f %+7.2f%%" $name $estimated $extracted \
+        [expr {100 * ($estimated - $extracted) / $extracted}]]
+    }
   }
   lappend lines ""
 }
