@@ -261,9 +261,9 @@ so every case that needs extracted timing stays open until a full run of the flo
      - Port hold is read at every stage against that stage's margin, and at FF on the extracted database of a full run.
        The plan no longer says that the move can only be covered by the repair.
      - sign-off hold at FF, both modes
-     - covered by runs/055, thin: sign-off hold at FF passes in both modes at +0.8 ps (``rsp_tid[4]`` into
-       ``u_response_ingress.port_context[4]``), below the repair's 3 ps margin; ``make port-slack`` reads input hold at
-       FF of 8.6 ps after the tree (margin 10), 10.2 ps after the global route (margin 5) and 1.4 ps extracted
+     - closed by runs/058: each stage reads its port paths with its own wires, and sign-off hold at FF is +3.1 ps in
+       both modes (+4.9 ps on the port paths); input hold at FF is 10.0 ps after the tree (margin 10), 6.2 ps after
+       the global route (margin 5) and 5.0 ps at the repair stage (margin 3). Release 1.1 (runs/055) had +0.8 ps
    * - P2
      - The tree experiment's one hold miss after the global route (-10.8 ps, a shift hop between two clones into
        ``item_verify.data_term.partial[69]``) was left by that stage's repair, and the repair on the routed database
@@ -292,8 +292,8 @@ so every case that needs extracted timing stays open until a full run of the flo
      - ``scripts/check_clock_tree.tcl`` prints each macro against its feeders' mean and earliest arrival. Aiming at the
        feeders is the next step if hold into the macros needs it.
      - ``check_clock_tree.tcl``, sign-off hold into the macros at FF
-     - open: printed, no limit set; in runs/055, 18 of 24 macros are after their feeders' mean by up to 14.2 ps
-       extracted at SS, and sign-off hold passes (the worst hold path is a port path)
+     - open: printed, no limit set; in runs/058, 12 of 24 macros are after their feeders' mean by up to 9.6 ps
+       extracted at SS (runs/055: 18 of 24, 14.2 ps), and sign-off hold passes
    * - P5
      - The logic farthest from a spare is in the context store's channels (95 um), where the bank muxes and the
        tightest stage sit, and the groups hold no hold or delay cell, although the design carries over 3,000.
@@ -336,7 +336,7 @@ The plan's port budgets in the stage sessions, planned fanout and driver sizes, 
 clusters and its slew aim (Plan of the lookup engine, Port budgets in the stage sessions, Planned fanout and driver
 sizes, Clock tree) were read against the requirements by one reader who had only those two documents, before the run
 of release 1.2. Q1 to Q8 are the faults it showed. Where the fix went into the plan and the flow before the run, the
-status says so, and the release run (runs/056) covers it.
+status says so; runs/057 and the release run, runs/058, cover them.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,8 @@ status says so, and the release run (runs/056) covers it.
        reads the final database one corner a session, as sign-off does, so the difference between the stage's reading
        and sign-off's shows on every run. A pick per corner in one session is not possible with one SDC.
      - the ``eco`` stage's port hold against sign-off hold at FF, ``make port-slack``
-     - open: release run
+     - open: in runs/058 the repair stage picked sign-off's SS register and read input hold at FF of 5.0 ps,
+       sign-off's register 4.9 ps, and sign-off passes hold at +3.1 ps at FF; nothing holds the two picks together
    * - Q2
      - The tree stage times nets that it creates after its SPEF was written (planned buffers, hold cells), and a SPEF
        without them would stop the stage or bring back the pick without wires.
@@ -366,7 +367,8 @@ status says so, and the release run (runs/056) covers it.
      - The SPEF is written after the tree is built and balanced, so it holds every net of the tree, and the pick is
        made on it. The cells that the repair adds later are estimated from placement. The plan says so.
      - ``load_with_wires`` (``FLW-0992`` on a missed net), the tree stage's log
-     - fixed in the plan; release run
+     - closed: no stage of runs/057 or runs/058 missed a net (``FLW-0992``), and the tree stage's worst setup
+       and hold were +22.4 ps and +10.0 ps (runs/058)
    * - Q3
      - Two of the nets that get a planned tree carry ``hreq_valid``. Faster loads at FF mean less input hold, which
        only the ``eco`` stage and sign-off would see.
@@ -374,7 +376,8 @@ status says so, and the release run (runs/056) covers it.
      - The tree stage's hold repair covers those loads, and its port hold report (``FLW-0917``) reads them against
        the 10 ps margin.
      - the tree stage's port hold, sign-off hold at FF
-     - open: release run
+     - closed: the tree stage read input hold at FF of 10.0 ps after its repair and sign-off +4.9 ps on the
+       port paths (runs/058); the inputs of ``hreq_valid`` are not among the worst
    * - Q4
      - The scan enable and the resets were kept out of the planned fanout only by the bounds that the constraints give
        them. A bound under the window would put thousands of scan enable loads behind planned buffers.
@@ -390,7 +393,7 @@ status says so, and the release run (runs/056) covers it.
      - The tree stage fails over 54 ps at TT and the global route, which now reads the slew as well, over 56 ps; each
        warns over its aim (48 and 50 ps).
      - ``flow/clock_slew.tcl`` on both databases, sign-off clock pin slew at TT
-     - fixed in the flow; release run
+     - closed: 41.4 ps on the tree and 47.6 ps on the global route at TT, 48.5 ps at sign-off (runs/058)
    * - Q6
      - Clones that drive one register set the early end of the skew, since the balance cannot size them below ICGx2.
        runs/055 had 3.1 ps left to the 60 ps aim, and every split adds a clock gate, enable loads, clock power and early
@@ -398,7 +401,8 @@ status says so, and the release run (runs/056) covers it.
      - medium
      - The release run counts the clones and reads skew and insertion on the tree and extracted, and the hold cells.
      - ``check_clock_tree.tcl``, sign-off skew, hold cell count
-     - open: release run
+     - closed: 592 clock gates and 565 clock buffers; skew 41.4 ps on the tree and 50.8 ps extracted at SS,
+       3,169 hold cells against 3,158 (runs/058)
    * - Q7
      - Of the drivers that the rule sized on runs/055's tree database, 33 of 43 were already at their largest cell, so
        their nets kept their slew and their estimate error. The 60 ps window is read on the tree database, not taken from
@@ -407,7 +411,8 @@ status says so, and the release run (runs/056) covers it.
      - A driver at its largest cell gets a buffer beside it for all its loads. The window stays at 60 ps until a
        final database shows where the 200th path lies.
      - the correlation check on the release run
-     - fixed in part; release run
+     - open: 51 drivers at their largest got a buffer in runs/058; correlation misses 2 of 200 paths, neither
+       behind a weak driver (a short reset path and ``scan_out[3]``)
    * - Q8
      - Three figures were off: runs/055's clock pin slew on the tree database was a dash in the table, the move from
        the tree to sign-off was 5.3 ps and not 5, and insertion's limit was given with skew's aim.

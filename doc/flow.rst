@@ -163,8 +163,11 @@ share, and every check in it fails the stage with an ``FLW`` error.
        placement estimate as SPEF
    * - ``cts_repair.tcl``
      - run by the Makefile
-     - the balanced tree through ``load_with_wires``, ``critical_nets.tcl``, then repair at the tree's margins, and the
-       port hold at each corner against the tree's hold margin (``FLW-0917``, endpoints under it named by ``FLW-0918``)
+     - the balanced tree through ``load_with_wires``, repair at the tree's margins, ``critical_nets.tcl`` and the repair
+       again, legal placement, a hold-only pass and a second legalization (the first one left 49 input ports under the
+       margin), and the port hold at each corner against the tree's hold margin (``FLW-0917``, endpoints under it named by
+       ``FLW-0918``). The platform's don't-use list is not set, so the hold repair takes the HB4xp67 delay cells
+       (runs/057 took 5,418 BUFx2 cells with the list set, runs/058 3,162 cells without it)
    * - ``critical_nets.tcl``
      - sourced by ``cts_repair.tcl``
      - planned fanout: each net of more than 40 loads whose driver is within 30 ps of the worst setup slack at SS gets
@@ -399,7 +402,8 @@ end breaks the spacing to it. A probe with a band of 0.5 um along the die edge l
 but the long wires moved into that band, and on its routed database 25 of the 200 paths were over 5% (other paths,
 the estimate optimistic), against 4 on the routed database of runs/051. The obstructions are out of the flow again, so
 the flow is that of release 1.0. Release 1.1 (runs/055), with the pins by data flow, has 15 of the 200 paths over 5% on its
-final database; record 054 traces them to data nets, not to the port nets.
+final database; record 054 traces them to data nets, not to the port nets. Release 1.2 (runs/058), with the planned fanout and the driver rule, has
+2: the first stage of the core reset synchronizer, a short path where 6 ps make 12.65%, and ``scan_out[3]`` (+5.44%).
 
 Spare cells
 -----------
@@ -544,26 +548,25 @@ collects the lines for a run record.
 Run times
 ---------
 
-The figures are those of runs/051 at 12 threads on a machine of 15 cores and 47 GB, with peak memory where it matters.
-At 6 threads on a faster machine, runs/048 took 50 to 54 min for the detailed route and about 35 min for a repair round.
+The figures are those of runs/058 (release 1.2) at 12 threads on a machine of 15 cores and 47 GB, with peak memory
+where it matters. The machine of runs/051 and runs/055 took about twice as long (runs/055: 1 h 5 min of detailed
+routing and 3 h 8 min in all).
 
 ======================================  ==================================
 step                                    time
 ======================================  ==================================
-synthesis                               3 min 20 s
-floorplan                               2 min 10 s
-placement                               13 min (global placement 8 min)
-clock tree and its repair               1 min 30 s and 8 min 30 s
-global route and its repair             18 min 15 s, 3.7 GB
-detailed route                          1 h 22 min, 28.8 GB
+synthesis to placement                  10 min 14 s
+clock tree, balance, repair, slew       6 min 17 s
+global route and its repair             6 min 55 s, 2.7 GB
+detailed route                          32 min 29 s, 30.2 GB
 fill                                    under 1 min
-``eco`` round 1                         49 min, 33.6 GB
-``eco`` round 2                         53 min, 32.8 GB
-final stage and GDS                     7 min, 3.3 GB
-``signoff run``                         38 min, with ``make views`` and a second sign-off run beside it
-own checks of ``signoff-run``           11 min
+``eco`` round 1                         23 min 27 s
+``eco`` round 2                         2 min 26 s, nothing to repair
+final stage, timing and GDS             5 min 11 s, 3.5 GB
+``signoff run``                         15 min, with ``make views`` beside it
+own checks of ``signoff-run``           10 min
 ======================================  ==================================
 
 Detailed routing, in its own stage and again in ``eco``, needs the most memory by far, so a machine for this block should
-have at least 40 GB. ``make views`` on the final database of runs/051 took 14 min 39 s to 16 min 33 s at three
+have at least 40 GB. ``make views`` on the final database of runs/058 took 9 min at three
 threads, mostly in the three extractions.

@@ -84,7 +84,7 @@ which in practice means a buffer or register close to each pin.
 With the block's timing models, a budget becomes a delay at the block's pin by way of the mean clock arrival of the
 corner (``lookup_engine_CORNER.arrival`` beside each model). An input's delay at the pin is its budget plus the mean
 arrival, and an output's is its budget less the mean arrival. At TT, for example, ``hreq_data`` arrives at most
-425 + 177 = 602 ps after the edge of ``clk`` at the block's pin (the database of release 1.1, runs/055). The read-back of ``make views``
+425 + 180 = 605 ps after the edge of ``clk`` at the block's pin (the database of release 1.2, runs/058). The read-back of ``make views``
 times the models this way.
 
 Clock insertion
@@ -94,25 +94,26 @@ The parent balances ``clk`` at the block's pin against its own registers, using 
 block the pin drives one input, a ``BUFx24`` root buffer placed beside it, so the parent's driver sees a short wire and
 a small load.
 
-The figures below are those of the database of release 1.1 (runs/055), the views' columns from ``make views`` on it,
-with the tree described in Plan of the lookup engine, Clock tree (283.2 ps and 56.9 ps over every sink at SS,
-extracted). Release 1.0 (runs/051) had 239.9, 191.9 and 167.7 ps of mean arrival at sign-off and 221.0, 179.4 and
-159.0 ps in its views; runs/045, with the stock tree, had 333 ps, 257 ps and 217 ps at sign-off.
+The figures below are those of the database of release 1.2 (runs/058), the views' columns from ``make views`` on it,
+with the tree described in Plan of the lookup engine, Clock tree (284.5 ps and 50.8 ps over every sink at SS,
+extracted). Release 1.1 (runs/055) had 240.3, 189.5 and 163.2 ps of mean arrival at sign-off and 221.4, 177.0 and
+154.6 ps in its views, release 1.0 (runs/051) 239.9, 191.9 and 167.7 ps at sign-off; runs/045, with the stock tree,
+had 333 ps, 257 ps and 217 ps at sign-off.
 
 =======  ====================  ====================  ============================  =====================
 corner   mean arrival,         mean arrival,         clock tree paths of the       mean arrival of
          sign-off              views                 model, shortest to longest    ``ring_clk``, views
 =======  ====================  ====================  ============================  =====================
-SS       240.3 ps              221.4 ps              186.7 to 250.3 ps             76.1 ps
-TT       189.5 ps              177.0 ps              148.7 to 203.8 ps             60.9 ps
-FF       163.2 ps              154.6 ps              129.1 to 180.6 ps             53.4 ps
+SS       244.2 ps              225.3 ps              193.3 to 251.6 ps             76.3 ps
+TT       192.9 ps              180.4 ps              152.9 to 204.6 ps             61.1 ps
+FF       166.4 ps              157.7 ps              132.0 to 181.2 ps             53.7 ps
 =======  ====================  ====================  ============================  =====================
 
 Sign-off counts the ``BUFx4_ASAP7_75t_L`` that drives ``clk`` in the constraints, and the views leave it out, because
-``write_timing_model`` would add its delay to every arc. The difference between the two columns (19 ps at SS, 12.5 ps at
-TT, 8.6 ps at FF) is that buffer, which drives only the root buffer's input. The model's range is its minimum and
+``write_timing_model`` would add its delay to every arc. The difference between the two columns (18.9 ps at SS,
+12.5 ps at TT, 8.7 ps at FF) is that buffer, which drives only the root buffer's input. The model's range is its minimum and
 maximum clock tree path for a rising edge at the ``clk`` pin, and it is what a parent's tree builder sees of the block.
-Sign-off's mean arrival of ``ring_clk`` is 100.4, 76.6 and 64.6 ps.
+Sign-off's mean arrival of ``ring_clk`` is 100.7, 76.9 and 64.9 ps.
 
 Placement and supply
 --------------------
@@ -279,9 +280,9 @@ and compares every port's slack, the worse of rise and fall, with flat timing, f
 again at 1 fF and 20 fF. It fails when a model reads better than flat by more than 2 ps at any port. ``make
 views-readback VIEWS_MODELS=DIR`` times other models against the flat slack of the last ``make views``.
 
-The models of release 1.1 were read back on its own database (runs/055): at every corner no port reads better than
+The models of release 1.2 were read back on its own database (runs/058): at every corner no port reads better than
 flat timing by more than 2 ps, with a worst difference of 0.0 ps at the constraints' load and +0.2 ps of output hold
-at 1 fF and 20 fF. On the release database of 1.0 (runs/051) the models of release 1.0 fail at every corner, and the
+at 1 fF and 20 fF, as for release 1.1 (runs/055). On the release database of 1.0 (runs/051) the models of release 1.0 fail at every corner, and the
 new ones pass. The table gives the worst difference over the ports there, model less flat, so a positive figure is a
 model that reads better.
 
@@ -306,21 +307,23 @@ TT       -1.2 / +0.1 ps    +140.2 / +0.2 ps  +24.3 / +0.1 ps   +139.5 / +0.2 ps
 FF       -0.9 / +0.1 ps    +121.2 / +0.1 ps  +29.6 / +0.1 ps   +120.2 / +0.1 ps
 =======  ================  ================  ================  ================
 
-The new models read the worst port slack of flat timing at every corner. Release 1.1 (runs/055) against release 1.0
-(runs/051):
+The new models read the worst port slack of flat timing at every corner. Release 1.2 (runs/058) against release 1.1
+(runs/055) and release 1.0 (runs/051):
 
-=======  ====================  ====================  ====================  ====================
-corner   input setup           input hold            output setup          output hold
-         1.1 / 1.0             1.1 / 1.0             1.1 / 1.0             1.1 / 1.0
-=======  ====================  ====================  ====================  ====================
-SS       7.2 / 21.7 ps         11.6 / 15.3 ps        51.3 / 46.7 ps        94.9 / 91.1 ps
-TT       137.2 / 162.5 ps      5.4 / 10.7 ps         140.4 / 146.4 ps      63.3 / 60.8 ps
-FF       191.8 / 228.9 ps      0.8 / 2.5 ps          193.3 / 205.9 ps      44.3 / 42.4 ps
-=======  ====================  ====================  ====================  ====================
+=======  ========================  ========================  ========================  ========================
+corner   input setup               input hold                output setup              output hold
+         1.2 / 1.1 / 1.0           1.2 / 1.1 / 1.0           1.2 / 1.1 / 1.0           1.2 / 1.1 / 1.0
+=======  ========================  ========================  ========================  ========================
+SS       53.8 / 7.2 / 21.7 ps      23.0 / 11.6 / 15.3 ps     65.1 / 51.3 / 46.7 ps     94.0 / 94.9 / 91.1 ps
+TT       176.2 / 137.2 / 162.5 ps  15.1 / 5.4 / 10.7 ps      154.0 / 140.4 / 146.4 ps  60.8 / 63.3 / 60.8 ps
+FF       217.3 / 191.8 / 228.9 ps  4.9 / 0.8 / 2.5 ps        205.5 / 193.3 / 205.9 ps  41.1 / 44.3 / 42.4 ps
+=======  ========================  ========================  ========================  ========================
 
-In release 1.1 the worst input setup path is ``hreq_valid`` into ``u_intake.hash_chunk[59]`` and the worst input hold
-path ``rsp_tid[4]`` into ``u_response_ingress.port_context[4]``; both are the worst paths of the whole block at their
-corner, so the block has little input margin to give. The budgets are met as they stand.
+In release 1.2 the worst input setup path at SS is ``rsp_tid[2]`` into ``u_response_ingress.port_member[11]`` and the
+worst input hold path at FF ``rsp_tdata[312]`` into ``u_response_ingress.port_data[312]``. In release 1.1 both were the
+worst paths of the whole block at their corner (``hreq_valid`` into ``u_intake.hash_chunk[59]``, ``rsp_tid[4]`` into
+``u_response_ingress.port_context[4]``); now the block's worst setup and hold paths are inside it (+12.1 ps and
++3.1 ps). The budgets are met as they stand.
 
 We compared the flat port slack of ``make views`` once, outside the flow, with the timing report of the sign-off run
 of runs/051, which gives the worst path of every register and output. The output slack agrees at all 663 outputs and
@@ -351,6 +354,26 @@ The SRAM macros come with a typical view only. Every corner times them with that
 
 The macros have no layout in the kit, so the GDS holds them as empty cells and the parent's DRC and LVS can't see
 inside them.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 is commit 0609937 (tag ``v1.2``), from runs/058. The RTL is the same (frozen at 36ff547), and so are the
+ports, the outline, the port budgets and the constraints. For a parent:
+
+- Pins: the same positions, layers and shapes as release 1.1 (``doc/pins.csv`` from the abstract LEF of runs/058
+  equals that of runs/055), so a parent placed against release 1.1 keeps its pin-facing logic and routes.
+- Port loads: unchanged, a buffer beside each pin.
+- Timing models: written and read back as for release 1.1, two a corner; only their figures change.
+- Clock: the insertion delay at the ``clk`` pin is 3.9 ps longer at SS, 3.4 ps at TT and 3.2 ps at FF than release
+  1.1's (sign-off's mean arrival, table above), and the model's clock tree paths are narrower at SS (193.3 to 251.6 ps,
+  against 186.7 to 250.3). ``ring_clk`` arrives 0.3 ps later at each corner. A parent balanced to release 1.1 should balance again
+  with these figures.
+- Port slack: more margin at every corner (table above), 53.8 ps of input setup at SS against 7.2 ps and 4.9 ps of
+  input hold at FF against 0.8 ps.
+- Inside the block, nothing a parent sees: the stage sessions of the flow read their wires before the constraints, the
+  near-critical high-fanout nets have planned buffer trees, and the clock tree has more gate clones (592) with the
+  clock pin slew at 48.5 ps at TT (59.5 ps in release 1.1).
 
 Changes since release 1.0
 -------------------------

@@ -473,20 +473,22 @@ so it is not a committed run. On its tree database it gives 293.2 ps and 37.6 ps
 at FF, so the skew aim of 60 ps is met before routing with 22 ps left for routing and extraction. The clean run of
 release 1.1 (runs/055), with the pins and spare cells as well, gives 294.6 ps and 51.8 ps at SS on its tree database
 and 283.2 ps and 56.9 ps at SS, 190.5 ps and 44.8 ps at FF extracted, so the aim is met on the extracted layout, with
-5.1 ps added by routing and extraction at SS.
+5.1 ps added by routing and extraction at SS. Release 1.2 (runs/058), with the small clusters split, gives 290.4 ps and 41.4 ps at SS on its
+tree database and 284.5 ps and 50.8 ps at SS, 191.1 ps and 42.5 ps at FF extracted, with a clock pin slew of 48.5 ps at
+TT at sign-off.
 
-====================================================  ==================  ======================  ==================
-figure (tree database, wires estimated)               runs/051            experiment              runs/055
-====================================================  ==================  ======================  ==================
-insertion, skew at SS                                 304.3 ps, 72.9 ps   293.2 ps, 37.6 ps       294.6 ps, 51.8 ps
-insertion, skew at FF                                 218.5 ps, 60.9 ps   203.5 ps, 33.6 ps       204.7 ps, 40.4 ps
-clock pin slew at TT                                  54.2 ps             54.2 ps                 60.9 ps
-spread of the leaf outputs at SS                      50.0 ps             28.0 ps                 -
-macros clocked after their feeders' mean              21 of 24, 38.8 ps   13 of 24, 13.6 ps       17 of 24, 15.2 ps
-hold cells in the tree and global route databases     3,623 and 4,264     3,013 and 3,045         3,113 and 3,146
-worst setup, hold after the tree                      +19.2 ps, +7.8 ps   +20.1 ps, +5.3 ps       +18.4 ps, +4.5 ps
-worst setup, hold after the global route              +10.6 ps, +4.9 ps   +11.2 ps, -10.8 ps      +10.5 ps, +5.1 ps
-====================================================  ==================  ======================  ==================
+====================================================  ==================  ======================  ==================  ==================
+figure (tree database, wires estimated)               runs/051            experiment              runs/055                      runs/058
+====================================================  ==================  ======================  ==================  ==================
+insertion, skew at SS                                 304.3 ps, 72.9 ps   293.2 ps, 37.6 ps       294.6 ps, 51.8 ps             290.4 ps, 41.4 ps
+insertion, skew at FF                                 218.5 ps, 60.9 ps   203.5 ps, 33.6 ps       204.7 ps, 40.4 ps             200.4 ps, 34.8 ps
+clock pin slew at TT                                  54.2 ps             54.2 ps                 60.9 ps                       41.4 ps
+spread of the leaf outputs at SS                      50.0 ps             28.0 ps                 -                             -
+macros clocked after their feeders' mean              21 of 24, 38.8 ps   13 of 24, 13.6 ps       17 of 24, 15.2 ps             11 of 24, 6.5 ps
+hold cells in the tree and global route databases     3,623 and 4,264     3,013 and 3,045         3,113 and 3,146               3,162 and 3,165
+worst setup, hold after the tree                      +19.2 ps, +7.8 ps   +20.1 ps, +5.3 ps       +18.4 ps, +4.5 ps             +22.4 ps, +10.0 ps
+worst setup, hold after the global route              +10.6 ps, +4.9 ps   +11.2 ps, -10.8 ps      +10.5 ps, +5.1 ps             +27.3 ps, +5.7 ps
+====================================================  ==================  ======================  ==================  ==================
 
 A dash is a figure that was not read on that run; runs/055's clock pin slew on its tree database was read afterwards on a
 repeat of its tree stage (the same database hash). At sign-off, runs/055 reads a clock pin slew of 59.5 ps at TT,
@@ -498,7 +500,7 @@ global route of the experiment is a shift hop between two clones of one gate, in
 ``u_response_ingress.item_verify.data_term.partial[69]``, which that stage's repair left (``RSZ-0064``) and the repair
 on the routed database takes up.
 
-The picture below shows the tree of runs/048 and runs/051, which are the same, after the tree stage (``4_cts.odb``). Each register clock pin is a small
+The picture below shows the tree of release 1.2 (runs/058) after the tree stage (``4_cts.odb``). Each register clock pin is a small
 square and each macro clock pin a framed square, coloured by its arrival of ``clk`` at SS with the wires estimated from
 placement, as ``scripts/check_clock_tree.tcl`` times them. Tree cells and ports are black. A clock net is drawn as
 straight lines from its driver to its loads, dark where the load is another tree cell and light where it is a sink, so
@@ -509,7 +511,7 @@ and ``scripts/clock_tree_image.py``.
 .. figure:: clock_tree.png
    :width: 100%
 
-   Arrival of ``clk`` at SS at every register and macro clock pin, runs/048 after the tree stage
+   Arrival of ``clk`` at SS at every register and macro clock pin, runs/058 after the tree stage
 
 Stage timing
 ^^^^^^^^^^^^

@@ -1,15 +1,15 @@
 name,figure,value
 lookup_engine,bench_lookup_interval,7.646
-lookup_engine,cell_area_um2,9466.82
+lookup_engine,cell_area_um2,9502.34
 lookup_engine,core_area_um2,44259.7
 lookup_engine,die_area_um2,48070.6
 lookup_engine,excepted_endpoints,5824
 lookup_engine,exceptions,10
-lookup_engine,hold_slack_ns,0.000801
+lookup_engine,hold_slack_ns,0.003102
 lookup_engine,max_delays_ns,14.941
 lookup_engine,period_ns,0.941
-lookup_engine,power_mw,180.774
-lookup_engine,setup_slack_ns,0.007239
+lookup_engine,power_mw,181.096
+lookup_engine,setup_slack_ns,0.012087
 lookup_engine,synth_cells,54383
-lookup_engine,timed_endpoints,53884
-lookup_engine,wire_length_um,661422
+lookup_engine,timed_endpoints,53976
+lookup_engine,wire_length_um,660654
