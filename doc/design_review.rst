@@ -293,7 +293,8 @@ so every case that needs extracted timing stays open until a full run of the flo
        feeders is the next step if hold into the macros needs it.
      - ``check_clock_tree.tcl``, sign-off hold into the macros at FF
      - open: printed, no limit set; in runs/058, 12 of 24 macros are after their feeders' mean by up to 9.6 ps
-       extracted at SS (runs/055: 18 of 24, 14.2 ps), and sign-off hold passes
+       extracted at SS (runs/055: 18 of 24, 14.2 ps), and sign-off hold passes; the worst hold path of the block at FF
+       is now into a macro (+3.1 ps, ``u_intake.write_key[157]`` into ``u_context_store.banks[1].fields[2]``)
    * - P5
      - The logic farthest from a spare is in the context store's channels (95 um), where the bank muxes and the
        tightest stage sit, and the groups hold no hold or delay cell, although the design carries over 3,000.
