@@ -569,7 +569,7 @@ of the estimate in its capacitance passes almost whole into the path: runs/055's
 that the global route read 13 to 34% heavier than extraction, behind drivers with 140 to 280 ps of slew. Before its
 repair, the tree stage takes every driver within 60 ps of the worst setup slack at SS (about the 200 worst paths) whose
 output slew at SS is over 100 ps to the next larger cell of the same function and flavour, for up to three rounds. A
-driver already at its largest cell (a scan flop has one size) gets a BUFx4f beside it for all its loads instead. On
+driver already at its largest usable cell (the scan flops are on the don't-use list) gets a BUFx4f beside it for all its loads instead. On
 runs/055's tree database, before its repair, the sizing took 43 drivers up; 33 were at their largest. It keeps the flavour, so the SLVT share does
 not move, and the cells grow by a few square micrometres each against the outline's free area.
 

@@ -222,7 +222,8 @@ proc size_drivers {} {
         if {$resized == 0} break
     }
 
-    # A driver at its largest cell (a scan flop has one size) gets a buffer
+    # A driver at its largest usable cell (the scan flops are on the platform's
+    # don't-use list, so SDFHx1 has no larger size here) gets a buffer
     # beside it for all its loads, so that the long wire hangs on the buffer.
     set buffered 0
     foreach net $largest {

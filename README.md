@@ -48,6 +48,7 @@ stay buildable from their tags. The figures in this README come from runs/058 un
   what changed for a parent.
 - runs/057, the first full run of these changes, passed sign-off too but took 5,529 hold cells, because its tree
   repair had the platform's don't-use list set and so no delay cells; release 1.2 takes them again (3,169).
+- The commits after 0609937 change documents and one comment of `flow/critical_nets.tcl`.
 - `.ci/run` on a clean clone of c6a14d9 with an empty HOME passed (`ci: 7 passed, 0 failed`) in 17 min 45 s, niced,
   beside runs/057's detailed route.
 
@@ -101,9 +102,10 @@ What is open:
   2 of the 200 worst setup paths differ by more than 5% between the estimate and extraction: the first stage of the
   core reset synchronizer (54.5 ps estimated against 48.4 ps, +12.65%, a short path where 6 ps make the difference)
   and `scan_out[3]` (+5.44%). Per-layer capacitance (-0.4% to +3.4%) and WNS (+27.3 ps against +12.1 ps) meet their
-  limits. The misses of release 1.1 are gone: the twelve `u_intake.hash_state` paths behind `hreq_valid` with the
-  planned fanout, and the weakly driven paths with the driver rule (runs/057, runs/058). Seven attempts are in
-  `signoff/pending` with their figures; release 1.2's figure (2 of 200) is the best so far.
+  limits. Of release 1.1's 15 misses, the twelve `u_intake.hash_state` paths behind `hreq_valid` now read within 1%
+  with the planned fanout and `u_context_store.item_kind[510]` -2.47% with the driver rule; a clock gate clone's enable
+  (+6.98%) and a macro address (+8.85%) still read high but have fallen out of the 200 worst (record 058). Seven
+  attempts are in `signoff/pending` with their figures; release 1.2's figure (2 of 200) is the best so far.
 - The repair sessions load SS and FF together and pick one reference register for both, where sign-off picks one for
   each corner (review Q1). In runs/058 the repair stage picked sign-off's SS register and read input hold at FF within
   0.1 ps of sign-off's register, but nothing holds the two together.
@@ -113,6 +115,10 @@ What is open:
   `u_context_store.banks[1].fields[2]`), at the repair stage's 3 ps margin.
 - Spare cells do not reach the context store's channels (95 um from the nearest group), and no group holds a hold or
   delay cell (review P5).
+- One run did not repeat: runs/050, from a commit whose flow is release 1.0's, on an earlier machine with other jobs
+  beside it; none of its files survive, so its cause is not known (runs/053). Every later clean run repeated its
+  predecessor, and on the present machine a clean run of release 1.1's flow repeated runs/055's databases through the
+  repair stage (runs/056).
 - The tree stage's estimate puts every clock net on M5, so it reads the leaf nets of the clock gates, which route on
   M2 to M4, up to 15 ps low; the repair stage's clock check at 63 ps at SS, which rests on the SS to TT ratio of
   runs/055's worst pins, is what holds the final slew.
