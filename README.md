@@ -49,8 +49,9 @@ stay buildable from their tags. The figures in this README come from runs/058 un
 - runs/057, the first full run of these changes, passed sign-off too but took 5,529 hold cells, because its tree
   repair had the platform's don't-use list set and so no delay cells; release 1.2 takes them again (3,169).
 - The commits after 0609937 change documents and one comment of `flow/critical_nets.tcl`.
-- `.ci/run` on a clean clone of c6a14d9 with an empty HOME passed (`ci: 7 passed, 0 failed`) in 17 min 45 s, niced,
-  beside runs/057's detailed route.
+- `.ci/run` on a clean clone of 68d3079 with an empty HOME passed (`ci: 7 passed, 0 failed`) in 10 min 26 s, and one
+  of c6a14d9 in 17 min 45 s, niced, beside runs/057's detailed route; the commits after 68d3079 change documents and
+  one comment.
 
 The table gives the figures of runs/058 (commit 0609937), with release 1.1's (runs/055) where they differ.
 
