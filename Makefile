@@ -34,7 +34,7 @@ ROUTE_INPUTS := flow/config.mk
 FILLERS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 FILL_FIELDS := echo $(FILLERS);
 ECO_INPUTS := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_sizes.tcl flow/load_wires.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
-FINAL_INPUTS := flow/config.mk flow/pre_final.tcl flow/post_final.tcl flow/final_timing.tcl flow/load_wires.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
+FINAL_INPUTS := scripts/port_slack.tcl flow/config.mk flow/pre_final.tcl flow/post_final.tcl flow/final_timing.tcl flow/load_wires.tcl flow/checks.tcl $(wildcard constraints/*.sdc)
 
 define content_hash
 $(STAMPS)/$(1).hash: $(2) FORCE
@@ -156,6 +156,11 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/final_timing.tcl) RUN_LOG_NAME_STEM=6_final_timing
+	for corner in slow typ fast; do \
+		PORT_SLACK_ODB=$(RESULTS)/6_final.odb PORT_SLACK_SPEF=$(RESULTS)/6_final.spef \
+		PORT_HOLD_MARGIN_PS=$(call margin,ECO_HOLD_SLACK_MARGIN) PORT_HOLD_STOP=1 $(ORFS) run CORNERS=$$corner \
+		RUN_SCRIPT=$(abspath scripts/port_slack.tcl) RUN_LOG_NAME_STEM=6_port_hold_$$corner || exit 1; \
+	done
 	$(ORFS) do-gds
 
 # Pin targets
@@ -238,6 +243,8 @@ signoff-run:
 		|| echo "check_correlation.tcl" >> $(FAILED_CHECKS)
 	FLOORPLAN_CHECK_ODB=$(RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
 		RUN_LOG_NAME_STEM=check_floorplan_final || echo "check_floorplan.tcl on 6_final.odb" >> $(FAILED_CHECKS)
+	SPARE_REACH_ODB=$(RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_spare_reach.tcl) \
+		RUN_LOG_NAME_STEM=check_spare_reach || echo "check_spare_reach.tcl on 6_final.odb" >> $(FAILED_CHECKS)
 	scripts/scan_shift_sim.sh $(RESULTS)/6_final.odb || echo "scan_shift_sim.sh on 6_final.odb" >> $(FAILED_CHECKS)
 	@if [ -s $(FAILED_CHECKS) ]; then echo "signoff: failed:"; sed 's/^/  /' $(FAILED_CHECKS); exit 1; fi
 	@echo "signoff: the sign-off run and every own check passed"

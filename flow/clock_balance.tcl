@@ -10,11 +10,18 @@
 # that its cluster needs for the clock pin slew (flow/clock_sizes.tcl),
 # since runs/047 had early clusters balanced down to weak drivers whose pins
 # missed 60 ps at TT.
+#
+# A macro clock buffer aims at the registers that feed its macro instead:
+# macro_lead before their mean arrival. Aimed at the mean of all clusters,
+# 12 of 24 macros of runs/058 were clocked after their feeders' mean, and the
+# worst hold path of the block at FF ran into one of them.
 
 source [file join [file dirname [info script]] clock_sizes.tcl]
 
 set balance_band 10.0
 set balance_rounds 4
+set macro_lead 8.0
+set macro_band 3.0
 
 proc late_arrival {pin corner} {
     set arrival ""
@@ -69,12 +76,56 @@ proc cluster_arrivals {corner} {
     return $means
 }
 
+# Clock pins of the registers that feed the macro behind a macro clock buffer
+proc macro_feeders {buffer} {
+    set feeders {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set macro [$iterm getInst]
+        if {![[$macro getMaster] isBlock]} continue
+        set inputs {}
+        foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] ni {clk rclk wclk} && [$pin net] ne "NULL"} {
+                lappend inputs $pin
+            }
+        }
+        if {[llength $inputs]} {
+            foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+                if {[get_property $start direction] eq "input" && [$start instance] ne "NULL"} {
+                    lappend feeders $start
+                }
+            }
+        }
+    }
+    return $feeders
+}
+
+proc feeder_mean {pins corner} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [late_arrival $pin $corner]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 proc balance_clusters {} {
     set drivers {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst findITerm GCLK] ne "NULL" || [string match clkdrv_* [$inst getName]] ||
             [string match clkbuf_macro_* [$inst getName]]} {
             lappend drivers $inst
+        }
+    }
+    set feeders [dict create]
+    foreach inst $drivers {
+        if {[string match clkbuf_macro_* [$inst getName]]} {
+            dict set feeders [$inst getName] [macro_feeders $inst]
         }
     }
     set best_spread 1e30
@@ -89,9 +140,15 @@ proc balance_clusters {} {
             lappend sized $inst
             lappend arrivals [dict get $means [$inst getName]]
         }
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        set low [tcl::mathfunc::min {*}$arrivals]
-        set high [tcl::mathfunc::max {*}$arrivals]
+        set cluster_arrivals {}
+        foreach inst $sized arrival $arrivals {
+            if {![string match clkbuf_macro_* [$inst getName]]} {
+                lappend cluster_arrivals $arrival
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$cluster_arrivals] / [llength $cluster_arrivals]}]
+        set low [tcl::mathfunc::min {*}$cluster_arrivals]
+        set high [tcl::mathfunc::max {*}$cluster_arrivals]
         if {$high - $low < $best_spread} {
             set best_spread [expr {$high - $low}]
             set best_masters [lmap inst $sized {$inst getMaster}]
@@ -100,17 +157,18 @@ proc balance_clusters {} {
 
         set resized 0
         foreach inst $sized arrival $arrivals {
-            # A macro clock buffer aims one band earlier, so that the macros
-            # are clocked no later than the registers that feed them. Each ps
-            # that a macro is late costs hold buffers at its inputs.
             set target $mean
+            set above $::balance_band
+            set below $::balance_band
             if {[string match clkbuf_macro_* [$inst getName]]} {
-                set target [expr {$mean - $::balance_band}]
+                set feeder_arrival [feeder_mean [dict get $feeders [$inst getName]] slow]
+                set target [expr {($feeder_arrival eq "" ? $mean : $feeder_arrival) - $::macro_lead}]
+                set above $::macro_band
             }
             set step 0
-            if {$arrival > $target + $::balance_band} {
+            if {$arrival > $target + $above} {
                 set step 1
-            } elseif {$arrival < $target - $::balance_band} {
+            } elseif {$arrival < $target - $below} {
                 set step -1
             }
             if {$step == 0} continue
@@ -149,11 +207,26 @@ proc balance_clusters {} {
             $round [llength $sized] $low $high $mean $resized]
         if {$resized == 0} break
     }
+    # The macro buffers keep the sizes of the last round, since their aim
+    # is their feeders and not the spread.
     foreach inst $sized master $best_masters {
-        if {[$inst getMaster] ne $master} {
+        if {[$inst getMaster] ne $master && ![string match clkbuf_macro_* [$inst getName]]} {
             $inst swapMaster $master
         }
     }
+    set means [cluster_arrivals slow]
+    set late 0
+    dict for {name pins} $feeders {
+        set feeder_arrival [feeder_mean $pins slow]
+        if {$feeder_arrival eq "" || ![dict exists $means $name]} continue
+        set lead [expr {$feeder_arrival - [dict get $means $name]}]
+        if {$lead < 0} {
+            incr late
+        }
+        utl::info FLW 948 [format "clock balance: %s %s at %.1f ps, its feeders' mean %.1f ps (lead %.1f)." \
+            $name [[[[ord::get_db_block] findInst $name] getMaster] getName] [dict get $means $name] $feeder_arrival $lead]
+    }
+    utl::info FLW 949 "clock balance: $late of [dict size $feeders] macro clock buffers after their feeders' mean."
     utl::info FLW 953 [format "clock balance: cluster means within %.1f ps." $best_spread]
 }
 

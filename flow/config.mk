@@ -158,6 +158,9 @@ export GRT_HOLD_SLACK_MARGIN = 5
 # routed again for the repair move a little.
 export ECO_SETUP_SLACK_MARGIN = 5
 export ECO_HOLD_SLACK_MARGIN = 3
+# Hold into the macros keeps 5 ps, because the SRAMs have a typical view only,
+# derated, and runs/058's worst hold path at FF (+3.1 ps) ran into one.
+export ECO_MACRO_HOLD_SLACK_MARGIN = 5
 
 #
 # Finishing

@@ -23,14 +23,18 @@
 # 280 ps of slew (record 054). A driver within driver_window of the worst
 # whose output slew at SS is over driver_slew goes up in size, to the next
 # larger cell of the same function and flavour, until it is under or at the
-# largest. The window covers about the 200 worst setup paths, which the
-# correlation check reads.
+# largest. The window reaches past the 200 worst setup paths, which the
+# correlation check reads: the 200th path of runs/058 lay 44 ps behind the
+# worst, and two endpoints that read 7 and 9% slow there, behind drivers with
+# 107 to 185 ps of slew, lay 62 and 125 ps behind it, one change of slack
+# away from coming back. At 60 ps the window missed them both, so it now
+# reaches 130 ps.
 
 set fanout_limit 40
 set fanout_group 16
 set fanout_window 30.0
 set fanout_buffer BUFx4f_ASAP7_75t_L
-set driver_window 60.0
+set driver_window 130.0
 set driver_slew 100.0
 set driver_rounds 3
 

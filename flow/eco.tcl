@@ -192,9 +192,29 @@ if {$clock_edits} {
 }
 utl::info FLW 970 "eco: [llength $slow_drivers] clock drivers with a clock pin over $clock_slew_limit ps at the slow corner."
 
+# Hold into the macros
+# The SRAMs have a typical view only, derated, so hold into them is an
+# estimate at FF, and it is held to a margin of its own.
+proc macro_pin {pin} {
+    if {[$pin is_top_level_port]} {
+        return 0
+    }
+    return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+}
+set macro_margin $::env(ECO_MACRO_HOLD_SLACK_MARGIN)
+set macro_short 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $macro_margin] {
+    if {[macro_pin [get_property $path_end endpoint]] && [get_property $path_end slack] < $macro_margin} {
+        incr macro_short
+    }
+}
+utl::info FLW 939 "eco: $macro_short macro inputs under the macro hold margin of $macro_margin ps."
+
 set setup_margin [expr {$::env(ECO_SETUP_SLACK_MARGIN) * 1e-12}]
 set hold_margin [expr {$::env(ECO_HOLD_SLACK_MARGIN) * 1e-12}]
-if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 && [llength $slow_drivers] == 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 && [llength $slow_drivers] == 0
+    && $macro_short == 0} {
     utl::info FLW 961 "eco: nothing to repair."
 } else {
     # Cell, place and nets of every instance
@@ -329,8 +349,11 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
     set hold_floor [expr {$::env(ECO_HOLD_SLACK_MARGIN) + $estimate_hold_allowance}]
     set endpoints {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                          -slack_max $hold_floor] {
+                          -slack_max [expr {max($hold_floor, $macro_margin)}]] {
         set target $::env(ECO_HOLD_SLACK_MARGIN)
+        if {[macro_pin [get_property $path_end endpoint]]} {
+            set target [expr {max($target, $macro_margin)}]
+        }
         foreach path_pin [[$path_end path] pins] {
             if {[$path_pin is_top_level_port]} continue
             if {![info exists before([[sta::sta_to_db_inst [$path_pin instance]] getName])]} {

@@ -169,12 +169,14 @@ lappend placed {*}[place_by_target west M4 0.02 0.98 \
 lappend placed {*}[place_side north M5 0.49 0.51 [list clk]]
 
 # Reset and test, east. Each chain's scan_in and scan_out sit side by side.
+# The item buffer macros sit flush with the east edge up to 91.9 um, so rst_n
+# goes just above them, where its buffer and synchronizer can sit at the pin.
 set east_pins {}
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend east_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-lappend east_pins rst_n scan_en test_mode
-for {set chain 8} {$chain < 16} {incr chain} {
+lappend east_pins scan_en test_mode scan_in\[8\] scan_out\[8\] rst_n
+for {set chain 9} {$chain < 16} {incr chain} {
   lappend east_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 lappend placed {*}[place_side east M4 0.25 0.75 $east_pins]

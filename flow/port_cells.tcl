@@ -51,3 +51,43 @@ utl::info FLW 960 "$moved port buffers moved beside their pins, [llength $skippe
 if {[llength $skipped]} {
   utl::info FLW 961 "ports without a buffer of their own: [lrange $skipped 0 19]"
 }
+
+# Reset synchronizers at their pins
+# The reset ports are asynchronous, so the first stage of each synchronizer and
+# the test bypass beside it go next to the port buffer, inward from the pin.
+# Left where global placement put them, 20 um of wire from the buffer along
+# the die edge made the reset path read 12% slow against extraction.
+set placed_loads 0
+foreach port {rst_n ring_rst_n} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} continue
+  set buffer [port_cell $bterm]
+  if {$buffer eq "NULL"} {
+    utl::warn FLW 903 "$port has no buffer of its own, so its synchronizer stays in place."
+    continue
+  }
+  lassign [$buffer getLocation] x y
+  set inward [expr {$x > ([$core xMin] + [$core xMax]) / 2 ? -1 : 1}]
+  set offset [expr {$inward < 0 ? 0 : [[$buffer getMaster] getWidth]}]
+  set loads [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength $loads] > 4} {
+    utl::warn FLW 905 "$port drives [llength $loads] cells behind its buffer, so they stay in place."
+    continue
+  }
+  foreach load $loads {
+    if {[$load getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    set width [[$load getMaster] getWidth]
+    if {$inward < 0} {
+      incr offset $width
+      set load_x [expr {$x - $offset}]
+    } else {
+      set load_x [expr {$x + $offset}]
+      incr offset $width
+    }
+    $load setLocation $load_x $y
+    incr placed_loads
+  }
+}
+utl::info FLW 904 "$placed_loads reset synchronizer cells moved beside their port buffers."

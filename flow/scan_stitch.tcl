@@ -1,7 +1,9 @@
 # Scan chain stitching by location, after global placement
 # Chains 0 to 14 take the clk registers and chain 15 the ring_clk registers,
 # so no chain crosses clocks and no lockup latch is needed. Each chain's
-# registers are ordered in a serpentine through their own vertical strip.
+# registers lie in a band across the die. The scan ports are all on the east
+# edge, so a chain runs west through the lower half of its band and back east
+# through the upper half, and both its ends lie near the east edge.
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -117,21 +119,34 @@ proc serpentine {insts band} {
 }
 
 # Chains
+# Up to release 1.2 the chains were vertical strips, and the legs from the
+# western strips to their ports crossed the die (six repeaters on the way to
+# scan_out[3]), which put both scan_out paths among the 200 worst setup paths.
 set band [expr {round($band_height * $dbu)}]
 set core_registers {}
 foreach inst [dict get $domain clk] {
-    lappend core_registers [list [lindex [location $inst] 0] $inst]
+    lappend core_registers [list [lindex [location $inst] 1] $inst]
 }
 set core_registers [lmap entry [lsort -integer -index 0 $core_registers] {lindex $entry 1}]
 set count [llength $core_registers]
-if {$count < $core_chains} {
+if {$count < 2 * $core_chains} {
     error "scan stitch: only $count clk registers"
 }
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $count / $core_chains}]
     set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains [serpentine [lrange $core_registers $first $last] $band]
+    set members [lrange $core_registers $first $last]
+    set middle [expr {[llength $members] / 2}]
+    set outward [lmap inst [lrange $members 0 [expr {$middle - 1}]] {
+        list [lindex [location $inst] 0] $inst
+    }]
+    set homeward [lmap inst [lrange $members $middle end] {
+        list [lindex [location $inst] 0] $inst
+    }]
+    lappend chains [concat \
+        [lmap entry [lsort -integer -decreasing -index 0 $outward] {lindex $entry 1}] \
+        [lmap entry [lsort -integer -increasing -index 0 $homeward] {lindex $entry 1}]]
 }
 if {![llength [dict get $domain ring_clk]]} {
     error "scan stitch: no ring_clk registers"

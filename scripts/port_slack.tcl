@@ -9,7 +9,8 @@
 # constraints pick their reference register for the corners loaded, so the
 # Makefile times the final database one corner a session (SS, TT, FF). With PORT_HOLD_MARGIN_PS (the
 # hold margin of the stage that wrote the database) a hold figure below it is
-# marked "below the margin"; the script measures and does not judge.
+# marked "below the margin", and with PORT_HOLD_STOP=1 as well the script then
+# fails, which the final stage uses to stop on its own reading.
 # PORT_SLACK_SDC names the constraints (constraints/func.sdc by default); the
 # constraints that a stage wrote give the port budgets as that stage's repair
 # saw them, with the reference register that it picked.
@@ -113,13 +114,26 @@ set margin {}
 if {[info exists ::env(PORT_HOLD_MARGIN_PS)] && $::env(PORT_HOLD_MARGIN_PS) ne ""} {
   set margin $::env(PORT_HOLD_MARGIN_PS)
 }
+set below 0
 foreach corner $::env(CORNERS) {
   foreach {side selection} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
     lassign [worst min {*}$selection -corner $corner] slack startpoint endpoint
     set note ""
     if {$margin ne {} && $slack < $margin} {
       set note ", below the margin of $margin ps"
+      incr below
     }
     puts [format "port hold: %s %.1f ps at %s (%s to %s)%s" $side $slack $corner $startpoint $endpoint $note]
   }
+}
+if {[info exists ::env(PORT_HOLD_STOP)] && $::env(PORT_HOLD_STOP) eq "1"} {
+  if {$margin eq {}} {
+    puts "FAIL  port hold: PORT_HOLD_STOP needs PORT_HOLD_MARGIN_PS"
+    exit 1
+  }
+  if {$below} {
+    puts "FAIL  port hold: $below readings below the margin of $margin ps"
+    exit 1
+  }
+  puts "PASS  port hold: every reading at or above the margin of $margin ps"
 }

@@ -80,6 +80,17 @@ else
   expect slvt '^FAIL  vt share: SLVT is .* over 28'
 fi
 
+# Spare reach limit lowered below any real layout
+echo "== spare reach, limit of 1 um"
+check spare_reach check_spare_reach.tcl SPARE_REACH_ODB=$results/6_final.odb SPARE_REACH_LIMIT_UM=1
+expect spare_reach '^FAIL  spare reach: .* over 1\.0 um from a group'
+
+# Port hold margin raised above any real reading, as the final stage reads it
+echo "== port hold at FF, margin of 100 ps"
+check port_hold port_slack.tcl CORNERS=fast PORT_SLACK_ODB=$results/6_final.odb \
+  PORT_SLACK_SPEF=$results/6_final.spef PORT_HOLD_MARGIN_PS=100 PORT_HOLD_STOP=1
+expect port_hold '^FAIL  port hold: [0-9]+ readings below the margin of 100 ps'
+
 # Wrong M3 capacitance and a wrong sign-off figure
 echo "== correlation, wrong M3 capacitance and sign-off WNS of 5 ns"
 rc_file=$(setting LAYER_PARASITICS_FILE)
