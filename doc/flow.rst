@@ -114,17 +114,20 @@ share, and every check in it fails the stage with an ``FLW`` error.
      - SLVT share after the floorplan's repair, and ``scan_en`` left free for the rest of the flow
    * - ``spares.tcl``
      - ``PRE_GLOBAL_PLACE_TCL``
-     - the spare cell groups on their grid, fixed, with a blockage where each group's flop will go (Spare cells)
+     - the spare cell groups on their grid and where the grid leaves rows over 45 um from a group, fixed, with a
+       blockage where each group's flop will go (Spare cells)
    * - ``post_global_place.tcl``
      - ``POST_GLOBAL_PLACE_TCL``
      - ``scan_stitch.tcl``, then the spare flops in the places that the blockages held, then ``port_cells.tcl``
    * - ``port_cells.tcl``
      - sourced by ``post_global_place.tcl``
-     - each port's buffer moved into the row beside its pin, for detailed placement to legalize
+     - each port's buffer moved into the row beside its pin, and the first stage and test bypass of the reset
+       synchronizers behind ``rst_n`` and ``ring_rst_n`` beside their buffer, for detailed placement to legalize
    * - ``scan_stitch.tcl``
      - sourced by ``post_global_place.tcl``
-     - 16 chains by location, 0 to 14 on ``clk`` and 15 on ``ring_clk``, each a serpentine through its own strip,
-       and a ``BUFx2`` LVT buffer beside each of the 32 scan ports
+     - 16 chains by location, 0 to 14 on ``clk``, each in its own east-west band, west through the lower half and
+       back east through the upper half, and 15 on ``ring_clk`` as a serpentine, and a ``BUFx2`` LVT buffer beside
+       each of the 32 scan ports
    * - ``pre_resize.tcl``, ``post_resize.tcl``
      - ``PRE_RESIZE_TCL``, ``POST_RESIZE_TCL``
      - ``test_mode`` freed for ``repair_design`` so that its net gets buffers, then held again
@@ -172,7 +175,7 @@ share, and every check in it fails the stage with an ``FLW`` error.
      - sourced by ``cts_repair.tcl``
      - planned fanout: each net of more than 40 loads whose driver is within 30 ps of the worst setup slack at SS gets
        its loads split by location into groups of at most 16, each behind a ``BUFx4f`` placed in the middle of its group;
-       driver sizes: each driver within 60 ps of the worst with more than 100 ps of output slew at SS goes to the next
+       driver sizes: each driver within 130 ps of the worst with more than 100 ps of output slew at SS goes to the next
        larger cell of its function and flavour, up to three rounds (Plan of the lookup engine, Planned fanout and driver
        sizes)
    * - ``clock_slew.tcl``
@@ -181,10 +184,11 @@ share, and every check in it fails the stage with an ``FLW`` error.
        tree's aim of 48 ps and a failure over sign-off's 60 ps
    * - ``clock_balance.tcl``
      - sourced by ``cts_balance.tcl``
-     - before the repair, each clock gate, cluster driver and macro clock buffer one size up or down toward the mean
-       arrival of all clusters at the slow corner (10 ps band, up to four rounds; the macro buffers aim 10 ps
-       early), keeping the sizes of the narrowest round, never below the size that ``clock_sizes.tcl`` gives its
-       cluster, and an early driver already at that size one flavour slower
+     - before the repair, each clock gate and cluster driver one size up or down toward the mean arrival of all
+       clusters at the slow corner (10 ps band, up to four rounds), keeping the sizes of the narrowest round, never
+       below the size that ``clock_sizes.tcl`` gives its cluster, and an early driver already at that size one
+       flavour slower; each macro clock buffer toward 8 ps before the mean arrival of the registers that feed its
+       macro, keeping the size of the last round, and each macro against its feeders logged (``FLW-0948``)
    * - ``pre_grt.tcl``, ``grt_wires.tcl``
      - ``PRE_GLOBAL_ROUTE_TCL``, ``POST_GLOBAL_ROUTE_TCL``
      - the margins of global routing; the routes' estimate written as SPEF (``SKIP_INCREMENTAL_REPAIR = 1``: the stock
@@ -205,7 +209,8 @@ share, and every check in it fails the stage with an ``FLW`` error.
        round only, the clock tree touched up where routing left it (drivers sized up for the clock pin slew, a cluster still over it halved,
        early clusters moved to a slower flavour), repair at the ``eco`` margins with a 20% slew margin, no buffer
        removed, gate cloned or pin swapped, then delay cells (``HB1xp67``, else ``BUFx2``) at hold endpoints still
-       under the margin, only new and resized cells legalized, and the changed nets routed again together with every
+       under the margin, 5 ps at macro inputs (``ECO_MACRO_HOLD_SLACK_MARGIN``, ``FLW-0939``), only new and resized
+       cells legalized, and the changed nets routed again together with every
        net whose wire was cut on a pin at a router tile edge (the cause of ``DRT-1231``)
    * - ``pre_final.tcl``
      - ``PRE_FINAL_REPORT_TCL``
@@ -217,6 +222,10 @@ share, and every check in it fails the stage with an ``FLW`` error.
      - run by the Makefile
      - the final database's reports and port hold, with ``6_final.spef`` read before ``constraints/func.sdc`` and
        ``scan_en`` at its functional value
+   * - ``scripts/port_slack.tcl``
+     - run by the Makefile after ``final_timing.tcl``, once for each of SS, TT and FF
+     - port hold on the final database with one corner loaded, as sign-off picks its reference register, stopping the
+       stage (``PORT_HOLD_STOP=1``) when a reading is under the ``eco`` stage's hold margin of 3 ps
    * - ``wire_rc.tcl``
      - ``LAYER_PARASITICS_FILE``
      - layer RC of the estimates from ``layer_rc.tcl``, with the clock wire estimated on M5
@@ -408,38 +417,53 @@ final database; record 054 traces them to data nets, not to the port nets. Relea
 Spare cells
 -----------
 
-The block carries spare cells, so that a functional fix after tape-out can be made in metal and vias alone. There are
-52 groups of 13 cells, 676 instances in all, which is 1.1% of the 62,518 instances of runs/051. ``flow/spares.tcl``
-places the groups before global placement, so that the placer works around them, and fixes every cell in its place.
+The block carries spare cells, so that a functional fix after tape-out can be made in metal and vias alone.
+``flow/spares.tcl`` places the groups before global placement, so that the placer works around them, and fixes every
+cell in its place. Each group is one row, 5.83 um long with its flop, and holds the cells below, west to east after the
+flop.
 
-The groups lie on a grid of 22 um by 88 rows (23.76 um) over the core. Each of the 52 grid points (of 84) that lie
-outside the macros and their 2 um halos takes the nearest free span of one row within four rows of it. Each group is
-5.45 um long and holds the cells below, west to east after the flop.
-
-=========  =========  ======  ==================================================================
-cell       per group  in all  what a fix uses it for
-=========  =========  ======  ==================================================================
-SDFHx1     1          52      a missing register or pipeline stage
-TIELOx1    1          52      holds every input of the group low
-INVx2      2          104     an inverted term, the select of the mux
-BUFx2      1          52      a buffer on a net that the fix makes long
-BUFx4      1          52      the same for a longer net or more loads
-NAND2x1    2          104     with the inverters, any small function in two levels
-NOR2x1     2          104
-AOI22x1    1          52      an and-or term in one cell, or AOI21 with one input left on the tie
-OAI22x1    1          52      an or-and term, or OAI21
-AO22x1     1          52      a two-input mux with an inverter on the select (the kit has no MUX2)
-=========  =========  ======  ==================================================================
+=============  =========  ======================================================================
+cell           per group  what a fix uses it for
+=============  =========  ======================================================================
+SDFHx1         1          a missing register or pipeline stage
+TIELOx1        1          holds every input of the group low
+INVx2          2          an inverted term, the select of the mux
+BUFx2          1          a buffer on a net that the fix makes long
+BUFx4          1          the same for a longer net or more loads
+HB4xp67 (RVT)  1          hold on a path that the fix makes short, as the hold repair pads it
+NAND2x1        2          with the inverters, any small function in two levels
+NOR2x1         2
+AOI22x1        1          an and-or term in one cell, or AOI21 with one input left on the tie
+OAI22x1        1          an or-and term, or OAI21
+AO22x1         1          a two-input mux with an inverter on the select (the kit has no MUX2)
+=============  =========  ======================================================================
 
 Most fixes after tape-out add or invert a term in a cone of logic, or move a condition by one cycle. The inverters and
 the NAND and NOR gates build any such term, the complex gates and the mux do it in one level where a path is short of
-time, the buffers restore the slew of a net that the fix makes long, and the flop adds the cycle. About 1% of the
-instances is the usual share for spares, and the groups take 76.6 um2, 0.81% of the cell area of runs/051. On the
-placed design of the experiment below, half the standard cells lie within 11.9 um of a group (Manhattan distance from
-the cell to the group's tie) and 90% within 32.2 um. The cells in the channels of the context store are the farthest,
-up to 95.0 um, because the grid points on its macros get no group. Moving those points into the channels brought every
-cell within 37 um, but in two experiment placements of that kind (48 and 57 groups) the skew of the tree stage rose to
-85.5 and 104.1 ps at SS, over the 80 ps limit, so the flow keeps the plain grid.
+time, the buffers restore the slew of a net that the fix makes long, the flop adds the cycle, and the delay cell pads
+the hold of a path that a fix shortens. About 1% of the instances is the usual share for spares.
+
+The groups are placed in two passes. The first takes a grid of 24.2 um by 96 rows (25.92 um) over the core, and gives
+each point the free span of one row nearest to it within 12 um, outside the macros' 2 um halos and more than 10 um from
+any second macro, so that no group lands in a channel between facing macros or where their gaps cross. The second
+samples the rows outside the macros every 3 um on every second row and adds a group at the allowed place nearest the
+sample farthest from every group, until every sample lies within 45 um of one. Where no allowed place reaches a sample,
+the group goes into the channel. On the floorplan of runs/058 the first pass gives 43 groups and the second 5, one of
+them in the gap between the context store's lower macro rows (``FLW-0981`` prints the counts and the reach).
+
+Up to release 1.2 the groups sat on a plain grid of 22 um by 23.76 um, and grid points on a macro or its halo got no
+group: 52 groups, 676 instances. On the final database of runs/058, half the logic cells lay within 12.1 um of a group
+and 90% within 32.0 um, but the cells north of and between the two completion macros were up to 91.3 um away
+(``scripts/check_spare_reach.tcl``), and those in the channels of the context store up to 58 um. In two experiment
+placements of release 1.0's flow that moved the grid points into the channels (48 and 57 groups), the skew of the tree
+stage rose to 85.5 and 104.1 ps at SS, over the 80 ps limit. The channels hold the tree's own cells: on runs/058's final
+database the two 10.8 um channels of the context store hold 128 clock gate clones, 22 cluster drivers, 38 tree buffers
+and 12 of its 14 macro clock buffers.
+
+``scripts/check_spare_reach.tcl`` measures the Manhattan distance from every logic cell (every standard cell but
+spares, fill, decap and taps) to the nearest group's tie on the final database and fails over 50 um. It runs in
+``make signoff-run``, and ``tests/cases/targets_bad/run.sh`` shows it failing with the limit lowered to 1 um. On runs/058's
+final database it fails, with 3,035 of 61,595 logic cells over 50 um and the farthest at 91.3 um.
 
 Every input of a group is tied low by its own ``TIELOx1``, and every output is open. The gates and the tie are
 ``dont_touch``, so the buffer removal before global placement, ``repair_design`` and ``repair_timing`` pass over them.

@@ -231,6 +231,14 @@ chain crosses clocks. Flops map to SDFH cells, whose inverted output the chains 
 given in Interface of the lookup engine, Test mode. In ``shift`` the constraints hold ``scan_en`` and ``test_mode`` at 1 by
 case analysis, so the reset synchronizers are bypassed.
 
+The chains are stitched by location after global placement. Each of chains 0 to 14 takes one fifteenth of the ``clk``
+registers, in bands from south to north, and runs west through the lower half of its band and back east through the
+upper half, so that both of its ends lie near its scan ports on the east edge. Up to release 1.2 the chains were
+vertical strips, and the legs from the western strips to their ports crossed the die: the last register of chain 3 reached
+``scan_out[3]`` through six repeaters, and both ``scan_out[2]`` and ``scan_out[3]`` were among the 200 worst setup paths
+(354 ps of data path for the second, read 5.4% slow against extraction in runs/058). No chain ends on a synchronizer's
+first stage.
+
 Floorplan
 ---------
 
@@ -347,7 +355,13 @@ logic that the pin meets first: the loads of an input and the driver of an outpu
 pin-targets``), whose pins were spread in bus order, so a handshake pin sat at the end of its bus, away from the logic it
 drives. The pin of ``hreq_valid``, for example, was at x = 5.66 um, and its logic at about 56 um. ``clk`` keeps the middle of
 the north edge. The reset and test pins on the east edge keep their even spread, because the scan chains are stitched by
-location and have no fixed first register.
+location and have no fixed first register. The item buffer macros sit flush with the east edge up to 91.9 um, so a port
+buffer for a pin beside them is placed above or below the macro, away from its pin. ``rst_n`` therefore moves from
+85.0 um to 95.0 um, just above them, and ``scan_en``, ``test_mode`` and the pins of chain 8 move down by one place
+(2.5 um) to make room. In runs/058 its buffer stood 9 um from the pin and the first stage of the core reset synchronizer
+20 um further on, and the two short nets, one along the die edge, read 2.3 and 1.3 times their extracted capacitance, so
+the reset path read 12.65% slow. ``flow/port_cells.tcl`` now places the first stage and the test bypass behind each reset
+port's buffer next to it, which also keeps the asynchronous input short.
 
 After global placement, ``flow/port_cells.tcl`` moves each port buffer into the row next to its pin, and detailed placement
 legalizes it there. The port net is then about a micron long, and a long wire, where one remains, runs from the buffer to
@@ -368,20 +382,39 @@ margin. In release 1.1 (runs/055) input hold at FF is +0.8 ps at sign-off (``rsp
 Spare cells
 ^^^^^^^^^^^
 
-The block carries 52 groups of spare cells, 676 instances or 1.1% of the 62,518 of runs/051, so that a fix after
-tape-out needs only metal and vias. Most late fixes add or invert a term in a cone of logic or move a condition by a
-cycle. Inverters, NAND2 and NOR2 build any such term, AOI22, OAI22 and an AO22 used as a mux do it in one level on a
-tight path (ASAP7 has no MUX2 cell), two buffers drive the longer nets of a fix, and a scan flop adds the cycle. Each
-group holds one SDFHx1, TIELOx1, BUFx2, BUFx4, AOI22x1, OAI22x1 and AO22x1 and two each of INVx2, NAND2x1 and NOR2x1,
-in one row 5.45 um long. The groups sit on a 22 um by 23.76 um grid outside the macros and their halos, which puts half
-the cells within 12 um of one and the farthest, in the context store's channels, 95 um away. Every input is tied low by
-the group's own tie cell and every output is open. The gates and the tie are fixed and ``dont_touch``, and the flop is
-fixed but not ``dont_touch``, because the tree builder stops on such a flop (ODB-0370); its clock is tied low, so it is
-no sink of the tree and no member of a scan chain. They are LVT like the flops: faster than the RVT of most of the logic (36,276 of
-the 45,381 logic cells of runs/051's final database, 80%, leaving out flops, clock gates, clock and hold cells),
-outside the SLVT share, and a metal fix cannot change a flavour later. ``flow/spares.tcl`` places the groups before
-global placement, and the flops are added after the chains are stitched. Doc/flow.rst, Spare cells, says how a fix takes
-one.
+The block carries spare cells, so that a fix after tape-out needs only metal and vias. Most late fixes add or invert a
+term in a cone of logic or move a condition by a cycle. Inverters, NAND2 and NOR2 build any such term, AOI22, OAI22 and
+an AO22 used as a mux do it in one level on a tight path (ASAP7 has no MUX2 cell), two buffers drive the longer nets of
+a fix, and a scan flop adds the cycle. Hold is the first thing a metal fix has to repair, so every group also holds one
+``HB4xp67_ASAP7_75t_R``, the delay cell that the flow's hold repair uses (3,166 of the 3,169 hold cells of runs/058).
+Each group holds one SDFHx1, TIELOx1, BUFx2, BUFx4, HB4xp67, AOI22x1, OAI22x1 and AO22x1 and two each of INVx2, NAND2x1
+and NOR2x1, 14 cells in one row. Every input is tied low by the group's own tie cell and every output is open. The
+gates, the delay cell and the tie are fixed and ``dont_touch``, and the flop is fixed but not ``dont_touch``, because the
+tree builder stops on such a flop (ODB-0370); its clock is tied low, so it is no sink of the tree and no member of a scan
+chain. The logic cells are LVT like the flops, faster than the RVT of most of the logic, outside the SLVT share, and a
+metal fix cannot change a flavour later. The delay cell is RVT, as the hold repair takes it.
+
+No logic cell may lie more than 50 um (Manhattan, to the group's tie) from a group. Up to release 1.2 the groups sat on
+a plain 22 um by 23.76 um grid, and grid points on a macro got no group, so the logic in the channels of the context
+store and north of the completion macros was up to 95 um from one (91.3 um in runs/058). Moving those points into the
+channels put the tree stage's skew at 85.5 and 104.1 ps at SS in two placements (flow notes, Spare cells). The
+channels are where the tree's own cells sit. On runs/058's final database the two 10.8 um channels of the context
+store hold 128 clock gate clones (of the bank mux output registers and the write-back queues among them), 22 cluster
+drivers, 38 of the tree's buffers and 12 of the 14 context store macro clock buffers, and an H-tree buffer
+(``clkbuf_2_0_0_clk_root``) sits where the gaps between its macro rows cross. The clones and drivers must sit in the
+middle of their clusters and the buffers beside their macro pins, and a fixed group there moves them.
+
+``flow/spares.tcl`` therefore places the groups before global placement in two passes. A grid of 24.2 um by 96 rows
+(25.92 um) gives each point the free place nearest to it within 12 um, leaving out every place within 10 um of two
+macros (between facing macros and where their gaps cross). Then the rows outside the macros are sampled every 3 um on
+every second row, and while a sample lies more than 45 um from every group, a group goes to the allowed place nearest
+the farthest sample, or into a channel where nothing else reaches it. On the floorplan of runs/058 this gives 48 groups,
+43 on the grid and 5 for reach, one of them in the gap between the context store's lower macro rows, and 672 spare
+instances, 1.08% of runs/058's 62,271. On runs/058's placement every logic cell would lie within 44.3 um of a group
+(median 13.3 um). ``scripts/check_spare_reach.tcl`` measures it on the final database and fails over 50 um. The 5 um
+between the samples' 45 um and the limit covers cells that legalization moves.
+
+Doc/flow.rst, Spare cells, says how a fix takes a spare.
 
 Power grid and routing
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -425,10 +458,17 @@ in this order:
 8. Each macro clock pin gets a BUF cell beside it before the tree is built, and the builder clusters it into its leaves
    with the drivers around it. Hung on the leaf nets after the tree was built (runs/051), ten of these buffers shared
    one leaf, which became the slowest of the tree and clocked its macros last.
-9. Before timing repair, each cluster driver and macro buffer is resized one step at a time (ICGx2 to ICGx5, BUFx6f to
-   BUFx16f) toward the mean arrival of all clusters at SS, and the sizes of the narrowest round are kept. The macro
-   buffers aim 10 ps before the mean, so that the macros are clocked no later than the registers that feed them. No
-   driver goes below the size of step 5, and an early driver at that size moves one flavour slower instead.
+9. Before timing repair, each cluster driver is resized one step at a time (ICGx2 to ICGx5, BUFx6f to BUFx16f) toward
+   the mean arrival of all clusters at SS, and the sizes of the narrowest round are kept. No driver goes below the size
+   of step 5, and an early driver at that size moves one flavour slower instead. Each macro buffer aims at the registers
+   that feed its macro instead, 8 ps before their mean arrival at SS (within 3 ps later or 10 ps earlier), and keeps
+   the size of the last round. Up to release 1.2 the macro buffers aimed 10 ps before the mean of all clusters, and 12
+   of 24 macros of runs/058 were clocked after their feeders' mean (up to 9.6 ps extracted at SS), the worst hold path of
+   the block at FF (+3.1 ps) running into one of them. Sizing moves a macro by a few ps only: on runs/058's tree, aimed
+   at their feeders, 29 of the 32 macro buffers went to BUFx16f and 22 still arrived after their feeders' mean, by up to
+   7.9 ps, because their leaves arrive late (a leaf buffer drives its macro buffers and cluster drivers together). So
+   hold into the macros is also held by the repair on the routed database, which gives every macro input at least
+   5 ps at every corner (Margins).
 
 The tree stage aims at a clock pin slew of 48 ps at TT on its database, with wires estimated from placement, and the
 global route at 50 ps on its routes. A session of its own reads each at that corner alone (``flow/clock_slew.tcl``): it
@@ -547,7 +587,11 @@ timing graph. On the tree that SPEF is written after the tree is built and balan
 the cells that the repair adds after it (planned buffers, hold cells) are estimated from placement as before. A net
 that the SPEF misses stops the stage. The sessions load the slow and fast corners together and sign-off one corner at a
 time, so their pick can still differ by a register, and each repair stage ends by reading its port hold at each corner
-against its own hold margin. ``make port-slack`` reads the tree and global route databases as their stages wrote
+against its own hold margin. In runs/058 the repair stage happened to pick sign-off's register at SS and read input
+hold at FF within 0.1 ps of sign-off, but nothing held the two together. The final stage therefore reads the final
+database one corner a session (SS, TT, FF), as sign-off picks, with the extraction read before the constraints, and
+stops when any port hold reading is under the repair stage's 3 ps margin (``scripts/port_slack.tcl`` with
+``PORT_HOLD_STOP``). ``make port-slack`` reads the tree and global route databases as their stages wrote
 them, and the final database one corner a session, as sign-off does.
 
 Planned fanout and driver sizes
@@ -567,8 +611,13 @@ third behind it and an OR2 with 48 loads), with 14 buffers.
 Drivers of long nets are sized before routing. On a weakly driven net the wire is most of the stage's delay, so an error
 of the estimate in its capacitance passes almost whole into the path: runs/055's correlation misses ran through nets
 that the global route read 13 to 34% heavier than extraction, behind drivers with 140 to 280 ps of slew. Before its
-repair, the tree stage takes every driver within 60 ps of the worst setup slack at SS (about the 200 worst paths) whose
-output slew at SS is over 100 ps to the next larger cell of the same function and flavour, for up to three rounds. A
+repair, the tree stage takes every driver within 130 ps of the worst setup slack at SS whose output slew at SS is over
+100 ps to the next larger cell of the same function and flavour, for up to three rounds. Up to release 1.2 the window
+was 60 ps, about the 200 worst paths. On runs/058's final database the 200th path lay 44 ps behind the worst, and two
+endpoints that read 7 and 9% slow there (the enable of ``u_completion.port.entries[1].entry_gate.gate_clone_17`` and
+``addr_in[0]`` of ``u_completion.halves[0].memory.macro``) lay 62 and 125 ps behind it, behind drivers with 107 to
+185 ps of slew whose nets, along the completion macro, read 28 to 45% heavy. A change of slack brings such paths back
+into the 200, so the window covers them. A
 driver already at its largest usable cell (the scan flops are on the don't-use list) gets a BUFx4f beside it for all its loads instead. On
 runs/055's tree database, before its repair, the sizing took 43 drivers up; 33 were at their largest. It keeps the flavour, so the SLVT share does
 not move, and the cells grow by a few square micrometres each against the outline's free area.
@@ -640,5 +689,6 @@ has not set yet says so.
      - 5 ps
      - 3 ps
      - Timed with extracted parasitics at both corners. Setup keeps 5 ps because sign-off extracts again on its own.
-       Hold keeps 3 ps because the nets that the repair routes again move a little. Only new and resized cells move,
-       no buffer is removed, and only the nets whose pins changed are routed again.
+       Hold keeps 3 ps because the nets that the repair routes again move a little, and 5 ps into the macros, whose
+       typical-only view is derated, so that their hold is an estimate at FF. Only new and resized cells move, no
+       buffer is removed, and only the nets whose pins changed are routed again.

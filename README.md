@@ -23,10 +23,21 @@ placed design of the CI run on commit 60e5f37 is in `doc/placement.png` (`script
 
 ## Status
 
-Release 1.2 is commit 0609937 (tag `v1.2`), the design and flow of runs/058. The design is not signed off: the
+Release 1.2 is commit 0609937, the design and flow of runs/058. The design is not signed off: the
 sign-off run passes with the release bars, but one of our own targets, the correlation of estimate and extraction, is
-missed (below). Releases 1.0 (commit 44cd05b, tag `v1.0`, runs/051) and 1.1 (commit 19af202, tag `v1.1`, runs/055)
-stay buildable from their tags. The figures in this README come from runs/058 unless a row names another run.
+missed (below). The figures in this README come from runs/058 unless a row names another run.
+
+### Releases
+
+Each release is the commit that its clean run built: `git checkout COMMIT`, link `build/` to an empty folder and run
+`make signoff`. The repository holds no release tags, so a clone finds a release by its commit.
+
+| release | commit | clean run | verdict of the clean run |
+|---|---|---|---|
+| 1.0 | 44cd05b | runs/051 | `SIGNOFF PASS` (27 passed; 29 with `--release`); own checks pass but correlation (6 of 200 paths over 5%), so not signed off in our terms |
+| 1.1 | 19af202 | runs/055 | `SIGNOFF PASS` (28 passed; 29 with `--release`); own checks pass but correlation (15 of 200), not signed off in our terms |
+| 1.2 | 0609937 | runs/058 | `SIGNOFF PASS` (28 passed; 29 with `--release`); own checks pass but correlation (2 of 200), not signed off in our terms |
+
 
 - runs/058 ran `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 0609937, `build/` on an empty folder, at 12
   threads, in 1 h 52 min. The sign-off run ended
