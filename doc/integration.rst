@@ -358,7 +358,7 @@ inside them.
 Changes since release 1.1
 -------------------------
 
-Release 1.2 is commit 0609937 (tag ``v1.2``), from runs/058. The RTL is the same (frozen at 36ff547), and so are the
+Release 1.2 is commit 0609937, from runs/058. The RTL is the same (frozen at 36ff547), and so are the
 ports, the outline, the port budgets and the constraints. For a parent:
 
 - Pins: the same positions, layers and shapes as release 1.1 (``doc/pins.csv`` from the abstract LEF of runs/058
@@ -378,7 +378,7 @@ ports, the outline, the port budgets and the constraints. For a parent:
 Changes since release 1.0
 -------------------------
 
-Release 1.1 is commit 19af202 (tag ``v1.1``), from runs/055. The RTL is the same (frozen at 36ff547), and so are the
+Release 1.1 is commit 19af202, from runs/055. The RTL is the same (frozen at 36ff547), and so are the
 ports, the outline, the port budgets and the constraints. For a parent:
 
 - Pins: same sides, halves, layers and shapes, but new positions and a new order within each half edge (above, and

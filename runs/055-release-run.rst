@@ -1,7 +1,7 @@
 The clean run of release 1.1
 ============================
 
-``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 19af202 (tag ``v1.1``), ``build/`` linked to an
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 19af202, ``build/`` linked to an
 empty folder, at 12 threads, started at 13:24:53 and ended at 16:33:17 (3 h 8 min) on a machine of 15 cores and 47 GB.
 Beside it ran probes at one to three threads (records 054 and this one), and CI (``.ci/run`` on a clean clone of
 16b0019) during the detailed route. The flow and design are those of record 054's run B (commit 96e80b1): pins by data

@@ -2,7 +2,7 @@ Wires before constraints, on a repeat of release 1.1
 ====================================================
 
 The machine that ran release 1.1 was replaced, and its databases went with it. So we ran release 1.1's flow again
-(``make final`` in a clean worktree of 0732568, whose flow and design are those of 19af202, tag ``v1.1``, at 12 threads,
+(``make final`` in a clean worktree of 0732568, whose flow and design are those of 19af202 (release 1.1), at 12 threads,
 ``build/`` empty). It repeated runs/055: the same synthesis and placement hashes (``2eaf05c8``, ``dcb10eba``) and the
 same repair stage figures (round 1 from -4.6 ps setup and -0.9 ps hold with 32 slew violations to +7.0 and +3.0 ps,
 round 2 nothing to repair). This machine is about twice as fast: the detailed route took 34 min 21 s and the whole run
