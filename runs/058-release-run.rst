@@ -1,7 +1,7 @@
 The clean run of release 1.2
 ============================
 
-``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 0609937 (a tag ``v1.2`` existed only in that session's checkout), ``build/`` linked to an
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 0609937, ``build/`` linked to an
 empty folder, at 12 threads, started at 22:33:05 and ended at 00:25:28 (1 h 52 min) on a machine of 15 cores and 47
 GB. Beside it ran the end of runs/057's sign-off and probes at two threads, and ``make views`` during its sign-off run.
 The flow is that of runs/057 (record 057) with one change: the tree stage's hold repair may take the HB4xp67 delay
