@@ -414,6 +414,52 @@ the flow is that of release 1.0. Release 1.1 (runs/055), with the pins by data f
 final database; record 054 traces them to data nets, not to the port nets. Release 1.2 (runs/058), with the planned fanout and the driver rule, has
 2: the first stage of the core reset synchronizer, a short path where 6 ps make 12.65%, and ``scan_out[3]`` (+5.44%).
 
+The misses of runs/058, traced on its final database with the check's estimate against its extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - endpoint
+     - estimate
+     - extracted
+     - what differs
+   * - ``u_core_reset.sync_pin.first_stage`` (from ``rst_n``)
+     - 54.5 ps
+     - 48.4 ps
+     - port net 2.42 against 1.03 fF of wire (its buffer 9 um from the pin, beside the item buffer macro), buffer to
+       first stage 3.99 against 3.04 fF (20 um): 2.3 ps at the port's driver, 3.8 ps at the buffer
+   * - ``scan_out[3]``
+     - 354.3 ps
+     - 336.0 ps
+     - six repeater nets from chain 3's last register across the die, each read 10 to 37% heavy
+   * - ``u_completion.port.entries[1].entry_gate.gate_clone_17/ENA`` (outside the 200)
+     - +6.98%
+     -
+     - nets behind an AND5x1 and a NOR2x1p5 with 107 to 115 ps of slew
+   * - ``u_completion.halves[0].memory.macro/addr_in[0]`` (outside the 200)
+     - +8.85%
+     -
+     - ``_48959_`` (185 ps of slew) and ``place11844`` drive nets along the completion macro that read 45% and 41%
+       heavy (8.81 against 6.09 fF, 14.03 against 9.92 fF)
+
+The global and detailed routes of these nets have the same length and layers to within a few percent (for
+``net11843``, 84.4 um of M2 and M3 routed globally against 81.5 um in detail), so the error is in the capacitance per
+micron: the per-layer fit is an average over the block, and a wire along a macro or the die edge, with no neighbour on
+one side, extracts well below it (0.122 against 0.166 fF/um on M3 for ``net11843``). The fixes therefore take such
+wires out of the worst paths: the reset synchronizer at its port buffer and ``rst_n`` off the macro's edge, chains that
+end near their ports, and the driver rule widened to 130 ps, so that a weakly driven net cannot carry its error into a
+path (Plan of the lookup engine, Planned fanout and driver sizes).
+
+The estimate's WNS (+27.3 ps, ``u_issue.pick_context[1]``) and sign-off's (+12.1 ps) come from different paths. Sign-off's
+worst path, ``u_context_store.pending[164]`` to ``u_issue.pick_context[3]``, reads +37.7 ps in the estimate, 25.6 ps
+more. Its data path reads 20.9 ps (2.5%) fast, 12 ps of it at two weak drivers (``_52013_``, an AND4x1 at 223 ps of
+slew, and ``_52014_``, an AND5x1 at 155 ps) whose nets extract 8 to 14% heavier than the estimate, in the dense logic
+between the context store and issue. The clock reads 20.6 ps late at launch and 23.1 ps late at capture in the
+estimate (the root net, on M5 to M7 with the tree's double spacing, is estimated at 17.9 fF and extracts at 11.3 fF),
+which leaves 2.5 ps in the estimate's favour, and clock reconvergence adds 1.7 ps. The path lies within the 5% of the
+check, but its 2.5% over 836 ps of data path is the gap.
+
 Spare cells
 -----------
 
