@@ -436,7 +436,8 @@ The misses of runs/058, traced on its final database with the check's estimate a
    * - ``u_completion.port.entries[1].entry_gate.gate_clone_17/ENA`` (outside the 200)
      - +6.98%
      -
-     - nets behind an AND5x1 and a NOR2x1p5 with 107 to 115 ps of slew
+     - the path runs through an AND5x1 and a NOR2x1p5 with 107 to 115 ps of slew at SS; extraction's worst path to
+       the pin takes another route, so the nets were not compared one by one
    * - ``u_completion.halves[0].memory.macro/addr_in[0]`` (outside the 200)
      - +8.85%
      -
