@@ -294,7 +294,10 @@ so every case that needs extracted timing stays open until a full run of the flo
      - ``check_clock_tree.tcl``, sign-off hold into the macros at FF
      - open: printed, no limit set; in runs/058, 12 of 24 macros are after their feeders' mean by up to 9.6 ps
        extracted at SS (runs/055: 18 of 24, 14.2 ps), and sign-off hold passes; the worst hold path of the block at FF
-       is now into a macro (+3.1 ps, ``u_intake.write_key[157]`` into ``u_context_store.banks[1].fields[2]``)
+       is now into a macro (+3.1 ps, ``u_intake.write_key[157]`` into ``u_context_store.banks[1].fields[2]``). In
+       runs/059 the buffers aim at their feeders by size and the repair stage holds macro inputs to 5 ps: hold into
+       every macro at FF is +5.6 ps, but 8 of 24 macros are after their feeders' mean extracted at SS, up to 38.4 ps
+       (S2), so it stays open
    * - P5
      - The logic farthest from a spare is in the context store's channels (95 um), where the bank muxes and the
        tightest stage sit, and the groups hold no hold or delay cell, although the design carries over 3,000.
@@ -302,7 +305,9 @@ so every case that needs extracted timing stays open until a full run of the flo
      - Recorded as a weakness of the plain grid: the grids that moved groups into the channels put the tree stage's
        skew at 85.5 and 104.1 ps (flow notes, Spare cells). Hold cells for a fix come from a buffer on the tie side.
      - flow notes, Spare cells
-     - open
+     - closed by runs/059 for the reach: 48 groups, each with an HB4xp67, and every logic cell within 44.8 um of one
+       (``check_spare_reach.tcl``, limit 50 um). The tree's skew in that run is over its limit for causes that the plain
+       grid shares (S1)
    * - P6
      - Spare flops sit outside every chain, equivalence sees 52 registers with no RTL counterpart, a fix that takes one
        needs a clock from a tree leaf, and each tie drives the 28 inputs of its group.
@@ -360,7 +365,9 @@ status says so; runs/057 and the release run, runs/058, cover them.
        and sign-off's shows on every run. A pick per corner in one session is not possible with one SDC.
      - the ``eco`` stage's port hold against sign-off hold at FF, ``make port-slack``
      - open: in runs/058 the repair stage picked sign-off's SS register and read input hold at FF of 5.0 ps,
-       sign-off's register 4.9 ps, and sign-off passes hold at +3.1 ps at FF; nothing holds the two picks together
+       sign-off's register 4.9 ps, and sign-off passes hold at +3.1 ps at FF; nothing held the two picks together.
+       Closed by runs/059: the final stage reads port hold one corner a session, as sign-off picks, and stops under
+       3 ps; it read 22.7, 18.1 and 5.6 ps at SS, TT and FF, and failed with a 100 ps margin on the same database
    * - Q2
      - The tree stage times nets that it creates after its SPEF was written (planned buffers, hold cells), and a SPEF
        without them would stop the stage or bring back the pick without wires.
@@ -413,11 +420,132 @@ status says so; runs/057 and the release run, runs/058, cover them.
        final database shows where the 200th path lies.
      - the correlation check on the release run
      - open: 51 drivers at their largest got a buffer in runs/058; correlation misses 2 of 200 paths, neither
-       behind a weak driver (a short reset path and ``scan_out[3]``)
+       behind a weak driver (a short reset path and ``scan_out[3]``). Closed by runs/059: with the window at 130 ps,
+       219 drivers sized and 125 buffered, and no path of the 200 over 5% or 4% (largest 3.62%)
    * - Q8
      - Three figures were off: runs/055's clock pin slew on the tree database was a dash in the table, the move from
        the tree to sign-off was 5.3 ps and not 5, and insertion's limit was given with skew's aim.
      - low
      - Corrected in the plan.
      - Plan, Clock tree
+     - fixed in the plan
+
+Spares within reach, macro aims and chain bands
+-----------------------------------------------
+
+The plan's changes for release 1.3 (Plan of the lookup engine: the scan chain paragraph of Clocks, resets and test,
+the east pins and reset synchronizers under Pins, Spare cells, step 9 of Clock tree, Planned fanout and driver sizes,
+Port budgets in the stage sessions and the repair row of Margins) were read against the requirements by one reader who
+had only those two documents, before the figures of the release run were in. S1 to S11 are the faults it showed. The
+release run, runs/059, ran the flow as the plan describes it, so a fix that needs a change of the flow is listed for
+the next release and its status gives the run's figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 16 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The reach pass may put a fixed group into a channel when nothing else reaches a sample, and on runs/058's
+       floorplan one lands in the gap between the context store's lower macro rows, where clones, drivers, macro
+       buffers and an H-tree buffer sit. Groups in the channels put the tree's skew over its limit before.
+     - high
+     - Compare the tree with the plain grid and with the new groups, the rest of the flow the same, and read skew and
+       insertion on the tree and extracted.
+     - a tree-stage experiment with release 1.2's spare grid on this flow (not a committed run), runs/059
+     - open: the new groups did not move the tree (58.4 ps of skew at SS on runs/059's balanced tree, 64.2 ps with release
+       1.2's grid in the experiment of record 059), but runs/059 reads 95.8 ps extracted at SS, over the 80 ps limit,
+       from a cluster driver hung above the leaves and a slow branch (record 059)
+   * - S2
+     - Aimed at their feeders by size alone, 29 of 32 macro buffers reach BUFx16f and 22 still arrive after their
+       feeders' mean on runs/058's tree, so the aim cannot be met by sizing. Hold into a macro is set at FF by its
+       earliest feeder, not the mean at SS.
+     - high
+     - The repair on the routed database holds every macro input to 5 ps of hold at every corner. A leaf of their own
+       for the late macro buffers is the next step.
+     - ``check_clock_tree.tcl`` (macros against their feeders), sign-off hold into the macros at FF
+     - open: 8 of 24 macros after their feeders' mean extracted at SS in runs/059, up to 38.4 ps (item buffer lanes 0
+       to 3, behind the slow branch of S1); hold into every macro at FF +5.6 ps
+   * - S3
+     - The 5 ps margin into the macros has no derivation from the macros' hold time and derate, and the hold cells it
+       adds are not counted.
+     - medium
+     - The margin is the release's bar for hold into the macros (5 ps at FF in both modes). The release run counts the cells
+       that the repair adds at macro inputs (``FLW-0939``, ``FLW-0966``) and reads setup into the macros.
+     - ``flow/eco.tcl`` log, hold cell count
+     - closed by runs/059: the repair stage found 3 and then 1 macro inputs under 5 ps and took 3 delay cells for them;
+       hold into every macro at FF is +5.6 ps; the worst setup path at SS runs into a macro (+13.4 ps); hold cells
+       3,421 against 3,169, 3,283 of them from the tree stage
+   * - S4
+     - Only the first stage and the test bypass go to the port buffer, so the hop to the second stage, the time a
+       metastable first stage has to resolve, can grow.
+     - medium
+     - Place the second stage beside the first as well.
+     - the reset synchronizers' placement on the release run
+     - open: in runs/059 the second stages sit 39.3 um (core) and 22.0 um (ring) from their first stages; the fix is
+       for the next run
+   * - S5
+     - With the first stage at the east edge beside the scan ports, a chain stitched by location could end on it.
+     - medium
+     - ``flow/scan_stitch.tcl`` moves the last register that is not a first stage to the end of each chain, and stitching
+       runs before ``flow/port_cells.tcl`` moves the synchronizers, so the end is chosen on the global placement.
+     - the stitch log (``FLW-0902``), sign-off's crossings check
+     - closed by runs/059: no chain ended on a first stage (``FLW-0902``: 0 ends moved), the crossings check passes and
+       all 16 chains shift
+   * - S6
+     - Chains that cross the die twice have longer shift hops and may take more hold cells; chain 15 still ends at the
+       east ports from the west edge.
+     - medium
+     - Read shift-mode hold and the hold cells against runs/058, and the chain lengths.
+     - sign-off hold in ``shift`` mode, ``scan_chains.txt``, hold cell count
+     - closed by runs/059: hold in ``shift`` equals the functional figures at every corner (+22.7, +13.4, +3.2 ps);
+       chains run 1,035 to 3,159 um (runs/058: 1,245 to 1,791 um); chain 15 is unchanged. How many of the 252 more
+       hold cells sit on shift hops was not counted
+   * - S7
+     - ``scan_en``, ``test_mode`` and chain 8's pins move down by one place and stay beside the item buffer macro, so
+       their buffers stay away from their pins, as ``rst_n``'s did.
+     - medium
+     - Only ``rst_n`` had a path among the 200 worst; the others are held by case analysis or time only in ``shift``.
+       The integration notes list the moved pins.
+     - the abstract LEF of the release (``doc/pins.csv``), Integration of the lookup engine
+     - open until a release: the five pins that moved are named in the plan (Pins); the abstract LEF of runs/059 was
+       built and read back, but ``doc/pins.csv`` keeps release 1.2's pins until a release changes them
+   * - S8
+     - The 130 ps driver window rests on two endpoints of one database and is read on the tree database, before its
+       repair; its cost in area, SLVT share and hold is not given.
+     - medium
+     - The release run counts the drivers sized and buffered, and reads the SLVT share, hold cells and the 200 paths.
+       The macros are not drivers of the rule (it skips blocks).
+     - the tree stage's log (``FLW-0997``, ``FLW-0999``), the release run's figures
+     - closed by runs/059: 219 drivers sized and 125 buffered (runs/058: 43 and 51), SLVT 4.01% of 62,324 instances,
+       hold cells 3,421, no path of the 200 over 5%
+   * - S9
+     - The final stage stops when port hold is under 3 ps, while sign-off passes at 0, so a run that sign-off would
+       pass can stop before its GDS.
+     - high
+     - The stop is the point: the repair stage's 3 ps margin is read as sign-off picks, and a reading under it means
+       the repair stage and sign-off disagree, which a release must not carry. ``tests/cases/targets_bad/run.sh``
+       shows the stop.
+     - the final stage's port hold sessions (``6_port_hold_*``)
+     - closed by runs/059: the three readings passed (5.6 ps at FF), and with a 100 ps margin on the same database the
+       session failed (``FAIL  port hold: 2 readings below the margin of 100 ps``)
+   * - S10
+     - Spare flops have a tied clock and a D pin on a tie, and sit in no chain.
+     - low
+     - Unchanged since release 1.1 (P6): sign-off's constraint checks take the tied clock pins as constant, and the
+       chain and floorplan checks know the spare flops.
+     - sign-off, ``check_floorplan.tcl``
+     - closed: as in runs/058 (P6)
+   * - S11
+     - The plan calls most of the logic RVT where the flow names LVT the main flavour, and speaks of two 10.8 um
+       channels where the context store has a channel for each facing pair.
+     - low
+     - LVT is the flavour of the flops, ties, spares and repair, and RVT most of the synthesized logic (80% of runs/051's
+       logic cells). The two 10.8 um channels are the ones that the facing pairs share, three pairs above each other.
+     - Plan, Spare cells
      - fixed in the plan

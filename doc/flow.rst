@@ -510,7 +510,8 @@ and 12 of its 14 macro clock buffers.
 ``scripts/check_spare_reach.tcl`` measures the Manhattan distance from every logic cell (every standard cell but
 spares, fill, decap and taps) to the nearest group's tie on the final database and fails over 50 um. It runs in
 ``make signoff-run``, and ``tests/cases/targets_bad/run.sh`` shows it failing with the limit lowered to 1 um. On runs/058's
-final database it fails, with 3,035 of 61,595 logic cells over 50 um and the farthest at 91.3 um.
+final database it fails, with 3,035 of 61,595 logic cells over 50 um and the farthest at 91.3 um. On runs/059's it
+passes: every one of 61,652 logic cells lies within 44.8 um of a group (``place9563``, from ``spare_22``).
 
 Every input of a group is tied low by its own ``TIELOx1``, and every output is open. The gates and the tie are
 ``dont_touch``, so the buffer removal before global placement, ``repair_design`` and ``repair_timing`` pass over them.

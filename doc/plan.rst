@@ -391,15 +391,16 @@ Each group holds one SDFHx1, TIELOx1, BUFx2, BUFx4, HB4xp67, AOI22x1, OAI22x1 an
 and NOR2x1, 14 cells in one row. Every input is tied low by the group's own tie cell and every output is open. The
 gates, the delay cell and the tie are fixed and ``dont_touch``, and the flop is fixed but not ``dont_touch``, because the
 tree builder stops on such a flop (ODB-0370); its clock is tied low, so it is no sink of the tree and no member of a scan
-chain. The logic cells are LVT like the flops, faster than the RVT of most of the logic, outside the SLVT share, and a
-metal fix cannot change a flavour later. The delay cell is RVT, as the hold repair takes it.
+chain. The logic cells are LVT like the flops, faster than the RVT that synthesis gives most of the logic (80% of
+runs/051's logic cells), outside the SLVT share, and a metal fix cannot change a flavour later. The delay cell is RVT,
+as the hold repair takes it.
 
 No logic cell may lie more than 50 um (Manhattan, to the group's tie) from a group. Up to release 1.2 the groups sat on
 a plain 22 um by 23.76 um grid, and grid points on a macro got no group, so the logic in the channels of the context
 store and north of the completion macros was up to 95 um from one (91.3 um in runs/058). Moving those points into the
 channels put the tree stage's skew at 85.5 and 104.1 ps at SS in two placements (flow notes, Spare cells). The
 channels are where the tree's own cells sit. On runs/058's final database the two 10.8 um channels of the context
-store hold 128 clock gate clones (of the bank mux output registers and the write-back queues among them), 22 cluster
+store, each shared by three facing pairs above each other, hold 128 clock gate clones (of the bank mux output registers and the write-back queues among them), 22 cluster
 drivers, 38 of the tree's buffers and 12 of the 14 context store macro clock buffers, and an H-tree buffer
 (``clkbuf_2_0_0_clk_root``) sits where the gaps between its macro rows cross. The clones and drivers must sit in the
 middle of their clusters and the buffers beside their macro pins, and a fixed group there moves them.
@@ -412,7 +413,10 @@ the farthest sample, or into a channel where nothing else reaches it. On the flo
 43 on the grid and 5 for reach, one of them in the gap between the context store's lower macro rows, and 672 spare
 instances, 1.08% of runs/058's 62,271. On runs/058's placement every logic cell would lie within 44.3 um of a group
 (median 13.3 um). ``scripts/check_spare_reach.tcl`` measures it on the final database and fails over 50 um. The 5 um
-between the samples' 45 um and the limit covers cells that legalization moves.
+between the samples' 45 um and the limit covers cells that legalization moves. On the final database of runs/059 the
+same 48 groups put every logic cell within 44.8 um of one. The tree of that run is over its skew limit, but a run of
+its tree stage with release 1.2's plain grid gave more skew on its balanced tree (64.2 against 58.4 ps at SS), so
+the groups are not the cause (record 059) and the plan keeps the 50 um reach.
 
 Doc/flow.rst, Spare cells, says how a fix takes a spare.
 
@@ -515,7 +519,12 @@ release 1.1 (runs/055), with the pins and spare cells as well, gives 294.6 ps an
 and 283.2 ps and 56.9 ps at SS, 190.5 ps and 44.8 ps at FF extracted, so the aim is met on the extracted layout, with
 5.1 ps added by routing and extraction at SS. Release 1.2 (runs/058), with the small clusters split, gives 290.4 ps and 41.4 ps at SS on its
 tree database and 284.5 ps and 50.8 ps at SS, 191.1 ps and 42.5 ps at FF extracted, with a clock pin slew of 48.5 ps at
-TT at sign-off.
+TT at sign-off. The release 1.3 candidate (runs/059) gives 301.8 ps and 60.0 ps at SS on its tree database, and
+315.1 ps and 95.8 ps extracted at SS, 216.5 ps and 74.5 ps at FF, over the 80 ps limit. Its earliest registers hang
+behind a cluster driver that the builder put on a group buffer, one level above the leaves, already at the smallest
+size and slowest flavour, and its latest behind an H-tree buffer with five children whose leaf nets route long on M2
+and M3, where the tree's M5 estimate reads them early. The next run moves such a driver onto the nearest leaf net and
+lets the repair stage's clock touch-up read the extracted leaf nets.
 
 ====================================================  ==================  ======================  ==================  ==================
 figure (tree database, wires estimated)               runs/051            experiment              runs/055                      runs/058

@@ -50,6 +50,11 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 054      B: detailed route, before the repair    route        -           -            -          -         0      -
 055      release 1.1, eco round 1 (estimated)    route        +7.0        -            +3.0       -         0      -
 055      release 1.1, sign-off                   final        +7.2        0.0          +0.8       -         0      -
+058      release 1.2, tree                       cts          +22.4       -            +10.0      -         -      -
+058      release 1.2, sign-off                   final        +12.1       0.0          +3.1       -         0      -
+059      release 1.3 candidate, tree             cts          +20.7       -            +10.0      -         -      -
+059      release 1.3 candidate, global route     grt          +11.2       -            +4.9       -         -      -
+059      release 1.3 candidate, sign-off         final        +13.4       0.0          +3.2       -         0      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -87,3 +92,7 @@ The records
 - 053: Repeatability, and the hold buffers of the global route
 - 054: Pins by data flow, spare cells and the leaf groups of the tree
 - 055: The clean run of release 1.1
+- 056: Wires before constraints, on a repeat of release 1.1
+- 057: First full run with the wires read first
+- 058: The clean run of release 1.2
+- 059: The clean run of the release 1.3 candidate

@@ -23,9 +23,17 @@ placed design of the CI run on commit 60e5f37 is in `doc/placement.png` (`script
 
 ## Status
 
-Release 1.2 is commit 0609937, the design and flow of runs/058. The design is not signed off: the
-sign-off run passes with the release bars, but one of our own targets, the correlation of estimate and extraction, is
-missed (below). The figures in this README come from runs/058 unless a row names another run.
+Release 1.2 is commit 0609937, the design and flow of runs/058, and it is still the current release. The design is not
+signed off: the sign-off run passes with the release bars, but one of our own targets, the correlation of estimate and
+extraction, is missed (below). The figures in this README come from runs/058 unless a row names another run.
+
+The flow at the head of main, from commit 2b9b0b8, is the candidate for release 1.3 (spare cells within reach of every
+logic cell with a delay cell in each group, `rst_n` and its synchronizer, scan chains in east-west bands, macro clock
+buffers aimed at their feeders with 5 ps of hold into the macros, the driver rule at 130 ps, and port hold read one
+corner a session in the final stage). Its clean run, runs/059, passes sign-off and, for the first time, the correlation
+target (no path of the 200 over 5%), but our clock tree check fails on its final database: 95.8 ps of skew at SS,
+over the 80 ps limit. Release 1.3 is therefore not cut, and release 1.4's metal-only fix, which must start from release
+1.3's base layers, cannot start yet. Record 059 gives the run and the two causes in the tree.
 
 ### Releases
 
@@ -37,6 +45,7 @@ Each release is the commit that its clean run built: `git checkout COMMIT`, link
 | 1.0 | 44cd05b | runs/051 | `SIGNOFF PASS` (27 passed; 29 with `--release`); own checks pass but correlation (6 of 200 paths over 5%), so not signed off in our terms |
 | 1.1 | 19af202 | runs/055 | `SIGNOFF PASS` (28 passed; 29 with `--release`); own checks pass but correlation (15 of 200), not signed off in our terms |
 | 1.2 | 0609937 | runs/058 | `SIGNOFF PASS` (28 passed; 29 with `--release`); own checks pass but correlation (2 of 200), not signed off in our terms |
+| 1.3 candidate, not released | 2b9b0b8 | runs/059 | `SIGNOFF PASS` (28 passed; 29 with `--release`); correlation passes (0 of 200), clock tree check fails (skew 95.8 ps extracted at SS, limit 80 ps) |
 
 
 - runs/058 ran `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 0609937, `build/` on an empty folder, at 12
@@ -59,10 +68,13 @@ Each release is the commit that its clean run built: `git checkout COMMIT`, link
   what changed for a parent.
 - runs/057, the first full run of these changes, passed sign-off too but took 5,529 hold cells, because its tree
   repair had the platform's don't-use list set and so no delay cells; release 1.2 takes them again (3,169).
-- The commits after 0609937 change documents and one comment of `flow/critical_nets.tcl`.
-- `.ci/run` on a clean clone of 68d3079 with an empty HOME passed (`ci: 7 passed, 0 failed`) in 10 min 26 s, and one
-  of c6a14d9 in 17 min 45 s, niced, beside runs/057's detailed route; the commits after 68d3079 change documents and
-  one comment.
+- runs/059 (commit 2b9b0b8, the release 1.3 candidate) against runs/058: setup +13.4 ps at SS, hold +22.7, +13.4 and
+  +3.2 ps at SS, TT and FF, hold into every macro at FF at least +5.6 ps, 48 spare groups (672 cells, 48 of them delay
+  cells) with every logic cell within 44.8 um of one, correlation 0 of 200 paths over 5% (largest 3.62%), 3,421 hold
+  cells, SLVT 4.01% of 62,324 instances, but skew 60.0 ps on the tree database and 95.8 ps extracted at SS. Its views
+  were built and read back. The commits after 2b9b0b8 change documents, tests and `tests/cases`.
+- `.ci/run` on a clean clone of adfc73d (the flow of 2b9b0b8) with an empty HOME passed (`ci: 7 passed, 0 failed`)
+  in 41 min, niced beside runs/059's detailed route and an experiment.
 
 The table gives the figures of runs/058 (commit 0609937), with release 1.1's (runs/055) where they differ.
 
@@ -110,30 +122,31 @@ their sign-off runs.
 
 What is open:
 
-- Correlation, our own target, missed in every full run (runs/045, 047, 048, 049, 051, 055, 057 and 058). In release 1.2,
-  2 of the 200 worst setup paths differ by more than 5% between the estimate and extraction: the first stage of the
-  core reset synchronizer (54.5 ps estimated against 48.4 ps, +12.65%, a short path where 6 ps make the difference)
-  and `scan_out[3]` (+5.44%). Per-layer capacitance (-0.4% to +3.4%) and WNS (+27.3 ps against +12.1 ps) meet their
-  limits. Of release 1.1's 15 misses, the twelve `u_intake.hash_state` paths behind `hreq_valid` now read within 1%
-  with the planned fanout and `u_context_store.item_kind[510]` -2.47% with the driver rule; a clock gate clone's enable
-  (+6.98%) and a macro address (+8.85%) still read high but have fallen out of the 200 worst (record 058). Seven
-  attempts are in `signoff/pending` with their figures; release 1.2's figure (2 of 200) is the best so far.
-- The repair sessions load SS and FF together and pick one reference register for both, where sign-off picks one for
-  each corner (review Q1). In runs/058 the repair stage picked sign-off's SS register and read input hold at FF within
-  0.1 ps of sign-off's register, but nothing holds the two together.
-- 12 of the 24 macros are clocked after their feeders' mean arrival (up to 9.6 ps extracted at SS; release 1.1 18, up
-  to 14.2 ps); the macro buffers aim at the mean of all clusters, not at their feeders (review P4). Hold into the macros
-  passes, but the worst hold path of the block at FF is now one of them (+3.1 ps, `u_intake.write_key[157]` into
-  `u_context_store.banks[1].fields[2]`), at the repair stage's 3 ps margin.
-- Spare cells do not reach the context store's channels (95 um from the nearest group), and no group holds a hold or
-  delay cell (review P5).
+- Release 1.3. Its candidate (2b9b0b8, runs/059) fails our clock tree check on the final database: 95.8 ps of skew at
+  SS extracted (74.5 ps at FF), over the 80 ps limit, and 60.0 ps on the tree database, where release 1.2 had 50.8 and
+  41.4 ps. The earliest sinks are three registers whose cluster driver the tree builder hung on a group buffer, one
+  level above the leaves (219.3 ps, 20.6 ps before the next sink), and the latest sit behind an H-tree buffer with five
+  children whose leaf nets route long on M2 and M3 (315.1 ps). An experiment with release 1.2's spare grid on the same
+  flow gave 64.2 ps on its balanced tree, so the new spare groups are not the cause. The fixes (that driver onto the
+  nearest leaf net, and the repair stage's clock touch-up on the extracted leaf nets) need another full run.
+- Correlation, our own target, missed in every release (runs/051, 055 and 058; release 1.2 2 of 200 paths over 5%).
+  The candidate's run meets it (0 of 200 over 5% or 4%, largest 3.62%, per layer -0.9% to +2.4%, WNS estimated +11.2 ps
+  against +13.4 ps at sign-off), but it is in no release yet, so `signoff/pending` keeps the row.
+- Macro clock aims (review P4, S2): aimed at their feeders by size, 8 of 24 macros are still after their feeders' mean
+  in runs/059, up to 38.4 ps extracted at SS (the lower item buffer lanes, behind the slow branch). Hold into the
+  macros is held by the repair stage's 5 ps margin (+5.6 ps at FF at worst).
+- The second stages of the reset synchronizers sit 39.3 um (core) and 22.0 um (ring) from their first stages in
+  runs/059 (review S4).
 - One run did not repeat: runs/050, from a commit whose flow is release 1.0's, on an earlier machine with other jobs
   beside it; none of its files survive, so its cause is not known (runs/053). Every later clean run repeated its
   predecessor, and on the present machine a clean run of release 1.1's flow repeated runs/055's databases through the
   repair stage (runs/056).
 - The tree stage's estimate puts every clock net on M5, so it reads the leaf nets of the clock gates, which route on
-  M2 to M4, up to 15 ps low; the repair stage's clock check at 63 ps at SS, which rests on the SS to TT ratio of
-  runs/055's worst pins, is what holds the final slew.
+  M2 to M4, up to 15 ps low; in runs/059 this is one of the two causes of the skew above.
+
+Closed since release 1.2, in the candidate's flow and run (runs/059) but in no release yet: spare groups within 50 um
+of every logic cell with a delay cell in each (review P5), the final stage's port hold read as sign-off picks (review
+Q1), the driver rule's window (review Q7), and releases named by commit in the table above.
 
 RTL freeze: the RTL is frozen at commit 36ff547, and the outline is in the locked limits. From here on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -163,7 +176,10 @@ floorplan-bad` after the function checks and the reset simulation had run, and m
 rerunning only when the content of its inputs changes, then `make signoff-run`, which runs
 `signoff run signoff/lookup_engine.toml` in full and our own checks on the routed database: the clock tree over every
 sink on `4_cts.odb` and `6_final.odb`, the SLVT share, the correlation of estimate and extraction, the floorplan and pin
-sides, and the scan shift simulation through every chain. `make signoff-run SIGNOFF_FLAGS=--record` renews
+sides, the reach of the spare cells (`scripts/check_spare_reach.tcl`, every logic cell within 50 um of a group), and
+the scan shift simulation through every chain. The `final` stage reads port hold on the final database one corner a
+session (SS, TT, FF), as sign-off picks its reference register, and stops when a reading is under the repair stage's
+3 ps margin. `make signoff-run SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. At 12 threads on a machine of 15 cores and 47 GB, runs/058 took 17 minutes to the tree, 7 minutes
 of global routing and its repair, 32 minutes of detailed routing (30.2 GB), 23 and 2 minutes for the two rounds of the
 repair stage (the second found nothing to repair), 5 minutes for the final stage, 15 minutes for the sign-off run and
