@@ -184,7 +184,8 @@ share, and every check in it fails the stage with an ``FLW`` error.
        tree's aim of 48 ps and a failure over sign-off's 60 ps
    * - ``clock_balance.tcl``
      - sourced by ``cts_balance.tcl``
-     - before the repair, each clock gate and cluster driver one size up or down toward the mean arrival of all
+     - before the repair, each clock gate, cluster driver or macro buffer that the builder hung above the leaves moved
+       onto the nearest leaf net (``FLW-0946``), then each clock gate and cluster driver one size up or down toward the mean arrival of all
        clusters at the slow corner (10 ps band, up to four rounds), keeping the sizes of the narrowest round, never
        below the size that ``clock_sizes.tcl`` gives its cluster, and an early driver already at that size one
        flavour slower; each macro clock buffer toward 8 ps before the mean arrival of the registers that feed its

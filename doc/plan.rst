@@ -462,7 +462,8 @@ in this order:
 8. Each macro clock pin gets a BUF cell beside it before the tree is built, and the builder clusters it into its leaves
    with the drivers around it. Hung on the leaf nets after the tree was built (runs/051), ten of these buffers shared
    one leaf, which became the slowest of the tree and clocked its macros last.
-9. Before timing repair, each cluster driver is resized one step at a time (ICGx2 to ICGx5, BUFx6f to BUFx16f) toward
+9. Before timing repair, a cluster driver that the builder hung on a branch buffer above the leaves moves onto the
+   nearest leaf net, so that every register is equally deep. Then each cluster driver is resized one step at a time (ICGx2 to ICGx5, BUFx6f to BUFx16f) toward
    the mean arrival of all clusters at SS, and the sizes of the narrowest round are kept. No driver goes below the size
    of step 5, and an early driver at that size moves one flavour slower instead. Each macro buffer aims at the registers
    that feed its macro instead, 8 ps before their mean arrival at SS (within 3 ps later or 10 ps earlier), and keeps
@@ -523,8 +524,10 @@ TT at sign-off. The release 1.3 candidate (runs/059) gives 301.8 ps and 60.0 ps 
 315.1 ps and 95.8 ps extracted at SS, 216.5 ps and 74.5 ps at FF, over the 80 ps limit. Its earliest registers hang
 behind a cluster driver that the builder put on a group buffer, one level above the leaves, already at the smallest
 size and slowest flavour, and its latest behind an H-tree buffer with five children whose leaf nets route long on M2
-and M3, where the tree's M5 estimate reads them early. The next run moves such a driver onto the nearest leaf net and
-lets the repair stage's clock touch-up read the extracted leaf nets.
+and M3, where the tree's M5 estimate reads them early. The balance now moves a driver hung above the leaves onto the
+nearest leaf net first (on runs/059's tree builder database that took the balanced skew at SS from 58.4 to 50.2 ps, an
+experiment); the repair stage's clock touch-up on the extracted leaf nets, for the slow branch, is still to be built.
+Neither has had a full run.
 
 ====================================================  ==================  ======================  ==================  ==================
 figure (tree database, wires estimated)               runs/051            experiment              runs/055                      runs/058

@@ -230,6 +230,56 @@ proc balance_clusters {} {
     utl::info FLW 953 [format "clock balance: cluster means within %.1f ps." $best_spread]
 }
 
+# Drivers above the leaves
+# The tree builder hangs a cluster driver on a branch buffer now and then, one
+# level above its leaves, and its registers then arrive a buffer early. In
+# runs/059 such a driver, already at its smallest size and slowest flavour,
+# clocked three registers 20.6 ps before any other sink, extracted. Each such
+# driver moves onto the output net of the nearest leaf buffer.
+proc drivers_onto_leaves {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            lappend leaves $inst
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL" || [$inst findITerm GCLK] eq "NULL"} {
+            set input NULL
+            if {[string match clkdrv_* [$inst getName]] || [string match clkbuf_macro_* [$inst getName]]} {
+                set input [$inst findITerm A]
+            }
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set name [[$driver getInst] getName]
+        if {[string match clkbuf_leaf_* $name] || ![string match clkbuf_* $name]} continue
+        lassign [$inst getLocation] x y
+        set nearest {}
+        set nearest_distance 0
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq {} || $distance < $nearest_distance} {
+                set nearest $leaf
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq {}} continue
+        $input disconnect
+        $input connect [[$nearest findITerm Y] getNet]
+        utl::info FLW 946 [format "clock balance: %s moved from %s to %s, %.1f um away." [$inst getName] $name \
+            [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+        incr moved
+    }
+    utl::info FLW 947 "clock balance: $moved drivers above the leaves moved onto leaf nets."
+}
+
+drivers_onto_leaves
 balance_clusters
 
 # The resized drivers leave the wire estimate stale for the repair.

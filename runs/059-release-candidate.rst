@@ -135,7 +135,12 @@ cause the growth. Placement moved with the pins, the chains and the groups, and 
 (942 clusters here, 922 there, 866 in runs/058).
 
 Both causes can be fixed in the tree, which the next run needs: a cluster driver that the builder hangs above the
-leaf level goes onto the nearest leaf net, and the repair stage's clock touch-up reads the extracted leaf nets.
+leaf level goes onto the nearest leaf net, and the repair stage's clock touch-up reads the extracted leaf nets. The
+first is in the flow after this run (``drivers_onto_leaves`` in ``flow/clock_balance.tcl``, commit after d8c335d). Run
+as an experiment on this run's tree builder database (``4_1_cts.odb``, the balance session at 4 threads, not a
+committed run), it moved ``clkdrv_clk_root_248`` onto ``clkbuf_leaf_38_clk_root`` 9.2 um away, the only such driver,
+and the balanced tree then read 50.2 ps of skew at SS and 41.6 ps at FF (this run: 58.4 and 46.0 ps), cluster means
+within 44.2 ps (64.2 ps). The slow branch is still to be fixed, and neither change has had a full run.
 
 Correlation
 -----------

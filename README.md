@@ -27,7 +27,7 @@ Release 1.2 is commit 0609937, the design and flow of runs/058, and it is still 
 signed off: the sign-off run passes with the release bars, but one of our own targets, the correlation of estimate and
 extraction, is missed (below). The figures in this README come from runs/058 unless a row names another run.
 
-The flow at the head of main, from commit 2b9b0b8, is the candidate for release 1.3 (spare cells within reach of every
+The flow of commit 2b9b0b8 is the candidate for release 1.3 (spare cells within reach of every
 logic cell with a delay cell in each group, `rst_n` and its synchronizer, scan chains in east-west bands, macro clock
 buffers aimed at their feeders with 5 ps of hold into the macros, the driver rule at 130 ps, and port hold read one
 corner a session in the final stage). Its clean run, runs/059, passes sign-off and, for the first time, the correlation
@@ -72,7 +72,9 @@ Each release is the commit that its clean run built: `git checkout COMMIT`, link
   +3.2 ps at SS, TT and FF, hold into every macro at FF at least +5.6 ps, 48 spare groups (672 cells, 48 of them delay
   cells) with every logic cell within 44.8 um of one, correlation 0 of 200 paths over 5% (largest 3.62%), 3,421 hold
   cells, SLVT 4.01% of 62,324 instances, but skew 60.0 ps on the tree database and 95.8 ps extracted at SS. Its views
-  were built and read back. The commits after 2b9b0b8 change documents, tests and `tests/cases`.
+  were built and read back. The commits after 2b9b0b8 change documents, tests and `tests/cases`, and one the flow: the
+  tree's balance moves a cluster driver hung above the leaves onto a leaf net (`flow/clock_balance.tcl`), which no full
+  run has had yet.
 - `.ci/run` on a clean clone of adfc73d (the flow of 2b9b0b8) with an empty HOME passed (`ci: 7 passed, 0 failed`)
   in 41 min, niced beside runs/059's detailed route and an experiment.
 
@@ -128,7 +130,9 @@ What is open:
   level above the leaves (219.3 ps, 20.6 ps before the next sink), and the latest sit behind an H-tree buffer with five
   children whose leaf nets route long on M2 and M3 (315.1 ps). An experiment with release 1.2's spare grid on the same
   flow gave 64.2 ps on its balanced tree, so the new spare groups are not the cause. The fixes (that driver onto the
-  nearest leaf net, and the repair stage's clock touch-up on the extracted leaf nets) need another full run.
+  nearest leaf net, and the repair stage's clock touch-up on the extracted leaf nets) need another full run. The
+  first is in the flow since the commit after d8c335d: on runs/059's tree builder database it moved the one such
+  driver and took the balanced tree's skew at SS from 58.4 to 50.2 ps (an experiment, record 059); no full run has it.
 - Correlation, our own target, missed in every release (runs/051, 055 and 058; release 1.2 2 of 200 paths over 5%).
   The candidate's run meets it (0 of 200 over 5% or 4%, largest 3.62%, per layer -0.9% to +2.4%, WNS estimated +11.2 ps
   against +13.4 ps at sign-off), but it is in no release yet, so `signoff/pending` keeps the row.
