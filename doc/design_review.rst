@@ -460,7 +460,8 @@ the next release and its status gives the run's figure.
      - a tree-stage experiment with release 1.2's spare grid on this flow (not a committed run), runs/059
      - open: the new groups did not move the tree (58.4 ps of skew at SS on runs/059's balanced tree, 64.2 ps with release
        1.2's grid in the experiment of record 059), but runs/059 reads 95.8 ps extracted at SS, over the 80 ps limit,
-       from a cluster driver hung above the leaves and a slow branch (record 059)
+       from a cluster driver hung above the leaves and a slow branch (record 059). The balance now moves such a
+       driver onto a leaf net (50.2 ps on runs/059's balanced tree in an experiment); the slow branch is still open
    * - S2
      - Aimed at their feeders by size alone, 29 of 32 macro buffers reach BUFx16f and 22 still arrive after their
        feeders' mean on runs/058's tree, so the aim cannot be met by sizing. Hold into a macro is set at FF by its
