@@ -464,7 +464,7 @@ the next release and its status gives the run's figure.
        driver onto a leaf net (50.2 ps on runs/059's balanced tree in an experiment); the slow branch is still open
    * - S2
      - Aimed at their feeders by size alone, 29 of 32 macro buffers reach BUFx16f and 22 still arrive after their
-       feeders' mean on runs/058's tree, so the aim cannot be met by sizing. Hold into a macro is set at FF by its
+       feeders' mean in an experiment on runs/058's tree, so the aim cannot be met by sizing. Hold into a macro is set at FF by its
        earliest feeder, not the mean at SS.
      - high
      - The repair on the routed database holds every macro input to 5 ps of hold at every corner. A leaf of their own

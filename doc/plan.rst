@@ -469,8 +469,8 @@ in this order:
    that feed its macro instead, 8 ps before their mean arrival at SS (within 3 ps later or 10 ps earlier), and keeps
    the size of the last round. Up to release 1.2 the macro buffers aimed 10 ps before the mean of all clusters, and 12
    of 24 macros of runs/058 were clocked after their feeders' mean (up to 9.6 ps extracted at SS), the worst hold path of
-   the block at FF (+3.1 ps) running into one of them. Sizing moves a macro by a few ps only: on runs/058's tree, aimed
-   at their feeders, 29 of the 32 macro buffers went to BUFx16f and 22 still arrived after their feeders' mean, by up to
+   the block at FF (+3.1 ps) running into one of them. Sizing moves a macro by a few ps only: in an experiment on
+   runs/058's tree builder database, aimed at their feeders, 29 of the 32 macro buffers went to BUFx16f and 22 still arrived after their feeders' mean, by up to
    7.9 ps, because their leaves arrive late (a leaf buffer drives its macro buffers and cluster drivers together). So
    hold into the macros is also held by the repair on the routed database, which gives every macro input at least
    5 ps at every corner (Margins).
