@@ -75,9 +75,9 @@ Each release is the commit that its clean run built: `git checkout COMMIT`, link
   were built and read back. The commits after 2b9b0b8 change documents, tests and `tests/cases`, and one the flow: the
   tree's balance moves a cluster driver hung above the leaves onto a leaf net (`flow/clock_balance.tcl`), which no full
   run has had yet.
-- `.ci/run` on a clean clone of d8c335d (the flow of 2b9b0b8) with an empty HOME passed (`ci: 7 passed, 0 failed`) in
-  12 min 5 s on an idle machine, and one of adfc73d in 41 min, niced beside runs/059's detailed route and an
-  experiment. The commits after d8c335d change the tree stage, which CI does not run, and documents.
+- `.ci/run` on a clean clone of ec19e6c with an empty HOME passed (`ci: 7 passed, 0 failed`) in 11 min 54 s on an
+  idle machine, one of d8c335d (the flow of 2b9b0b8) in 12 min 5 s, and one of adfc73d in 41 min, niced beside
+  runs/059's detailed route and an experiment. The commits after ec19e6c change documents.
 
 The table gives the figures of runs/058 (commit 0609937), with release 1.1's (runs/055) where they differ.
 
