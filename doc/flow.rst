@@ -185,8 +185,12 @@ share, and every check in it fails the stage with an ``FLW`` error.
    * - ``clock_balance.tcl``
      - sourced by ``cts_balance.tcl``
      - before the repair, each clock gate, cluster driver or macro buffer that the builder hung above the leaves moved
-       onto the nearest leaf net (``FLW-0946``), then each clock gate and cluster driver one size up or down toward the mean arrival of all
-       clusters at the slow corner (10 ps band, up to four rounds), keeping the sizes of the narrowest round, never
+       onto the nearest leaf net (``FLW-0932``); then, up to four rounds, the topmost branch buffer of the clk tree whose
+       clusters all arrive more than 12 ps before the latest cluster at the top of its size ladder, and that has no
+       macro clock buffer below it, one flavour slower (``slow_early_branches`` in ``clock_sizes.tcl``, ``FLW-0934``),
+       the wire estimate made again before each reading of the arrivals; then each clock gate and cluster driver one
+       size up or down toward the mean arrival of all clusters at the slow corner, or 20 ps below the latest cluster
+       at the top of its ladder where that is later (10 ps band, up to four rounds), keeping the sizes of the narrowest round, never
        below the size that ``clock_sizes.tcl`` gives its cluster, and an early driver already at that size one
        flavour slower; each macro clock buffer toward 8 ps before the mean arrival of the registers that feed its
        macro, keeping the size of the last round, and each macro against its feeders logged (``FLW-0948``)
@@ -207,8 +211,9 @@ share, and every check in it fails the stage with an ``FLW`` error.
      - run by the Makefile
      - the extraction through ``load_with_wires``, so that the port budgets count from sign-off's register, then the
        SPEF read over a placement estimate, so that the nets the stage changes are estimated, then, in the first
-       round only, the clock tree touched up where routing left it (drivers sized up for the clock pin slew, a cluster still over it halved,
-       early clusters moved to a slower flavour), repair at the ``eco`` margins with a 20% slew margin, no buffer
+       round only, the clock tree touched up where routing left it (drivers sized up for the clock pin slew, a cluster
+       still over it halved, then, while clk's arrivals at SS spread over 56 ps, early branch buffers and early
+       clusters moved to a slower flavour, the extraction read again after each round), repair at the ``eco`` margins with a 20% slew margin, no buffer
        removed, gate cloned or pin swapped, then delay cells (``HB1xp67``, else ``BUFx2``) at hold endpoints still
        under the margin, 5 ps at macro inputs (``ECO_MACRO_HOLD_SLACK_MARGIN``, ``FLW-0939``), only new and resized
        cells legalized, and the changed nets routed again together with every

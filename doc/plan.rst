@@ -463,8 +463,18 @@ in this order:
    with the drivers around it. Hung on the leaf nets after the tree was built (runs/051), ten of these buffers shared
    one leaf, which became the slowest of the tree and clocked its macros last.
 9. Before timing repair, a cluster driver that the builder hung on a branch buffer above the leaves moves onto the
-   nearest leaf net, so that every register is equally deep. Then each cluster driver is resized one step at a time (ICGx2 to ICGx5, BUFx6f to BUFx16f) toward
-   the mean arrival of all clusters at SS, and the sizes of the narrowest round are kept. No driver goes below the size
+   nearest leaf net, so that every register is equally deep. Then the tree's early branches move one flavour slower, a
+   round at a time: the topmost branch buffer whose clusters all arrive more than 12 ps before the latest cluster whose
+   driver is at the top of its ladder (up to four rounds, the wire estimate made again before each reading). In runs/059
+   the latest clusters, the response ingress's ICGx5 clones in SLVT, could not come earlier, and the earliest clusters'
+   drivers were already at their smallest size in RVT, below leaf buffers that arrived 30 ps before those of the
+   latest, so sizing the drivers alone left 50.2 ps of skew at SS on the balanced tree. A macro buffer that a slowed
+   branch leaves after its feeders' mean moves onto the nearest leaf within 40 um whose arrival makes up the lag. Then
+   each cluster driver is resized one step at a time (ICGx2 to ICGx5, BUFx6f to BUFx16f) toward the mean arrival of all
+   clusters at SS, or 20 ps below the latest cluster at the top of its ladder where that is later, and the sizes of the
+   narrowest round are kept. In a tree stage experiment on runs/059's tree builder database the balanced tree then
+   read 30.1 ps of skew at SS and 33.9 ps at FF, insertion 300.1 ps, and 10 of 24 macros after their feeders' mean by
+   up to 9.0 ps (runs/059: 60.0 ps, 12 macros by up to 20.6 ps). No driver goes below the size
    of step 5, and an early driver at that size moves one flavour slower instead. Each macro buffer aims at the registers
    that feed its macro instead, 8 ps before their mean arrival at SS (within 3 ps later or 10 ps earlier), and keeps
    the size of the last round. Up to release 1.2 the macro buffers aimed 10 ps before the mean of all clusters, and 12
@@ -526,8 +536,13 @@ behind a cluster driver that the builder put on a group buffer, one level above 
 size and slowest flavour, and its latest behind an H-tree buffer with five children whose leaf nets route long on M2
 and M3, where the tree's M5 estimate reads them early. The balance now moves a driver hung above the leaves onto the
 nearest leaf net first (on runs/059's tree builder database that took the balanced skew at SS from 58.4 to 50.2 ps, an
-experiment); the repair stage's clock touch-up on the extracted leaf nets, for the slow branch, is still to be built.
-Neither has had a full run.
+experiment), then slows the early branches and moves late macro buffers (step 9; 30.1 ps in the same experiment). The
+late branch itself cannot be made faster, since its buffers and clock gates are at their largest size in SLVT. On the
+routed tree, the repair stage's first round reads the extraction and, while clk's arrivals at SS spread over 56 ps
+(the aim of 60 ps less 4 ps for the nets that it times on the estimate), moves the early branch buffers and then the
+early clusters one flavour slower, two rounds each. On runs/059's filled database (an experiment stopped before its
+routing) that took 38 branch buffers and 115 clusters, and the worst setup slack that the stage then read after its
+repair was +7.9 ps (runs/059: +13.8 ps). The release run is the first full run of these changes.
 
 ====================================================  ==================  ======================  ==================  ==================
 figure (tree database, wires estimated)               runs/051            experiment              runs/055                      runs/058

@@ -125,9 +125,14 @@ proc split_cluster {inst} {
     return [list $net $copy_net]
 }
 
-# Latest arrival at SS over every register and macro clock pin, and the
-# earliest below each clock gate and cluster driver
-set clock_window 76.0
+# Latest arrival of clk at SS over every register and macro clock pin (the
+# ring clock has a tree of its own), the earliest
+# below each clock gate and cluster driver, and the earliest and latest below
+# every driver of a sink
+# The window is the skew that the plan aims at, 60 ps at SS extracted, less
+# 4 ps for the nets that this stage changes, which it times on the estimate.
+set clock_window 56.0
+set clock_branch_room 12.0
 proc clock_arrivals {} {
     sta::find_timing_cmd 1
     set latest 0.0
@@ -142,6 +147,7 @@ proc clock_arrivals {} {
             }
         }
     }
+    set spans [dict create]
     foreach pin $pins {
         set arrival ""
         foreach vertex [$pin vertices] {
@@ -149,7 +155,7 @@ proc clock_arrivals {} {
             while {[$iterator has_next]} {
                 set path [$iterator next]
                 lassign [$path tag] index corner transition clock edge
-                if {$corner eq "slow" && $edge eq "^"} {
+                if {$corner eq "slow" && $edge eq "^" && $clock eq "clk"} {
                     set arrival [expr {[$path arrival] * 1e12}]
                 }
             }
@@ -159,17 +165,22 @@ proc clock_arrivals {} {
         set latest [expr {max($latest, $arrival)}]
         if {[$pin is_top_level_port]} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[[$inst getMaster] isBlock]} continue
         set net [[sta::sta_to_db_pin $pin] getNet]
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
         set driver [[$net getFirstOutput] getInst]
         set name [$driver getName]
+        if {![dict exists $spans $name]} {
+            dict set spans $name [list $arrival $arrival]
+        }
+        lassign [dict get $spans $name] span_early span_late
+        dict set spans $name [list [expr {min($span_early, $arrival)}] [expr {max($span_late, $arrival)}]]
+        if {[[$inst getMaster] isBlock]} continue
         if {[$driver findITerm GCLK] eq "NULL" && ![string match clkdrv_* $name]} continue
         if {![dict exists $earliest $name] || $arrival < [dict get $earliest $name]} {
             dict set earliest $name $arrival
         }
     }
-    return [list $latest $earliest]
+    return [list $latest $earliest $spans]
 }
 
 proc slow_clock_drivers {limit} {
@@ -213,8 +224,16 @@ utl::info FLW 939 "eco: $macro_short macro inputs under the macro hold margin of
 
 set setup_margin [expr {$::env(ECO_SETUP_SLACK_MARGIN) * 1e-12}]
 set hold_margin [expr {$::env(ECO_HOLD_SLACK_MARGIN) * 1e-12}]
+# Skew over the window
+set clock_wide 0
+if {$clock_edits} {
+    lassign [clock_arrivals] latest earliest spans
+    set first [tcl::mathfunc::min {*}[lmap span [dict values $spans] {lindex $span 0}]]
+    set clock_wide [expr {$latest - $first > $clock_window}]
+    utl::info FLW 978 [format "eco: clock arrivals at SS from %.1f to %.1f ps, window %.1f ps." $first $latest $clock_window]
+}
 if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 && [llength $slow_drivers] == 0
-    && $macro_short == 0} {
+    && $macro_short == 0 && !$clock_wide} {
     utl::info FLW 961 "eco: nothing to repair."
 } else {
     # Cell, place and nets of every instance
@@ -284,6 +303,28 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
     }
     utl::info FLW 973 "eco: [llength $slow_drivers] clock drivers left with a clock pin over $clock_slew_limit ps."
 
+    # A change of master drops the wires of the cell's nets from the timer
+    # (EST-0104), so the timer reads the estimate and the extraction again
+    # after a round of clock edits before it reads arrivals again.
+    proc reload_wires {} {
+        estimate_parasitics -placement
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $::spef
+        }
+    }
+
+    # Early branches on the routed tree
+    # A branch buffer whose sinks all arrive clock_branch_room before the
+    # latest sink, and some of them more than clock_window before it, moves
+    # one flavour slower (flow/clock_sizes.tcl), as the tree stage does.
+    for {set round 1} {$round <= 2 && $clock_edits} {incr round} {
+        lassign [clock_arrivals] latest earliest spans
+        set moved [slow_early_branches $spans [expr {$latest - $clock_branch_room}] [expr {$latest - $clock_window}]]
+        utl::info FLW 977 "eco: clock branches round $round, $moved branch buffers one flavour slower."
+        if {$moved == 0} break
+        reload_wires
+    }
+
     # Early clusters on the routed tree
     # Routing spread the arrivals: the tree of runs/048 had 72.9 ps of skew at
     # SS by estimate and 90.4 ps extracted, its earliest clusters 18 ps ahead
@@ -305,6 +346,7 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
         utl::info FLW 975 [format "eco: clock arrivals from %.1f to %.1f ps at SS, %d drivers one flavour slower." \
             [tcl::mathfunc::min {*}[dict values $earliest]] $latest $slowed]
         if {$slowed == 0} break
+        reload_wires
     }
     lassign [clock_arrivals] latest earliest
     utl::info FLW 976 [format "eco: clock arrivals from %.1f to %.1f ps at SS after the flavour changes." \

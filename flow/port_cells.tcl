@@ -52,6 +52,33 @@ if {[llength $skipped]} {
   utl::info FLW 961 "ports without a buffer of their own: [lrange $skipped 0 19]"
 }
 
+proc register_cell {inst} {
+  return [regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+
+# Input pins on the output nets of an instance, without the instance itself
+proc output_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $inst} {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+# A register behind this pin's cell on its data input, or ""
+proc data_register {iterm} {
+  set inst [$iterm getInst]
+  if {[register_cell $inst]} {
+    return [expr {[[$iterm getMTerm] getName] eq "D" ? $inst : ""}]
+  }
+  return ""
+}
+
 # Reset synchronizers at their pins
 # The reset ports are asynchronous, so the first stage of each synchronizer and
 # the test bypass beside it go next to the port buffer, inward from the pin.
@@ -76,7 +103,25 @@ foreach port {rst_n ring_rst_n} {
     utl::warn FLW 905 "$port drives [llength $loads] cells behind its buffer, so they stay in place."
     continue
   }
+  # The second stage follows its first stage, through at most one inverter
+  # or buffer, so that a metastable first stage keeps its short hop. In
+  # runs/059 the second stages sat 39.3 um (core) and 22.0 um (ring) from
+  # their first stages, pulled toward the reset's fanout, which had 161.6 ps
+  # of setup slack at SS behind the core's second stage.
+  set followers {}
   foreach load $loads {
+    if {![register_cell $load]} continue
+    foreach pin [output_loads $load] {
+      set next [$pin getInst]
+      if {[data_register $pin] ne ""} {
+        lappend followers $next
+      } elseif {![register_cell $next] && [llength [output_loads $next]] == 1 &&
+                [data_register [lindex [output_loads $next] 0]] ne ""} {
+        lappend followers $next [data_register [lindex [output_loads $next] 0]]
+      }
+    }
+  }
+  foreach load [concat $loads $followers] {
     if {[$load getPlacementStatus] in {FIRM LOCKED COVER}} continue
     set width [[$load getMaster] getWidth]
     if {$inward < 0} {
@@ -90,4 +135,4 @@ foreach port {rst_n ring_rst_n} {
     incr placed_loads
   }
 }
-utl::info FLW 904 "$placed_loads reset synchronizer cells moved beside their port buffers."
+utl::info FLW 904 "$placed_loads reset synchronizer cells moved beside their port buffers, second stages with them."
