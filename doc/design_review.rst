@@ -550,3 +550,91 @@ the next release and its status gives the run's figure.
        logic cells). The two 10.8 um channels are the ones that the facing pairs share, three pairs above each other.
      - Plan, Spare cells
      - fixed in the plan
+
+Branch balance, macro moves and the routed touch-up
+----------------------------------------------------
+
+The changes after runs/059 (Plan of the lookup engine: step 9 and the paragraph after the steps of Clock tree, the
+flavours of the tree, and the reset synchronizers under Pins) were read against the requirements by one reader who had
+only those two documents, before the release run. T1 to T8 are the faults it showed. The fixes that were cheap and
+sure went into the release commit; the rest get their status from the release run's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 16 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - The balance reads the tree on the M5 estimate, which read the late branch early in runs/059 (60.0 ps of skew on
+       the tree database, 95.8 ps extracted). The balanced tree's 30.1 ps is an estimate too, so nothing shows that the
+       extracted skew holds the 60 ps aim, and the repair stage's touch-up is a correction after the fact.
+     - high
+     - The touch-up stays as a bounded fallback (two rounds of one flavour each, clk's spread over 56 ps). Estimating
+       the clock nets from their global routes at the tree stage is the lasting fix and is not built.
+     - release run: skew on the tree database and extracted at SS and FF, touch-up moves
+     - open until the release run
+   * - T2
+     - The balance and the touch-up read SS only, but hold is judged at FF and the skew limit holds at every corner. A
+       flavour step does not scale from SS to FF as an SLVT cell does, and the balanced tree of the experiment reads
+       more skew at FF (33.9 ps) than at SS (30.1 ps), the first tree of the plan to do so.
+     - high
+     - Read FF in the checks: our clock tree check reads both corners on the tree and final databases, and the
+       repair stage holds every macro input to 5 ps of hold at every corner. Aiming at both corners is not built.
+     - release run: skew at FF extracted, hold into the macros at FF
+     - open until the release run
+   * - T3
+     - The routed touch-up slows branch buffers, and a macro buffer below a slowed branch is clocked later while its
+       feeders on other branches are not, which takes hold into the macro at FF and the macro aims back.
+     - high
+     - The touch-up leaves every branch above a macro buffer as it is (``slow_early_branches`` with its macros kept).
+       On runs/059's filled database it then moved 38 lower branch buffers instead of 6, and the stage read +7.9 ps
+       of setup after its repair instead of +13.0 ps (Plan, Clock tree).
+     - ``flow/eco.tcl``; release run: macros after their feeders' mean extracted, hold into the macros at FF, setup
+     - fixed in the flow; its cost in setup read on the release run
+   * - T4
+     - The touch-up changes arrivals after the repair session read its constraints, so the port budgets of that
+       session count from a register that sign-off may not pick.
+     - medium
+     - The second round of the repair stage reads the constraints on the edited tree and repairs on them, and the final
+       stage reads port hold one corner a session as sign-off picks and stops under 3 ps.
+     - release run: port hold per corner in the final stage and at sign-off
+     - open until the release run
+   * - T5
+     - Moving late macro buffers onto earlier leaves repeats what made one leaf the slowest of runs/051 (ten macro
+       buffers on one leaf), with no cap per leaf and a reach of 40 um, beyond the builder's 30 um leaf span.
+     - medium
+     - A reach of 50 um put six macro buffers on one leaf and made the macro aims worse (13 of 24 after their feeders'
+       mean against 10), so the reach stays at 40 um, where no leaf took more than three. A cap per leaf is not
+       built.
+     - tree stage experiment on runs/059; release run: macros after their feeders' mean
+     - open until the release run
+   * - T6
+     - With the second stage at the port buffer, the whole core reset leaves from the east edge, and its loads span
+       the die.
+     - medium
+     - The synchronized reset had 161.6 ps of setup slack at SS in runs/059 (extraction of its repair stage), from the
+       second stage through the reset's buffers to ``u_context_store.pending[392]``. The move adds at most the 39.3 um
+       between the stages.
+     - release run: setup slack from ``u_core_reset.sync_pin.q`` at SS
+     - open until the release run
+   * - T7
+     - Spare groups in the channels can lengthen the leaf nets that routing added to the skew, and the comparison
+       with release 1.2's grid was made on the estimate only.
+     - medium
+     - The release run reads the extracted skew with the groups where they are. A run without groups in the channels
+       is not planned.
+     - release run: skew extracted at SS and FF
+     - open until the release run
+   * - T8
+     - The plan called every cell of the tree SLVT, but the balance and the touch-up use LVT and RVT, and the slew
+       floor of step 5 was set on SLVT drivers.
+     - low
+     - The plan now says that the builder places SLVT and the balance and repair move cells to slower flavours, and
+       the clock pin slew is read at TT on the tree database and at sign-off on the cells as they end up.
+     - Plan, Clock tree; release run: clock pin slew at TT
+     - fixed in the plan

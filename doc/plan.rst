@@ -496,10 +496,12 @@ to 63 ps at SS on the extraction (54 ps times 1.17, the lowest ratio of SS to TT
 the tree as they are. Insertion must stay under the 350 ps limit and skew under the 60 ps aim at SS extracted; the
 macros and their buffers are not touched.
 
-Every cell of the tree is SLVT, which takes about 13% off insertion against LVT. The trunk routes on M5 to M7, where the
-estimate (M5, 19 ohm/um) and extraction agree, and the root nets get the tree builder's double spacing. The global router
-keeps that layer range only for clock nets that drive no register, so the leaf nets from the gates and drivers go on M2
-and M3, and the 20 um cluster span keeps them short. ``ring_clk`` (413 registers, 250 MHz) gets a plain tree of its own.
+The tree builder places SLVT cells only, which takes about 13% off insertion against LVT. The balance (step 9) and the
+repair stage then take early branch buffers, clock gates and cluster drivers to LVT or RVT to delay them, and the
+clock pin slew is read on the cells as they end up, on the tree database and at sign-off. The trunk routes on M5 to M7,
+where the estimate (M5, 19 ohm/um) and extraction agree, and the root nets get the tree builder's double spacing. The
+global router keeps that layer range only for clock nets that drive no register, so the leaf nets from the gates and
+drivers to their registers go on M2 and M3, and the 20 um cluster span keeps them short. ``ring_clk`` (413 registers, 250 MHz) gets a plain tree of its own.
 
 The budget at SS is read off the tree of runs/046 before routing, on the paths to its latest and earliest register
 (arrival at each cell's output, wires estimated on M5):
@@ -539,10 +541,15 @@ nearest leaf net first (on runs/059's tree builder database that took the balanc
 experiment), then slows the early branches and moves late macro buffers (step 9; 30.1 ps in the same experiment). The
 late branch itself cannot be made faster, since its buffers and clock gates are at their largest size in SLVT. On the
 routed tree, the repair stage's first round reads the extraction and, while clk's arrivals at SS spread over 56 ps
-(the aim of 60 ps less 4 ps for the nets that it times on the estimate), moves the early branch buffers and then the
-early clusters one flavour slower, two rounds each. On runs/059's filled database (an experiment stopped before its
-routing) that took 38 branch buffers and 115 clusters, and the worst setup slack that the stage then read after its
-repair was +7.9 ps (runs/059: +13.8 ps). The release run is the first full run of these changes.
+(the aim of 60 ps less 4 ps for the nets that it times on the estimate), moves the early branch buffers that have no
+macro buffer below them, then the early clusters, one flavour slower, two rounds each. On runs/059's filled database
+(an experiment stopped after the stage's repair, before its routing) that took 38 branch buffers and 115 clusters,
+the earliest sinks staying behind the driver hung above the leaves, which the balance now moves, and the worst setup
+slack that the stage read after its repair was +7.9 ps (runs/059: +13.8 ps). With the branches above macro buffers
+allowed as well, 6 branch buffers and 42 clusters moved and the stage read +13.0 ps, but a macro below a slowed branch
+is then clocked later than feeders on other branches (review T3). On runs/059 the touch-up had a tree of 95.8 ps to
+correct; on a tree balanced as above it should find little to do. The release run is the first full run of these
+changes.
 
 ====================================================  ==================  ======================  ==================  ==================
 figure (tree database, wires estimated)               runs/051            experiment              runs/055                      runs/058
