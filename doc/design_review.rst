@@ -591,11 +591,12 @@ sure went into the release commit; the rest get their status from the release ru
      - The routed touch-up slows branch buffers, and a macro buffer below a slowed branch is clocked later while its
        feeders on other branches are not, which takes hold into the macro at FF and the macro aims back.
      - high
-     - The touch-up leaves every branch above a macro buffer as it is (``slow_early_branches`` with its macros kept).
-       On runs/059's filled database it then moved 38 lower branch buffers instead of 6, and the stage read +7.9 ps
-       of setup after its repair instead of +13.0 ps (Plan, Clock tree).
-     - ``flow/eco.tcl``; release run: macros after their feeders' mean extracted, hold into the macros at FF, setup
-     - fixed in the flow; its cost in setup read on the release run
+     - Tried and not taken: with every branch above a macro buffer left as it is, the touch-up on runs/059's filled
+       database moved 38 lower branch buffers instead of 6, and the stage read +7.9 ps of setup after its repair
+       instead of +13.0 ps (Plan, Clock tree). Hold into the macros stays with the repair stage's 5 ps margin at macro
+       inputs.
+     - release run: touch-up moves, macros after their feeders' mean extracted, hold into the macros at FF
+     - open until the release run
    * - T4
      - The touch-up changes arrivals after the repair session read its constraints, so the port budgets of that
        session count from a register that sign-off may not pick.

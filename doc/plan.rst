@@ -541,15 +541,15 @@ nearest leaf net first (on runs/059's tree builder database that took the balanc
 experiment), then slows the early branches and moves late macro buffers (step 9; 30.1 ps in the same experiment). The
 late branch itself cannot be made faster, since its buffers and clock gates are at their largest size in SLVT. On the
 routed tree, the repair stage's first round reads the extraction and, while clk's arrivals at SS spread over 56 ps
-(the aim of 60 ps less 4 ps for the nets that it times on the estimate), moves the early branch buffers that have no
-macro buffer below them, then the early clusters, one flavour slower, two rounds each. On runs/059's filled database
-(an experiment stopped after the stage's repair, before its routing) that took 38 branch buffers and 115 clusters,
-the earliest sinks staying behind the driver hung above the leaves, which the balance now moves, and the worst setup
-slack that the stage read after its repair was +7.9 ps (runs/059: +13.8 ps). With the branches above macro buffers
-allowed as well, 6 branch buffers and 42 clusters moved and the stage read +13.0 ps, but a macro below a slowed branch
-is then clocked later than feeders on other branches (review T3). On runs/059 the touch-up had a tree of 95.8 ps to
-correct; on a tree balanced as above it should find little to do. The release run is the first full run of these
-changes.
+(the aim of 60 ps less 4 ps for the nets that it times on the estimate), moves the early branch buffers, then the
+early clusters, one flavour slower, two rounds each. On runs/059's filled database (an experiment stopped after the
+stage's repair, before its routing) that took 6 branch buffers and 42 clusters, the earliest sinks staying behind the
+driver hung above the leaves, which the balance now moves, and the worst setup slack that the stage read after its
+repair was +13.0 ps (runs/059: +13.8 ps). A macro below a slowed branch is clocked later than its feeders on other
+branches (review T3); leaving those branches alone moved 38 lower branch buffers and 115 clusters instead and left
++7.9 ps of setup, so it was not taken, and the repair's 5 ps margin at macro inputs holds hold into the macros. On
+runs/059 the touch-up had a tree of 95.8 ps to correct; on a tree balanced as above it should find little to do. The
+release run is the first full run of these changes.
 
 ====================================================  ==================  ======================  ==================  ==================
 figure (tree database, wires estimated)               runs/051            experiment              runs/055                      runs/058

@@ -59,18 +59,15 @@ proc gate_clusters {sinks k} {
 # clusters' drivers were already at their smallest size in RVT.
 # arrivals: cluster driver name to the earliest and latest arrival of its
 # sinks in ps (the mean twice, where the mean is read); a branch moves if its
-# latest is under limit and its earliest under early_limit. With keep_macros
-# set, a branch above a macro clock buffer stays as it is.
+# latest is under limit and its earliest under early_limit.
 # Returns the number of buffers moved.
-proc slow_early_branches {arrivals limit {early_limit 1e30} {keep_macros 0}} {
+proc slow_early_branches {arrivals limit {early_limit 1e30}} {
     set block [ord::get_db_block]
     set latest [dict create]
     set earliest [dict create]
     set parent [dict create]
-    set kept [dict create]
     dict for {name span} $arrivals {
         lassign $span early arrival
-        set macro [expr {$keep_macros && [string match clkbuf_macro_* $name]}]
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
         set guard 0
@@ -84,9 +81,6 @@ proc slow_early_branches {arrivals limit {early_limit 1e30} {keep_macros 0}} {
             set up_name [$up getName]
             if {![string match clkbuf_* $up_name] || [string match clkbuf_macro_* $up_name]} break
             dict set parent [$inst getName] $up_name
-            if {$macro} {
-                dict set kept $up_name 1
-            }
             if {![dict exists $latest $up_name] || [dict get $latest $up_name] < $arrival} {
                 dict set latest $up_name $arrival
             }
@@ -98,7 +92,7 @@ proc slow_early_branches {arrivals limit {early_limit 1e30} {keep_macros 0}} {
     }
     set slower [dict create]
     dict for {name arrival} $latest {
-        if {$arrival >= $limit || [dict get $earliest $name] >= $early_limit || [dict exists $kept $name]} continue
+        if {$arrival >= $limit || [dict get $earliest $name] >= $early_limit} continue
         set inst [$block findInst $name]
         # A buffer that clocks a register or macro of its own is left alone,
         # since that sink is not among the arrivals.

@@ -316,13 +316,10 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
     # Early branches on the routed tree
     # A branch buffer whose sinks all arrive clock_branch_room before the
     # latest sink, and some of them more than clock_window before it, moves
-    # one flavour slower (flow/clock_sizes.tcl), as the tree stage does. A
-    # branch above a macro buffer stays, since a macro buffer cannot move to
-    # another leaf here, and a slower branch would clock its macro later than
-    # feeders on other branches.
+    # one flavour slower (flow/clock_sizes.tcl), as the tree stage does.
     for {set round 1} {$round <= 2 && $clock_edits} {incr round} {
         lassign [clock_arrivals] latest earliest spans
-        set moved [slow_early_branches $spans [expr {$latest - $clock_branch_room}] [expr {$latest - $clock_window}] 1]
+        set moved [slow_early_branches $spans [expr {$latest - $clock_branch_room}] [expr {$latest - $clock_window}]]
         utl::info FLW 977 "eco: clock branches round $round, $moved branch buffers one flavour slower."
         if {$moved == 0} break
         reload_wires
