@@ -297,7 +297,8 @@ so every case that needs extracted timing stays open until a full run of the flo
        is now into a macro (+3.1 ps, ``u_intake.write_key[157]`` into ``u_context_store.banks[1].fields[2]``). In
        runs/059 the buffers aim at their feeders by size and the repair stage holds macro inputs to 5 ps: hold into
        every macro at FF is +5.6 ps, but 8 of 24 macros are after their feeders' mean extracted at SS, up to 38.4 ps
-       (S2), so it stays open
+       (S2). Closed by runs/060, release 1.3: hold into every macro at FF is +5.4 ps at worst, and 4 of 24 macros are
+       after their feeders' mean extracted at SS, up to 4.3 ps, each named with its reason in record 060
    * - P5
      - The logic farthest from a spare is in the context store's channels (95 um), where the bank muxes and the
        tightest stage sit, and the groups hold no hold or delay cell, although the design carries over 3,000.
@@ -307,7 +308,7 @@ so every case that needs extracted timing stays open until a full run of the flo
      - flow notes, Spare cells
      - closed by runs/059 for the reach: 48 groups, each with an HB4xp67, and every logic cell within 44.8 um of one
        (``check_spare_reach.tcl``, limit 50 um). The tree's skew in that run is over its limit for causes that the plain
-       grid shares (S1)
+       grid shares (S1). Release 1.3 (runs/060): the same 48 groups and 44.8 um, with 42.4 ps of skew at SS extracted
    * - P6
      - Spare flops sit outside every chain, equivalence sees 52 registers with no RTL counterpart, a fix that takes one
        needs a clock from a tree leaf, and each tie drives the 28 inputs of its group.
@@ -367,7 +368,9 @@ status says so; runs/057 and the release run, runs/058, cover them.
      - open: in runs/058 the repair stage picked sign-off's SS register and read input hold at FF of 5.0 ps,
        sign-off's register 4.9 ps, and sign-off passes hold at +3.1 ps at FF; nothing held the two picks together.
        Closed by runs/059: the final stage reads port hold one corner a session, as sign-off picks, and stops under
-       3 ps; it read 22.7, 18.1 and 5.6 ps at SS, TT and FF, and failed with a 100 ps margin on the same database
+       3 ps; it read 22.7, 18.1 and 5.6 ps at SS, TT and FF, and failed with a 100 ps margin on the same database.
+       Release 1.3 (runs/060): 19.3, 13.7 and 5.0 ps, sign-off's SS and TT hold on the same port path at the same
+       slack
    * - Q2
      - The tree stage times nets that it creates after its SPEF was written (planned buffers, hold cells), and a SPEF
        without them would stop the stage or bring back the pick without wires.
@@ -421,7 +424,8 @@ status says so; runs/057 and the release run, runs/058, cover them.
      - the correlation check on the release run
      - open: 51 drivers at their largest got a buffer in runs/058; correlation misses 2 of 200 paths, neither
        behind a weak driver (a short reset path and ``scan_out[3]``). Closed by runs/059: with the window at 130 ps,
-       219 drivers sized and 125 buffered, and no path of the 200 over 5% or 4% (largest 3.62%)
+       219 drivers sized and 125 buffered, and no path of the 200 over 5% or 4% (largest 3.62%). Release 1.3
+       (runs/060): 208 sized and 142 buffered, no path of the 200 over 5% (6 over 4%, largest 4.59%)
    * - Q8
      - Three figures were off: runs/055's clock pin slew on the tree database was a dash in the table, the move from
        the tree to sign-off was 5.3 ps and not 5, and insertion's limit was given with skew's aim.
@@ -461,7 +465,9 @@ the next release and its status gives the run's figure.
      - open: the new groups did not move the tree (58.4 ps of skew at SS on runs/059's balanced tree, 64.2 ps with release
        1.2's grid in the experiment of record 059), but runs/059 reads 95.8 ps extracted at SS, over the 80 ps limit,
        from a cluster driver hung above the leaves and a slow branch (record 059). The balance now moves such a
-       driver onto a leaf net (50.2 ps on runs/059's balanced tree in an experiment); the slow branch is still open
+       driver onto a leaf net (50.2 ps on runs/059's balanced tree in an experiment). Closed by runs/060, release
+       1.3: with the early branches slowed as well, 31.3 ps of skew at SS on the tree database and 42.4 ps extracted
+       (30.4 ps at FF), with the spare groups where runs/059 put them
    * - S2
      - Aimed at their feeders by size alone, 29 of 32 macro buffers reach BUFx16f and 22 still arrive after their
        feeders' mean in an experiment on runs/058's tree, so the aim cannot be met by sizing. Hold into a macro is set at FF by its
@@ -471,7 +477,9 @@ the next release and its status gives the run's figure.
        for the late macro buffers is the next step.
      - ``check_clock_tree.tcl`` (macros against their feeders), sign-off hold into the macros at FF
      - open: 8 of 24 macros after their feeders' mean extracted at SS in runs/059, up to 38.4 ps (item buffer lanes 0
-       to 3, behind the slow branch of S1); hold into every macro at FF +5.6 ps
+       to 3, behind the slow branch of S1); hold into every macro at FF +5.6 ps. Runs/060: late macro buffers move onto
+       earlier leaves, and 4 of 24 are after their feeders' mean, up to 4.3 ps, their buffers at the top of the ladder
+       (record 060); hold into every macro at FF +5.4 ps
    * - S3
      - The 5 ps margin into the macros has no derivation from the macros' hold time and derate, and the hold cells it
        adds are not counted.
@@ -488,8 +496,8 @@ the next release and its status gives the run's figure.
      - medium
      - Place the second stage beside the first as well.
      - the reset synchronizers' placement on the release run
-     - open: in runs/059 the second stages sit 39.3 um (core) and 22.0 um (ring) from their first stages; the fix is
-       for the next run
+     - closed by runs/060: the second stages sit 2.7 um (core) and 1.3 um (ring) from their first stages (runs/059:
+       39.3 and 22.0 um)
    * - S5
      - With the first stage at the east edge beside the scan ports, a chain stitched by location could end on it.
      - medium
@@ -514,8 +522,8 @@ the next release and its status gives the run's figure.
      - Only ``rst_n`` had a path among the 200 worst; the others are held by case analysis or time only in ``shift``.
        The integration notes list the moved pins.
      - the abstract LEF of the release (``doc/pins.csv``), Integration of the lookup engine
-     - open until a release: the five pins that moved are named in the plan (Pins); the abstract LEF of runs/059 was
-       built and read back, but ``doc/pins.csv`` keeps release 1.2's pins until a release changes them
+     - closed by release 1.3: ``doc/pins.csv`` is written from the abstract LEF of runs/060, and the integration notes
+       name the five pins that moved
    * - S8
      - The 130 ps driver window rests on two endpoints of one database and is read on the tree database, before its
        repair; its cost in area, SLVT share and hold is not given.
@@ -577,7 +585,8 @@ sure went into the release commit; the rest get their status from the release ru
      - The touch-up stays as a bounded fallback (two rounds of one flavour each, clk's spread over 56 ps). Estimating
        the clock nets from their global routes at the tree stage is the lasting fix and is not built.
      - release run: skew on the tree database and extracted at SS and FF, touch-up moves
-     - open until the release run
+     - open: runs/060 added 11.1 ps at SS in extraction (31.3 to 42.4 ps), within the aim, and the touch-up moved
+       nothing; the estimate is not fixed
    * - T2
      - The balance and the touch-up read SS only, but hold is judged at FF and the skew limit holds at every corner. A
        flavour step does not scale from SS to FF as an SLVT cell does, and the balanced tree of the experiment reads
@@ -586,7 +595,8 @@ sure went into the release commit; the rest get their status from the release ru
      - Read FF in the checks: our clock tree check reads both corners on the tree and final databases, and the
        repair stage holds every macro input to 5 ps of hold at every corner. Aiming at both corners is not built.
      - release run: skew at FF extracted, hold into the macros at FF
-     - open until the release run
+     - open: runs/060 reads 30.4 ps at FF extracted and +5.4 ps into the macros at FF; aiming at both corners is not
+       built
    * - T3
      - The routed touch-up slows branch buffers, and a macro buffer below a slowed branch is clocked later while its
        feeders on other branches are not, which takes hold into the macro at FF and the macro aims back.
@@ -596,7 +606,7 @@ sure went into the release commit; the rest get their status from the release ru
        instead of +13.0 ps (Plan, Clock tree). Hold into the macros stays with the repair stage's 5 ps margin at macro
        inputs.
      - release run: touch-up moves, macros after their feeders' mean extracted, hold into the macros at FF
-     - open until the release run
+     - open: the touch-up moved nothing in runs/060, so the case did not arise
    * - T4
      - The touch-up changes arrivals after the repair session read its constraints, so the port budgets of that
        session count from a register that sign-off may not pick.
@@ -604,7 +614,8 @@ sure went into the release commit; the rest get their status from the release ru
      - The second round of the repair stage reads the constraints on the edited tree and repairs on them, and the final
        stage reads port hold one corner a session as sign-off picks and stops under 3 ps.
      - release run: port hold per corner in the final stage and at sign-off
-     - open until the release run
+     - closed by runs/060: the touch-up changed nothing, and the final stage's readings (19.3 and 13.7 ps at SS and
+       TT) equal sign-off's
    * - T5
      - Moving late macro buffers onto earlier leaves repeats what made one leaf the slowest of runs/051 (ten macro
        buffers on one leaf), with no cap per leaf and a reach of 40 um, beyond the builder's 30 um leaf span.
@@ -613,7 +624,8 @@ sure went into the release commit; the rest get their status from the release ru
        mean against 10), so the reach stays at 40 um, where no leaf took more than three. A cap per leaf is not
        built.
      - tree stage experiment on runs/059; release run: macros after their feeders' mean
-     - open until the release run
+     - open: in runs/060 one leaf took four macro buffers (``clkbuf_leaf_61_clk_root``), and two of those macros are
+       still after their feeders' mean (up to 4.1 ps)
    * - T6
      - With the second stage at the port buffer, the whole core reset leaves from the east edge, and its loads span
        the die.
@@ -622,7 +634,7 @@ sure went into the release commit; the rest get their status from the release ru
        second stage through the reset's buffers to ``u_context_store.pending[392]``. The move adds at most the 39.3 um
        between the stages.
      - release run: setup slack from ``u_core_reset.sync_pin.q`` at SS
-     - open until the release run
+     - closed by runs/060: 147.9 ps of setup slack at SS from the second stage to ``u_context_store.pending[392]``
    * - T7
      - Spare groups in the channels can lengthen the leaf nets that routing added to the skew, and the comparison
        with release 1.2's grid was made on the estimate only.
@@ -630,7 +642,7 @@ sure went into the release commit; the rest get their status from the release ru
      - The release run reads the extracted skew with the groups where they are. A run without groups in the channels
        is not planned.
      - release run: skew extracted at SS and FF
-     - open until the release run
+     - closed by runs/060: 42.4 ps at SS and 30.4 ps at FF extracted with the groups in place
    * - T8
      - The plan called every cell of the tree SLVT, but the balance and the touch-up use LVT and RVT, and the slew
        floor of step 5 was set on SLVT drivers.

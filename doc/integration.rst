@@ -84,7 +84,7 @@ which in practice means a buffer or register close to each pin.
 With the block's timing models, a budget becomes a delay at the block's pin by way of the mean clock arrival of the
 corner (``lookup_engine_CORNER.arrival`` beside each model). An input's delay at the pin is its budget plus the mean
 arrival, and an output's is its budget less the mean arrival. At TT, for example, ``hreq_data`` arrives at most
-425 + 180 = 605 ps after the edge of ``clk`` at the block's pin (the database of release 1.2, runs/058). The read-back of ``make views``
+425 + 184 = 609 ps after the edge of ``clk`` at the block's pin (the database of release 1.3, runs/060). The read-back of ``make views``
 times the models this way.
 
 Clock insertion
@@ -94,9 +94,10 @@ The parent balances ``clk`` at the block's pin against its own registers, using 
 block the pin drives one input, a ``BUFx24`` root buffer placed beside it, so the parent's driver sees a short wire and
 a small load.
 
-The figures below are those of the database of release 1.2 (runs/058), the views' columns from ``make views`` on it,
-with the tree described in Plan of the lookup engine, Clock tree (284.5 ps and 50.8 ps over every sink at SS,
-extracted). Release 1.1 (runs/055) had 240.3, 189.5 and 163.2 ps of mean arrival at sign-off and 221.4, 177.0 and
+The figures below are those of the database of release 1.3 (runs/060), the views' columns from ``make views`` on it,
+with the tree described in Plan of the lookup engine, Clock tree (286.0 ps and 42.4 ps over every sink at SS,
+extracted). Release 1.2 (runs/058) had 244.2, 192.9 and 166.4 ps of mean arrival at sign-off and 225.3, 180.4 and
+157.7 ps in its views. Release 1.1 (runs/055) had 240.3, 189.5 and 163.2 ps of mean arrival at sign-off and 221.4, 177.0 and
 154.6 ps in its views, release 1.0 (runs/051) 239.9, 191.9 and 167.7 ps at sign-off; runs/045, with the stock tree,
 had 333 ps, 257 ps and 217 ps at sign-off.
 
@@ -104,16 +105,16 @@ had 333 ps, 257 ps and 217 ps at sign-off.
 corner   mean arrival,         mean arrival,         clock tree paths of the       mean arrival of
          sign-off              views                 model, shortest to longest    ``ring_clk``, views
 =======  ====================  ====================  ============================  =====================
-SS       244.2 ps              225.3 ps              193.3 to 251.6 ps             76.3 ps
-TT       192.9 ps              180.4 ps              152.9 to 204.6 ps             61.1 ps
-FF       166.4 ps              157.7 ps              132.0 to 181.2 ps             53.7 ps
+SS       248.8 ps              230.0 ps              200.8 to 253.0 ps             78.1 ps
+TT       196.4 ps              183.9 ps              162.1 to 203.3 ps             62.8 ps
+FF       169.0 ps              160.3 ps              141.1 to 178.2 ps             55.3 ps
 =======  ====================  ====================  ============================  =====================
 
 Sign-off counts the ``BUFx4_ASAP7_75t_L`` that drives ``clk`` in the constraints, and the views leave it out, because
-``write_timing_model`` would add its delay to every arc. The difference between the two columns (18.9 ps at SS,
+``write_timing_model`` would add its delay to every arc. The difference between the two columns (18.8 ps at SS,
 12.5 ps at TT, 8.7 ps at FF) is that buffer, which drives only the root buffer's input. The model's range is its minimum and
 maximum clock tree path for a rising edge at the ``clk`` pin, and it is what a parent's tree builder sees of the block.
-Sign-off's mean arrival of ``ring_clk`` is 100.7, 76.9 and 64.9 ps.
+Sign-off's mean arrival of ``ring_clk`` is 102.3, 78.5 and 66.5 ps.
 
 Placement and supply
 --------------------
@@ -132,7 +133,7 @@ In release 1.0 each link's pins were spread in bus order over its half edge. Fro
 edge are in the order of the logic behind them (Plan of the lookup engine, Pins), three tracks (144 nm) apart and
 packed where that logic sits, so a bus is no longer in bit order along the edge and the handshake pins sit among their
 data pins (``hreq_valid`` at x = 54.30 um instead of 5.68 um). The sides, halves, layers and shapes stay. The abstract
-LEF of the release gives every position, and ``doc/pins.csv`` lists them, written from the LEF of runs/055 by
+LEF of the release gives every position, and ``doc/pins.csv`` lists them, written from the LEF of runs/060 by
 ``scripts/pin_table.py`` (``make pin-table``). The pin order changes again only with a new ``flow/pin_targets.tcl``,
 which is named in the release notes. Each port's buffer sits beside its pin, so the pin capacitance of an input is that
 of one ``BUFx2_ASAP7_75t_L`` input and the port net is about a micron long.
@@ -354,6 +355,25 @@ The SRAM macros come with a typical view only. Every corner times them with that
 
 The macros have no layout in the kit, so the GDS holds them as empty cells and the parent's DRC and LVS can't see
 inside them.
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 is commit 0b94c0e, from runs/060. The RTL is the same (frozen at 36ff547), and so are the ports, the
+outline, the port budgets and the constraints. For a parent:
+
+- Pins: five pins on the east edge moved, so that ``rst_n`` sits above the item buffer macros. ``rst_n`` went from
+  84.972 to 94.956 um, and ``scan_en``, ``test_mode``, ``scan_in[8]`` and ``scan_out[8]`` each one place down (84.972,
+  87.468, 89.964 and 92.460 um). Every other pin is where release 1.2 put it (``doc/pins.csv``).
+- Clock: the mean arrival of ``clk`` at sign-off is 4.6, 3.5 and 2.6 ps longer at SS, TT and FF (table above), and the
+  model's clock tree paths are narrower at SS (200.8 to 253.0 ps, against 193.3 to 251.6). ``ring_clk`` arrives 1.6 ps
+  later at SS. A parent balanced to release 1.2 should balance again with these figures.
+- Port slack: input hold at FF is 5.0 ps at worst (``ring_in_data[5]``), read as sign-off picks its reference register,
+  and setup at SS has more margin (the block's worst setup path is internal, +23.5 ps).
+- Timing models: written and read back as in release 1.2, two a corner; no port reads better than flat timing by more
+  than 2 ps.
+- Spare cells: 48 groups of 14 cells (672 instances), each with an ``HB4xp67_ASAP7_75t_R`` delay cell for a hold fix,
+  every logic cell within 44.8 um of a group. They change nothing at the boundary.
 
 Changes since release 1.1
 -------------------------

@@ -416,7 +416,8 @@ instances, 1.08% of runs/058's 62,271. On runs/058's placement every logic cell 
 between the samples' 45 um and the limit covers cells that legalization moves. On the final database of runs/059 the
 same 48 groups put every logic cell within 44.8 um of one. The tree of that run is over its skew limit, but a run of
 its tree stage with release 1.2's plain grid gave more skew on its balanced tree (64.2 against 58.4 ps at SS), so
-the groups are not the cause (record 059) and the plan keeps the 50 um reach.
+the groups are not the cause (record 059) and the plan keeps the 50 um reach. Release 1.3 (runs/060) holds the
+same 44.8 um with 42.4 ps of skew at SS extracted.
 
 Doc/flow.rst, Spare cells, says how a fix takes a spare.
 
@@ -548,8 +549,12 @@ driver hung above the leaves, which the balance now moves, and the worst setup s
 repair was +13.0 ps (runs/059: +13.8 ps). A macro below a slowed branch is clocked later than its feeders on other
 branches (review T3); leaving those branches alone moved 38 lower branch buffers and 115 clusters instead and left
 +7.9 ps of setup, so it was not taken, and the repair's 5 ps margin at macro inputs holds hold into the macros. On
-runs/059 the touch-up had a tree of 95.8 ps to correct; on a tree balanced as above it should find little to do. The
-release run is the first full run of these changes.
+runs/059 the touch-up had a tree of 95.8 ps to correct; on a tree balanced as above it should find little to do.
+Release 1.3 (runs/060), the first full run of these changes, gives 292.7 ps and 31.3 ps at SS on its tree database and
+286.0 ps and 42.4 ps at SS, 188.4 ps and 30.4 ps at FF extracted, with a clock pin slew of 45.2 ps at TT at sign-off.
+Routing and extraction added 11.1 ps of skew at SS, the touch-up found the routed tree within its window and changed
+nothing, and 4 of 24 macros are after their feeders' mean by up to 4.3 ps (record 060). The clock tree picture below
+is drawn from runs/060's tree database.
 
 ====================================================  ==================  ======================  ==================  ==================
 figure (tree database, wires estimated)               runs/051            experiment              runs/055                      runs/058
@@ -574,7 +579,7 @@ global route of the experiment is a shift hop between two clones of one gate, in
 ``u_response_ingress.item_verify.data_term.partial[69]``, which that stage's repair left (``RSZ-0064``) and the repair
 on the routed database takes up.
 
-The picture below shows the tree of release 1.2 (runs/058) after the tree stage (``4_cts.odb``). Each register clock pin is a small
+The picture below shows the tree of release 1.3 (runs/060) after the tree stage (``4_cts.odb``). Each register clock pin is a small
 square and each macro clock pin a framed square, coloured by its arrival of ``clk`` at SS with the wires estimated from
 placement, as ``scripts/check_clock_tree.tcl`` times them. Tree cells and ports are black. A clock net is drawn as
 straight lines from its driver to its loads, dark where the load is another tree cell and light where it is a sink, so
@@ -585,7 +590,7 @@ and ``scripts/clock_tree_image.py``.
 .. figure:: clock_tree.png
    :width: 100%
 
-   Arrival of ``clk`` at SS at every register and macro clock pin, runs/058 after the tree stage
+   Arrival of ``clk`` at SS at every register and macro clock pin, runs/060 after the tree stage
 
 Stage timing
 ^^^^^^^^^^^^

@@ -55,6 +55,7 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 059      release 1.3 candidate, tree             cts          +20.7       -            +10.0      -         -      -
 059      release 1.3 candidate, global route     grt          +11.2       -            +4.9       -         -      -
 059      release 1.3 candidate, sign-off         final        +13.4       0.0          +3.2       -         0      -
+060      release 1.3, sign-off                   final        +23.5       0.0          +4.2       -         0      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -96,3 +97,4 @@ The records
 - 057: First full run with the wires read first
 - 058: The clean run of release 1.2
 - 059: The clean run of the release 1.3 candidate
+- 060: The clean run of release 1.3
