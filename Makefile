@@ -400,3 +400,17 @@ pictures: | $(PLATFORM_DIR)/config.mk
 	klayout -zz -r scripts/layout_image.py -rd shapes=$(PICTURES)/layout_shapes.txt -rd png=$(PICTURES_DOC)/layout.png
 	klayout -zz -r scripts/clock_tree_image.py -rd shapes=$(PICTURES)/clock_tree_shapes.txt \
 		-rd png=$(PICTURES_DOC)/clock_tree.png
+
+# Release 1.4 fix: patched source and its bench
+# eco/source.sh writes release 1.3 with the patches of eco/ to build/eco1/src, and eco1-frozen-bench runs
+# that bench on release 1.3's intake (build/eco1/frozen) and writes build/eco1/frozen_rtl_bench.txt.
+.PHONY: eco1-source eco1-function eco1-frozen-bench
+
+eco1-source:
+	eco/source.sh
+
+eco1-function: eco1-source
+	signoff run signoff/lookup_engine_eco1.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff-eco1-function
+
+eco1-frozen-bench:
+	eco/frozen_bench.sh
