@@ -52,6 +52,26 @@ frame on. Each node on the NIC's ring must get its own identifier. The node regi
 ``ring_clk`` cycle to the ring's loop. Before any traffic, the ring master must write ``table_mask`` and
 ``retry_limit`` and then set ``enable`` (see Interface of the lookup engine, Registers).
 
+Table writer
+------------
+
+The engine reads the hash table in remote memory without any lock, so the host's table writer must keep every slot
+readable at any time. From release 1.4 it adds an item to slot 0 to 6 of a bucket in three steps:
+
+1. It claims a free slot with one atomic compare-and-swap of the slot's 64-bit word, which sets ``occupied``, leaves
+   ``deleted`` clear and writes the new item's pointer with fingerprint 0.
+2. It writes the item, trailer included.
+3. It writes the slot's real fingerprint, last.
+
+The writer computes the fingerprint as the engine does, from hash bits 63:50 of the key, and uses 1 where those bits are
+all zero (Interface of the lookup engine, Hash and bucket). No finished slot then holds fingerprint 0, and a lookup
+passes over a claimed slot as over any slot of another fingerprint, without reading its item. For example, the first key
+in ``tests/cases/fingerprint_zero/keys.hex`` hashes to 0x0003D60729A2BDFF, so its fingerprint is 1.
+
+About one key in 16,384 has hash bits 63:50 all zero. Releases 1.0 to 1.3 give such a key fingerprint 0, so they do
+not find it in a table written by this rule, and its lookups read the unfinished item of any claimed slot on their way.
+A table writer that claims slots this way therefore needs release 1.4.
+
 Clocks and port budgets
 -----------------------
 
