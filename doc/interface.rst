@@ -165,10 +165,10 @@ Hash and bucket
 ^^^^^^^^^^^^^^^
 
 The hash is CRC-64/XZ of the 32 key bytes, byte 0 first (polynomial 0x42F0E1EBA9EA3693, reflected, initial value and
-final XOR all ones). The CRC-64/XZ of the ASCII string ``123456789`` is 0x995DC9BBDF1939FA. The fingerprint is hash
-bits 63:50, except that it is 1 where those bits are all zero. Fingerprint 0 is kept for slots that the table writer has
-claimed but not yet finished (see `Bucket`_), and no key has it. Releases 1.0 to 1.3 do not have this rule, and
-their fingerprint is hash bits 63:50 as they are, 0 included. The bucket index is hash bits 41:0 ANDed with ``table_mask``,
+final XOR all ones). The CRC-64/XZ of the ASCII string ``123456789`` is 0x995DC9BBDF1939FA. The fingerprint is hash bits
+63:50, except that it is 1 where those bits are all zero. Fingerprint 0 is kept for slots that the table writer has
+claimed but not yet finished (see `Bucket`_), and no key has it. Releases 1.0 to 1.3 do not have this rule, and their
+fingerprint is hash bits 63:50 as they are, 0 included. The bucket index is hash bits 41:0 ANDed with ``table_mask``,
 and the first bucket is at byte address (base + index) x 64, computed modulo 2^48.
 
 READ request
@@ -247,9 +247,9 @@ A scan starts at slot 0 of a new bucket and looks at slots 0 to 6 in order:
    slot followed by an unoccupied one ends the lookup as a miss. In releases 1.0 to 1.3 a key whose hash bits 63:50
    are zero matches a claimed slot.
 
-A resume slot that has been claimed since the key mismatch holds a new pointer, so the resume (see `Item`_) counts it
-as changed, with a retry, and then skips it as above. Slot 7 is a link and its fingerprint is not
-compared, so the rule on fingerprint 0 does not apply to it.
+A resume slot that has been claimed since the key mismatch holds a new pointer, so the resume (see `Item`_) counts it as
+changed, with a retry, and then skips it as above. Slot 7 is a link and its fingerprint is not compared, so the rule on
+fingerprint 0 does not apply to it.
 
 When slots 0 to 6 give neither a miss nor a match, slot 7 decides. If it is occupied and not deleted, its pointer bits
 47:6 are the next bucket's address. That bucket is read unless the current one is the fourth of the chain, in which case
