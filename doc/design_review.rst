@@ -651,3 +651,60 @@ sure went into the release commit; the rest get their status from the release ru
        the clock pin slew is read at TT on the tree database and at sign-off on the cells as they end up.
      - Plan, Clock tree; release run: clock pin slew at TT
      - fixed in the plan
+
+Fingerprint 0 in metal
+----------------------
+
+The plan of release 1.4 (Plan of the lookup engine, Release 1.4: fingerprint 0 in metal) and the specification were
+read against the requirements of the change by one reader who had only those documents, before the release run. F1 to
+F5 are the faults it showed. The reader recomputed the spare-cell tree and found it equal to the rule, with every
+group's cell count within its contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 16 12
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - The specification said that a resume slot claimed since the key mismatch always counts a retry. By the resume
+       rule of Item, a slot claimed again with the failed item's pointer is unchanged (no retry), and with the retries
+       at ``retry_limit`` a changed slot ends the lookup as inconsistent, so the two sections gave two outcomes.
+     - medium
+     - Interface, Bucket, now refers the claimed resume slot to the resume rule with both outcomes.
+     - ``test=claimed_resume`` (a new pointer: a retry, or inconsistent at the limit)
+     - fixed; the same-pointer case has no directed run
+   * - F2
+     - The bound of 29 rerouted nets leaves out the plan's own hold repair: a delay cell adds its output net, and a
+       fourth group its tie net, so a needed repair would fail the ``nets_rerouted`` goal.
+     - medium
+     - The plan gives the count that a repair adds, and the goal is set from the plan for the fix as built.
+     - release run: hold into the macros at FF, ``nets_rerouted``
+     - see record 062
+   * - F3
+     - The 14 QN nets also drive the next flop's SI, and routing them again can shorten a scan hop, so hold in shift
+       mode at FF can fall. Bit 0's net loses its run to the store and gets faster.
+     - medium
+     - The release run reads hold in shift mode on the 14 hops against runs/060.
+     - release run: shift hold at FF on the QN to SI hops
+     - see record 062
+   * - F4
+     - If macro inputs were no compare points, equivalence would find no difference in the fix, whose whole cone lies
+       between the register and the ``fields[4]`` macros.
+     - medium
+     - ``equiv`` compares macro inputs. The fixed netlist against release 1.3's synthesis must fail at bit 0 of the
+       ``fields[4]`` write data and nowhere else.
+     - negative run in record 061
+     - see record 061
+   * - F5
+     - The plan put four cells into bit 0's path (bit 0 passes the AO22 alone), gave each QN net one new input (bit 0
+       gains two), called the reach unchanged without saying that it is measured per group, and said that the router
+       cannot extend a routed net without having tried.
+     - low
+     - Wording fixed in the plan, and the branch routing tried in the scratch copy (the router left those nets open).
+     - Plan, Release 1.4; record 061
+     - fixed

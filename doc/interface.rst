@@ -247,8 +247,10 @@ A scan starts at slot 0 of a new bucket and looks at slots 0 to 6 in order:
    slot followed by an unoccupied one ends the lookup as a miss. In releases 1.0 to 1.3 a key whose hash bits 63:50
    are zero matches a claimed slot.
 
-A resume slot that has been claimed since the key mismatch holds a new pointer, so the resume (see `Item`_) counts it as
-changed, with a retry, and then skips it as above. Slot 7 is a link and its fingerprint is not compared, so the rule on
+A resume slot that has been claimed since the key mismatch follows the resume rule (see `Item`_) as any other slot. With
+a new pointer it has changed, which counts a retry, or ends the lookup as inconsistent when the retries are already at
+``retry_limit``, and it is then examined as an ordinary slot and skipped. Claimed again with the failed item's pointer,
+it is unchanged and skipped with no retry. Slot 7 is a link and its fingerprint is not compared, so the rule on
 fingerprint 0 does not apply to it.
 
 When slots 0 to 6 give neither a miss nor a match, slot 7 decides. If it is occupied and not deleted, its pointer bits
