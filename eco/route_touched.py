@@ -6,8 +6,8 @@
 # fixed shapes. The new wires are then copied into the edited database, whose
 # other wires stay untouched. The router does not hold its wires to the corner
 # spacing of special shapes, so the copy is checked with the router's own
-# checker among the real wires, and each marker on a changed net becomes an
-# obstruction in the scratch copy before that net is routed again.
+# checker among the real wires, and each marker on a changed net becomes a
+# fixed shape in the scratch copy before that net is routed again.
 
 import os
 import re
@@ -237,6 +237,9 @@ def markers(odb_path, report):
 
 
 output = os.path.join(results, "5_route.odb")
+keepout_net = odb.dbNet_create(scratch, "fingerprint_zero_keepout")
+keepout_net.setSpecial()
+keepouts = odb.dbSWire_create(keepout_net, "ROUTED")
 with open(os.path.join(reports, "fingerprint_zero_route.txt"), "w") as log:
     route(0)
     for round_index in range(rounds):
@@ -259,12 +262,14 @@ with open(os.path.join(reports, "fingerprint_zero_route.txt"), "w") as log:
         if round_index == rounds - 1:
             sys.exit(f"route_touched: {len(found)} markers left after {rounds} rounds")
 
-        # Each marker becomes an obstruction, and its changed nets lose their wires
+        # Each marker becomes a shape of a special net of its own, which the
+        # router keeps its spacing from (it did not take obstructions there),
+        # and its changed nets lose their wires
         keepout = keepout_um * dbu
         for kind, names, box, layer in found:
-            odb.dbObstruction_create(scratch, openroad.get_db_tech().findLayer(layer),
-                                     int(box[0] * dbu - keepout), int(box[1] * dbu - keepout),
-                                     int(box[2] * dbu + keepout), int(box[3] * dbu + keepout))
+            odb.dbSBox_create(keepouts, openroad.get_db_tech().findLayer(layer),
+                              int(box[0] * dbu - keepout), int(box[1] * dbu - keepout),
+                              int(box[2] * dbu + keepout), int(box[3] * dbu + keepout), "NONE")
             for name in names:
                 if name in touched and scratch.findNet(name).getWire() is not None:
                     odb.dbWire_destroy(scratch.findNet(name).getWire())
