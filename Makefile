@@ -216,8 +216,8 @@ early: place
 # Every result is rebuilt from a clean start: release 1.3's database and the
 # fix on it (release 1.4). Each configuration's sign-off run and our own
 # checks of its database run whatever the others gave, and the last step fails
-# if any of them did, naming them. The patched RTL is synthesized beside the
-# flow, and release 1.3's checks run beside the fix's stage.
+# if any of them did, naming them. Release 1.3's checks run beside the fix's
+# stage.
 SIGNOFF_OUT := $(BUILD)/signoff/lookup_engine
 FIX_SIGNOFF_OUT := $(BUILD)/signoff/lookup_engine_eco1
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
@@ -230,11 +230,8 @@ signoff:
 	$(MAKE) --no-print-directory clean
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(FAILED_CHECKS)
-	$(MAKE) --no-print-directory platform
-	$(MAKE) --no-print-directory eco1-synth > $(BUILD)/signoff/eco1_synth.log 2>&1 & synth=$$!; \
-	final=0; $(MAKE) --no-print-directory final || final=$$?; \
-	wait $$synth || { echo "eco1-synth failed:"; tail -30 $(BUILD)/signoff/eco1_synth.log; exit 1; }; \
-	exit $$final
+	$(MAKE) --no-print-directory eco1-synth
+	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory signoff-base > $(BUILD)/signoff/base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco1-final && $(MAKE) --no-print-directory signoff-eco1 \
 		|| echo "eco1-final or signoff-eco1" >> $(FAILED_CHECKS); \
