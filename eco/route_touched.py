@@ -22,8 +22,8 @@ reports = os.environ["REPORTS_DIR"]
 top_layer = os.environ.get("ECO_TOP_LAYER", "M4")
 threads = int(os.environ.get("NUM_CORES", "4"))
 margin_um = 15.0
-keepout_um = 0.04
-rounds = 4
+keepout_step_um = 0.01
+rounds = 6
 
 with open(os.path.join(results, "fingerprint_zero_nets.txt")) as names:
     touched = {line.strip() for line in names if line.strip()}
@@ -67,6 +67,16 @@ def patch_boxes(wire):
     return boxes
 
 
+def _shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        step = odb.dbWirePathShape()
+        while paths.getNextShape(step):
+            yield step.shape
+
+
 def overlaps(box, window):
     return box.xMin() < window[2] and window[0] < box.xMax() and box.yMin() < window[3] and window[1] < box.yMax()
 
@@ -102,6 +112,7 @@ for inst in list(scratch.getInsts()):
 # Held nets: their wires in the window become special wires of the same
 # shapes, and every held net is special, so that nothing routes it
 held = 0
+whole = set()
 for net in scratch.getNets():
     if net.getName() in touched or net.isSpecial():
         continue
@@ -125,6 +136,10 @@ for net in scratch.getNets():
                 else:
                     box = shape.getBox()
                     boxes.append((shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        inside = all(box[1] >= window[0] and box[2] >= window[1] and box[3] <= window[2] and box[4] <= window[3]
+                     for box in boxes if len(box) == 5)
+        if boxes and inside and len(boxes) == sum(1 for _ in _shapes(wire)):
+            whole.add(net.getName())
         if boxes:
             boxes += patch_boxes(wire)
             special = odb.dbSWire_create(net, "ROUTED")
@@ -137,6 +152,7 @@ print(f"route_touched: {removed} cells outside the window removed, {held} nets h
       f"{len(touched)} to route")
 
 # Routing
+design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString(f"set_routing_layers -signal M2-{top_layer}")
 design.evalTclString("global_route -verbose")
 
@@ -152,6 +168,8 @@ def target_layer(target_tech, layer):
 
 def copy_wire(source_net, target, target_tech):
     target_net = target.findNet(source_net.getName())
+    if source_net.getName() in freed:
+        odb.dbWire_destroy(target_net.getWire())
     if target_net.getWire() is not None:
         sys.exit(f"route_touched: {target_net.getName()} still has a wire in the edited database")
     wire = source_net.getWire()
@@ -203,6 +221,17 @@ def copy_wire(source_net, target, target_tech):
         else:
             sys.exit(f"route_touched: opcode {opcode} in {source_net.getName()}")
     encoder.end()
+
+    # The scratch copy's global routes go along, so that the database still
+    # holds a global route for every net, as the estimate needs
+    for guide in list(target_net.getGuides()):
+        odb.dbGuide.destroy(guide)
+    for guide in source_net.getGuides():
+        via_layer = guide.getViaLayer()
+        copied = odb.dbGuide.create(target_net, target_tech.findLayer(guide.getLayer().getName()),
+                                    target_tech.findLayer(via_layer.getName()) if via_layer else None,
+                                    guide.getBox(), guide.isJumper())
+        copied.setIsConnectedToTerm(guide.isConnectedToTerm())
     return copy.getLength()
 
 
@@ -240,6 +269,8 @@ output = os.path.join(results, "5_route.odb")
 keepout_net = odb.dbNet_create(scratch, "fingerprint_zero_keepout")
 keepout_net.setSpecial()
 keepouts = odb.dbSWire_create(keepout_net, "ROUTED")
+repeats = {}
+freed = set()
 with open(os.path.join(reports, "fingerprint_zero_route.txt"), "w") as log:
     route(0)
     for round_index in range(rounds):
@@ -248,7 +279,7 @@ with open(os.path.join(reports, "fingerprint_zero_route.txt"), "w") as log:
         target = target_db.getChip().getBlock()
         total = 0
         lengths = {}
-        for name in sorted(touched):
+        for name in sorted(touched | freed):
             lengths[name] = copy_wire(scratch.findNet(name), target, target_db.getTech())
             total += lengths[name]
         odb.write_db(target_db, output)
@@ -260,24 +291,81 @@ with open(os.path.join(reports, "fingerprint_zero_route.txt"), "w") as log:
         if not found:
             break
         if round_index == rounds - 1:
-            sys.exit(f"route_touched: {len(found)} markers left after {rounds} rounds")
+            # The database is kept, so that sign-off's routing and DRC checks
+            # judge what is left.
+            log.write(f"{len(found)} markers left after {rounds} rounds\n")
+            print(f"route_touched: WARNING {len(found)} markers left after {rounds} rounds")
+            break
 
         # Each marker becomes a shape of a special net of its own, which the
         # router keeps its spacing from (it did not take obstructions there),
-        # and its changed nets lose their wires
-        keepout = keepout_um * dbu
+        # and its changed nets lose their wires. A marker that comes back gets
+        # a shape 10 nm wider on every side each time, since the router
+        # ignored the bare marker box where it was only 2 nm thin.
         for kind, names, box, layer in found:
+            key = (layer, tuple(box))
+            repeats[key] = repeats.get(key, -1) + 1
+            keepout = repeats[key] * keepout_step_um * dbu
             odb.dbSBox_create(keepouts, openroad.get_db_tech().findLayer(layer),
                               int(box[0] * dbu - keepout), int(box[1] * dbu - keepout),
                               int(box[2] * dbu + keepout), int(box[3] * dbu + keepout), "NONE")
             for name in names:
                 if name in touched and scratch.findNet(name).getWire() is not None:
                     odb.dbWire_destroy(scratch.findNet(name).getWire())
+
+        # A marker that comes back frees its held net,
+        # when that net lies wholly in the window: it is routed again with the
+        # changed nets, and counts among the nets routed again.
+        newly_freed = []
+        for kind, names, box, layer in found:
+            if repeats[(layer, tuple(box))] < 1:
+                continue
+            for name in names:
+                if name in touched or name in freed or name not in whole:
+                    continue
+                # Its old shapes, 0.5 um wider, become its guides, so that it
+                # is routed again along its old path.
+                net = scratch.findNet(name)
+                margin_guide = int(0.5 * dbu)
+                for special in list(net.getSWires()):
+                    for box in special.getWires():
+                        if box.isVia():
+                            via = box.getTechVia() or box.getBlockVia()
+                            x, y = box.getViaXY()
+                            layers = [via.getBottomLayer(), via.getTopLayer()]
+                            area = (x, y, x, y)
+                        else:
+                            layers = [box.getTechLayer()]
+                            area = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                        for layer in layers:
+                            odb.dbGuide.create(net, layer, layer,
+                                               odb.Rect(area[0] - margin_guide, area[1] - margin_guide,
+                                                        area[2] + margin_guide, area[3] + margin_guide), False)
+                    odb.dbSWire_destroy(special)
+                tech_layers = openroad.get_db_tech()
+                for iterm in net.getITerms():
+                    pin = iterm.getBBox()
+                    for level in ("M1", "M2"):
+                        layer = tech_layers.findLayer(level)
+                        odb.dbGuide.create(net, layer, layer,
+                                           odb.Rect(pin.xMin() - margin_guide, pin.yMin() - margin_guide,
+                                                    pin.xMax() + margin_guide, pin.yMax() + margin_guide), False)
+                net.clearSpecial()
+                freed.add(name)
+                newly_freed.append(name)
+                for other in names:
+                    if other in touched and scratch.findNet(other).getWire() is not None:
+                        odb.dbWire_destroy(scratch.findNet(other).getWire())
+        if newly_freed:
+            log.write(f"  held nets routed again: {' '.join(newly_freed)}\n")
+            print(f"route_touched: held nets routed again: {' '.join(newly_freed)}")
         route(round_index + 1)
 
     log.write("wires\n")
-    for name in sorted(touched):
+    for name in sorted(touched | freed):
         log.write(f"  {name} {lengths[name] / dbu:.2f} um\n")
     log.write(f"  total {total / dbu:.2f} um\n")
 
-print(f"route_touched: {len(touched)} nets copied, {total / dbu:.1f} um")
+with open(os.path.join(results, "fingerprint_zero_freed.txt"), "w") as names:
+    names.write("".join(f"{name}\n" for name in sorted(freed)))
+print(f"route_touched: {len(touched | freed)} nets copied ({len(freed)} held nets among them), {total / dbu:.1f} um")

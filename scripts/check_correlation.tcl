@@ -115,17 +115,15 @@ set_propagated_clock [all_clocks]
 # The global routes that the flow stored in the database are timed with the
 # layer RC that the flow uses. A database without them is routed globally
 # again, which leaves its wires alone.
-# A metal fix routes its nets outside the global router, so its database
-# holds stored routes that the estimate cannot use (EST-0005); it is routed
-# globally again too.
 source $rc_file
-set estimate_source "the stored global routes"
-if {![grt::have_routes] || [catch {estimate_parasitics -global_routing}]} {
+if {[grt::have_routes]} {
+  set estimate_source "the stored global routes"
+} else {
   source $route_file
   global_route
   set estimate_source "a new global route"
-  estimate_parasitics -global_routing
 }
+estimate_parasitics -global_routing
 set estimated_wns [worst_slack -max]
 
 # Launch clock arrival of a path, read from the path at the startpoint's clock

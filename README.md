@@ -142,29 +142,43 @@ The block is flat, so flat timing across a hierarchy does not apply.
 The test command is `.ci/run`. It installs the Debian packages it needs and runs `make ci`:
 
 - `/usr/bin/python3 -m pytest tests/test_model.py tests/test_views_arcs.py tests/test_pin_table.py` (the reference model, the model writer and the pin table writer),
+- `scripts/check_equiv_rest.sh` on its bad input in `tests/cases/equiv_rest_bad`,
 - `signoff run signoff/lookup_engine.toml --only lock,design,bench,mutants,coverage`,
+- the same for release 1.4 (`make eco1-function`): the patches of `eco/` applied to a copy in `build/eco1/src` and
+  `signoff run signoff/lookup_engine_eco1.toml --only lock,design,bench,mutants,coverage` on it,
 - the flow from synthesis through detailed placement (`make place`), which stops on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply,
 - `scripts/check_floorplan.tcl` on the placed database, and its bad input in `tests/cases/floorplan_bad`,
 - `signoff run --early` on the placed database,
 - `scripts/sim_reset_x.sh`, the four-state reset simulation in Icarus.
 
-The function checks and the reset simulation run beside the flow, and `signoff run --early` beside the floorplan
-checks, each into a log of its own under `build/ci` that is printed when it ends. Every step runs whatever the others
-gave, and the last line is `ci: 7 passed, 0 failed` or names the steps that failed. On a scratch clone of 7a36895 with
+The function checks of both releases and the reset simulation run beside the flow, and `signoff run --early` beside
+the floorplan checks, each into a log of its own under `build/ci` that is printed when it ends. Every step runs
+whatever the others gave, and the last line is `ci: 9 passed, 0 failed` or names the steps that failed. On a scratch clone of 7a36895 with
 a model test that fails and a synthesis hook that stops, it ended `ci: failed: pytest place check-floorplan early
 floorplan-bad` after the function checks and the reset simulation had run, and make failed.
 
-`make signoff` rebuilds every result from a clean start: the flow stages `synth`, `floorplan`, `place`, `cts`, `grt`,
-`route`, `fill`, `eco` (the repair on the routed database, with extraction in a session of its own) and `final`, each
-rerunning only when the content of its inputs changes, then `make signoff-run`, which runs
-`signoff run signoff/lookup_engine.toml` in full and our own checks on the routed database: the clock tree over every
+`make signoff` rebuilds every result from a clean start: the patched RTL's synthesis (`eco1-synth`), the flow stages
+`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `fill`, `eco` (the repair on the routed database, with extraction
+in a session of its own) and `final`, which give release 1.3's database, each rerunning only when the content of its
+inputs changes, and the fix on that database (`eco1-final`, below). It then signs off both:
+`signoff run signoff/lookup_engine.toml` and our own checks on release 1.3's database (`make signoff-base`, beside the
+fix's stage), and `signoff run signoff/lookup_engine_eco1.toml` and the same checks on the fixed database
+(`make signoff-eco1`, with `scripts/check_equiv_rest.sh` for the equivalence points that sign-off leaves undecided).
+`make signoff-run` runs both without rebuilding. The own checks are: the clock tree over every
 sink on `4_cts.odb` and `6_final.odb`, the SLVT share, the correlation of estimate and extraction, the floorplan and pin
 sides, the reach of the spare cells (`scripts/check_spare_reach.tcl`, every logic cell within 50 um of a group), and
 the scan shift simulation through every chain. The `final` stage reads port hold on the final database one corner a
 session (SS, TT, FF), as sign-off picks its reference register, and stops when a reading is under the repair stage's
 3 ps margin. `make signoff-run SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`. At 12 threads on a machine of 15 cores and 47 GB, runs/060 took 17 minutes to the tree, 7 minutes
+`runs/signoff.csv` for both configurations.
+
+The fix of release 1.4 is `make eco1-final`: `eco/fingerprint_zero.tcl` wires it into spare cells of release 1.3's
+`6_final.odb` and writes its change list (`fingerprint_zero_changes.txt` in the fix's reports), `eco/route_touched.py`
+routes the changed nets in a scratch copy that holds every other wire and copies them back, and the flow's own final
+stage makes the final database, its extraction and GDS under `build/orfs/results/asap7/lookup_engine/eco1`. Its
+sources are release 1.3's with the patches of `eco/` (`make eco1-source` writes them to `build/eco1/src`), and
+`make eco1-frozen-bench` runs the patched testbench on release 1.3's RTL. At 12 threads on a machine of 15 cores and 47 GB, runs/060 took 17 minutes to the tree, 7 minutes
 of global routing and its repair, 30 minutes of detailed routing (29.6 GB), 23 and 2 minutes for the two rounds of the
 repair stage (the second found nothing to repair), 7 minutes for the final stage, 15 minutes for the sign-off run and
 11 minutes for our own checks, 1 h 52 min in all (runs/058 the same). The machine of runs/055, which took 3 h 8 min for the same stages,
