@@ -817,12 +817,17 @@ over every net). ``eco/route_touched.py`` therefore routes in a scratch copy rea
 15 um of the changed nets' pins, makes every other net special with its wires, vias and patches in that window as fixed
 shapes, routes the changed nets, and copies their wires into the edited database, whose other wires are not touched.
 The router holds its wires to the spacing of the fixed shapes but not to their corner spacing (20 nm on M2 and M3),
-so each copy is checked with the router's own checker among the real wires, and a marker on a changed net becomes an
-obstruction in the scratch copy before the nets on it are routed again, for at most four rounds.
+so each copy is checked with the router's own checker among the real wires. A marker on a changed net becomes a fixed
+shape of a keep-out net in the scratch copy before the changed nets on it are routed again, and a marker that comes
+back gets a shape 10 nm wider each round. The rounds stop after six, and whatever markers remain are left to
+sign-off's routing and DRC checks.
 
 The nets that change are the 14 QN nets (bit 0's lost its two store inputs and gained two, the others gained one),
-the three groups' tie nets (which lost the inputs that the fix took) and the 12 new outputs: 29 nets, the bound of the
-``nets_rerouted`` goal. They are routed whole on M2 to M4. The QN nets' old wires reached M5 (six nets, bit 0 not
+the three groups' tie nets (which lost the inputs that the fix took) and the 12 new outputs, 29 nets. This is the bound of the
+``nets_rerouted`` goal. On release 1.3's database the rounds cleared seven of the eight corner markers of the first
+route, and the eighth stayed, between the M3 enclosure of a V3 via of bit 2's new wire and that of a V2 via of the held
+net ``_22330_`` (record 061). Routing the held net again as well was tried and stopped the router (DRT-0218, its
+guides not connected in the scratch copy), so that marker is open. They are routed whole on M2 to M4. The QN nets' old wires reached M5 (six nets, bit 0 not
 among them) and M6 (two), so M1 to M6 and V1 to V5 change, and V6, M7, V7, M8, V8 and M9 stay as release 1.3 drew them
 (the ``layers`` of the ``[frozen]`` table). Routing only a branch onto each old wire would leave M5, M6, V4 and V5
 alone. We tried it in the scratch copy by turning the old wires of bits 1 to 13 into fixed shapes of their own nets:

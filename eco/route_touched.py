@@ -67,16 +67,6 @@ def patch_boxes(wire):
     return boxes
 
 
-def _shapes(wire):
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        step = odb.dbWirePathShape()
-        while paths.getNextShape(step):
-            yield step.shape
-
-
 def overlaps(box, window):
     return box.xMin() < window[2] and window[0] < box.xMax() and box.yMin() < window[3] and window[1] < box.yMax()
 
@@ -112,7 +102,6 @@ for inst in list(scratch.getInsts()):
 # Held nets: their wires in the window become special wires of the same
 # shapes, and every held net is special, so that nothing routes it
 held = 0
-whole = set()
 for net in scratch.getNets():
     if net.getName() in touched or net.isSpecial():
         continue
@@ -136,10 +125,6 @@ for net in scratch.getNets():
                 else:
                     box = shape.getBox()
                     boxes.append((shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-        inside = all(box[1] >= window[0] and box[2] >= window[1] and box[3] <= window[2] and box[4] <= window[3]
-                     for box in boxes if len(box) == 5)
-        if boxes and inside and len(boxes) == sum(1 for _ in _shapes(wire)):
-            whole.add(net.getName())
         if boxes:
             boxes += patch_boxes(wire)
             special = odb.dbSWire_create(net, "ROUTED")
@@ -168,8 +153,6 @@ def target_layer(target_tech, layer):
 
 def copy_wire(source_net, target, target_tech):
     target_net = target.findNet(source_net.getName())
-    if source_net.getName() in freed:
-        odb.dbWire_destroy(target_net.getWire())
     if target_net.getWire() is not None:
         sys.exit(f"route_touched: {target_net.getName()} still has a wire in the edited database")
     wire = source_net.getWire()
@@ -270,7 +253,6 @@ keepout_net = odb.dbNet_create(scratch, "fingerprint_zero_keepout")
 keepout_net.setSpecial()
 keepouts = odb.dbSWire_create(keepout_net, "ROUTED")
 repeats = {}
-freed = set()
 with open(os.path.join(reports, "fingerprint_zero_route.txt"), "w") as log:
     route(0)
     for round_index in range(rounds):
@@ -279,7 +261,7 @@ with open(os.path.join(reports, "fingerprint_zero_route.txt"), "w") as log:
         target = target_db.getChip().getBlock()
         total = 0
         lengths = {}
-        for name in sorted(touched | freed):
+        for name in sorted(touched):
             lengths[name] = copy_wire(scratch.findNet(name), target, target_db.getTech())
             total += lengths[name]
         odb.write_db(target_db, output)
@@ -300,8 +282,7 @@ with open(os.path.join(reports, "fingerprint_zero_route.txt"), "w") as log:
         # Each marker becomes a shape of a special net of its own, which the
         # router keeps its spacing from (it did not take obstructions there),
         # and its changed nets lose their wires. A marker that comes back gets
-        # a shape 10 nm wider on every side each time, since the router
-        # ignored the bare marker box where it was only 2 nm thin.
+        # a shape 10 nm wider on every side each time.
         for kind, names, box, layer in found:
             key = (layer, tuple(box))
             repeats[key] = repeats.get(key, -1) + 1
@@ -313,59 +294,11 @@ with open(os.path.join(reports, "fingerprint_zero_route.txt"), "w") as log:
                 if name in touched and scratch.findNet(name).getWire() is not None:
                     odb.dbWire_destroy(scratch.findNet(name).getWire())
 
-        # A marker that comes back frees its held net,
-        # when that net lies wholly in the window: it is routed again with the
-        # changed nets, and counts among the nets routed again.
-        newly_freed = []
-        for kind, names, box, layer in found:
-            if repeats[(layer, tuple(box))] < 1:
-                continue
-            for name in names:
-                if name in touched or name in freed or name not in whole:
-                    continue
-                # Its old shapes, 0.5 um wider, become its guides, so that it
-                # is routed again along its old path.
-                net = scratch.findNet(name)
-                margin_guide = int(0.5 * dbu)
-                for special in list(net.getSWires()):
-                    for box in special.getWires():
-                        if box.isVia():
-                            via = box.getTechVia() or box.getBlockVia()
-                            x, y = box.getViaXY()
-                            layers = [via.getBottomLayer(), via.getTopLayer()]
-                            area = (x, y, x, y)
-                        else:
-                            layers = [box.getTechLayer()]
-                            area = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                        for layer in layers:
-                            odb.dbGuide.create(net, layer, layer,
-                                               odb.Rect(area[0] - margin_guide, area[1] - margin_guide,
-                                                        area[2] + margin_guide, area[3] + margin_guide), False)
-                    odb.dbSWire_destroy(special)
-                tech_layers = openroad.get_db_tech()
-                for iterm in net.getITerms():
-                    pin = iterm.getBBox()
-                    for level in ("M1", "M2"):
-                        layer = tech_layers.findLayer(level)
-                        odb.dbGuide.create(net, layer, layer,
-                                           odb.Rect(pin.xMin() - margin_guide, pin.yMin() - margin_guide,
-                                                    pin.xMax() + margin_guide, pin.yMax() + margin_guide), False)
-                net.clearSpecial()
-                freed.add(name)
-                newly_freed.append(name)
-                for other in names:
-                    if other in touched and scratch.findNet(other).getWire() is not None:
-                        odb.dbWire_destroy(scratch.findNet(other).getWire())
-        if newly_freed:
-            log.write(f"  held nets routed again: {' '.join(newly_freed)}\n")
-            print(f"route_touched: held nets routed again: {' '.join(newly_freed)}")
         route(round_index + 1)
 
     log.write("wires\n")
-    for name in sorted(touched | freed):
+    for name in sorted(touched):
         log.write(f"  {name} {lengths[name] / dbu:.2f} um\n")
     log.write(f"  total {total / dbu:.2f} um\n")
 
-with open(os.path.join(results, "fingerprint_zero_freed.txt"), "w") as names:
-    names.write("".join(f"{name}\n" for name in sorted(freed)))
-print(f"route_touched: {len(touched | freed)} nets copied ({len(freed)} held nets among them), {total / dbu:.1f} um")
+print(f"route_touched: {len(touched)} nets copied, {total / dbu:.1f} um")

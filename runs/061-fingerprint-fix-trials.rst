@@ -53,13 +53,32 @@ three checks:
   ``u_response_ingress.item_verify.data_term.partial`` (below).
 - record: no row for the new configuration in ``runs/signoff.csv`` yet.
 
-The fix for the markers: each copy is checked with the router's own checker (``drt::check_drc``, as sign-off's
-routing check runs it) over the window of the changed nets in the edited database, and every marker that names a
-changed net becomes an obstruction 40 nm wider than the marker in the scratch session, before those nets are routed
-again. The scratch session also keeps only the cells within 15 um of the changed nets' pins, which took its
-preparation from minutes to seconds; the router's passes still sweep the whole die. On the same edit the first round
-found the same 8 markers, and the second round routed the nets away from them (see the release record for the
-figures of the run that counts).
+Each copy is now checked with the router's own checker (``drt::check_drc``, as sign-off's routing check runs it)
+over the window of the changed nets in the edited database, and the markers that name a changed net go back into the
+scratch session before those nets are routed again. The scratch session also keeps only the cells within 15 um of the
+changed nets' pins, and the router runs at the flow's thread count (the first versions ran it on one thread: ``cpu
+time = 00:09:29, elapsed time = 00:09:29``). A round then takes about two minutes. What we tried on the same edit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - a marker in the next round becomes
+     - result
+   * - an obstruction 40 nm wider than the marker
+     - the same markers at the same places in three rounds: the router did not take the obstructions there
+   * - a shape of a special keep-out net, 40 nm wider
+     - a short on M2 that the router could not clear, so that round did not end
+   * - a keep-out shape the size of the marker, 10 nm wider each time it comes back
+     - 7 of the 8 markers gone in the second round; the eighth, ``Corner Spacing M3 [152.838, 80.249, 152.856,
+       80.251] _07750_ _22330_``, the same in five more rounds
+   * - as above, and the held net of a marker that comes back routed again along the global route that release 1.3
+       stored for it
+     - ``[ERROR DRT-0218] Guide is not connected to design for net _22330_``, and no net routed in that round
+
+The eighth marker lies between the M3 enclosure of a V3 via of bit 2's new wire (``_07750_``) and that of a V2 via of
+the held net ``_22330_``, 18.1 nm apart corner to corner against 20 nm. The flow keeps the third way, with six
+rounds, and leaves what is left to sign-off (see the release record for the run that counts).
 
 Branch routing
 --------------

@@ -93,7 +93,7 @@ reason = "The counter snapshot is held while snap_ack is high and is sampled in 
 start = "build/orfs/results/asap7/lookup_engine/base/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "Release 1.4 is release 1.3's final database with the fingerprint fix wired into spare cells (eco/fingerprint_zero.tcl). The 14 register outputs that gained a load, the 3 tie nets of the groups used, the 12 new nets and at most one held net whose corner spacing the new wires could not clear otherwise are routed again whole on M2 to M4 (eco/route_touched.py). The register outputs' old wires reached M6, so M1 to M6 and V1 to V5 change and every layer above stays as release 1.3 drew it."
+reason = "Release 1.4 is release 1.3's final database with the fingerprint fix wired into spare cells (eco/fingerprint_zero.tcl). The 14 register outputs that gained a load, the 3 tie nets of the groups used and the 12 new nets are routed again whole on M2 to M4 (eco/route_touched.py). The register outputs' old wires reached M6, so M1 to M6 and V1 to V5 change and every layer above stays as release 1.3 drew it."
 
 [[goal]]
 figure = "cells_added"
@@ -111,8 +111,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 14 register outputs, 3 tie nets and 12 new nets, and the one held net that
-# the corner-spacing rounds route again (doc/plan.rst, release 1.4)
+# 14 register outputs, 3 tie nets and 12 new nets (doc/plan.rst, release 1.4)
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 29
