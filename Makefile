@@ -296,7 +296,7 @@ checks-eco1:
 
 signoff-verdict:
 	@if [ -s $(FAILED_CHECKS) ]; then echo "signoff: failed:"; sed 's/^/  /' $(FAILED_CHECKS); exit 1; fi
-	@echo "signoff: both sign-off runs and every own check passed"
+	@echo "signoff: no sign-off run and no own check failed (an open item is not a failure: read each verdict)"
 
 # Model and bench
 .PHONY: model cases bench

@@ -684,14 +684,15 @@ group's cell count within its contents.
      - medium
      - The plan gives the count that a repair adds, and the goal is set from the plan for the fix as built.
      - release run: hold into the macros at FF, ``nets_rerouted``
-     - see record 062
+     - closed by runs/062: no repair was needed (register to ``fields[4]`` +13.7 ps at FF), 29 nets
    * - F3
      - The 14 QN nets also drive the next flop's SI, and routing them again can shorten a scan hop, so hold in shift
        mode at FF can fall. Bit 0's net loses its run to the store and gets faster.
      - medium
      - The release run reads hold in shift mode on the 14 hops against runs/060.
      - release run: shift hold at FF on the QN to SI hops
-     - see record 062
+     - open: sign-off's hold in shift mode at FF is +4.2 ps, the same ring node path as release 1.3, so every hop has
+       at least that; the 14 hops were not read one by one
    * - F4
      - If macro inputs were no compare points, equivalence would find no difference in the fix, whose whole cone lies
        between the register and the ``fields[4]`` macros.
@@ -699,7 +700,7 @@ group's cell count within its contents.
      - ``equiv`` compares macro inputs. The fixed netlist against release 1.3's synthesis must fail at bit 0 of the
        ``fields[4]`` write data and nowhere else.
      - negative run in record 061
-     - see record 061
+     - closed: the negative run fails at exactly the two ``wd_in[42]`` inputs
    * - F5
      - The plan put four cells into bit 0's path (bit 0 passes the AO22 alone), gave each QN net one new input (bit 0
        gains two), called the reach unchanged without saying that it is measured per group, and said that the router

@@ -376,6 +376,26 @@ The SRAM macros come with a typical view only. Every corner times them with that
 The macros have no layout in the kit, so the GDS holds them as empty cells and the parent's DRC and LVS can't see
 inside them.
 
+Changes since release 1.3
+-------------------------
+
+Release 1.4 is release 1.3's database with the fingerprint fix in metal (Plan of the lookup engine, Release 1.4). The
+ports, the outline, the pins, the cells and their places, the clock tree, the constraints and the port budgets are
+those of release 1.3. For a parent:
+
+- Function: fingerprint 0 is kept for claimed slots, so the host's table writer must follow the claim sequence above
+  (Table writer). A table written that way needs release 1.4.
+- Layout: the wires and vias of 29 nets changed, on M1 to M6 and V1 to V5, in a window of about 87 by 75 um around the
+  context write register. M7 and the supply mesh on M8 and M9 are as in release 1.3. The GDS, the DEF, the netlists
+  (12 spare cells now wired into the logic) and the SPEF are new.
+- Views (``make views`` on the fixed database of runs/062, each read back): the abstract LEF is the same file as
+  release 1.3's, so ``doc/pins.csv`` is unchanged. The timing models differ from release 1.3's by hundredths of a
+  picosecond (a clock arc at SS reads 200.811 against 200.819 ps), the flat port slack of each corner is the same
+  (inputs 52.1 ps setup and 19.3 ps hold at SS, 5.2 ps hold at FF), and no port of a model reads better than flat
+  timing by more than 2 ps.
+- Timing and clock: sign-off reads release 1.3's figures on the fixed database (+23.5 ps of setup at SS, +4.2 ps of
+  hold at FF, the same clock arrivals), so a parent balanced to release 1.3 needs no change.
+
 Changes since release 1.2
 -------------------------
 

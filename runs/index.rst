@@ -56,6 +56,9 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 059      release 1.3 candidate, global route     grt          +11.2       -            +4.9       -         -      -
 059      release 1.3 candidate, sign-off         final        +13.4       0.0          +3.2       -         0      -
 060      release 1.3, sign-off                   final        +23.5       0.0          +4.2       -         0      -
+061      fix trials on runs/060's database       fix          +23.5       0.0          +4.2       -         8      -
+062      release 1.3 rebuilt, sign-off           final        +23.5       0.0          +4.2       -         0      -
+062      release 1.4, fix on it, sign-off        fix          +23.5       0.0          +4.2       -         1      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -98,3 +101,5 @@ The records
 - 058: The clean run of release 1.2
 - 059: The clean run of the release 1.3 candidate
 - 060: The clean run of release 1.3
+- 061: Trials of the fingerprint fix on release 1.3's database
+- 062: The clean run of release 1.4

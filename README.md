@@ -25,8 +25,19 @@ placed design of the CI run on commit 60e5f37 is in `doc/placement.png` (`script
 
 Release 1.3 is commit 0b94c0e, the design and flow of runs/060. Its clean run passes sign-off with the release bars
 and every one of our own checks, the correlation of estimate and extraction among them, so the block is signed off in
-our terms for the first time. The figures in this README come from runs/060 unless a row names another run. Release
-1.4, a metal-only fix on the spare cells, starts from the base layers of release 1.3 and may not move a cell.
+our terms. The figures in this README come from runs/060 unless a row names another run.
+
+Release 1.4 is commit a537a6e (runs/062), and it is not signed off. It is release 1.3's database with one functional
+change in metal: fingerprint 0 is kept for slots that the host's table writer has claimed but not finished, so the key's
+fingerprint is 1 where hash bits 63:50 are 0 (doc/interface.rst). The fix takes 12 spare cells (six NAND2, two AOI22
+used as NAND2, three NOR2 and an AO22) of the groups `spare_31`, `spare_47` and `spare_23`, 9.1 to 22.0 um from the
+context write register, and routes 29 nets again on M2 to M4. No cell was added, removed, moved or resized, and M7, the
+supply mesh on M8 and M9 and the vias from V6 up are as release 1.3 drew them. M1 to M6 and V1 to V5 changed, because
+the register outputs that the fix taps are routed again whole and their old wires reached M6. In its clean run (runs/062), release 1.3's configuration passes on the rebuilt
+database, and the fix's configuration ends `SIGNOFF OPEN` with three rows of `signoff/pending` open: one corner-spacing
+marker that the fix's router left (routing and DRC), and 22 registers that `equiv` leaves undecided (below). Timing,
+the clock tree, power and every other figure of the fixed database equal release 1.3's; the new paths have +397.3 ps
+of setup at SS, and hold from the register into the store at FF rose from +8.3 to +13.7 ps.
 
 Release 1.3 against release 1.2: spare cells within 44.8 um of every logic cell, with a delay cell in each of the 48
 groups; `rst_n` above the item buffer with both stages of its synchronizer beside its port buffer; scan chains in
@@ -37,7 +48,10 @@ macros in the repair stage; the driver rule at 130 ps; and port hold read one co
 ### Releases
 
 Each release is the commit that its clean run built: `git checkout COMMIT`, link `build/` to an empty folder and run
-`make signoff`. The repository holds no release tags, so a clone finds a release by its commit.
+`make signoff`. The repository holds no release tags, so a clone finds a release by its commit. Release 1.3 still
+builds from 0b94c0e, whose flow is the base of every later commit. Its checkout lacks the locked limits of the fix's
+configuration (`signoff/lookup_engine_eco1.limits.toml`), so its sign-off fails the lock check where the newer lock is
+present; everything else of it runs as it did.
 
 | release | commit | clean run | verdict of the clean run |
 |---|---|---|---|
@@ -46,6 +60,7 @@ Each release is the commit that its clean run built: `git checkout COMMIT`, link
 | 1.2 | 0609937 | runs/058 | `SIGNOFF PASS` (28 passed; 29 with `--release`); own checks pass but correlation (2 of 200), not signed off in our terms |
 | 1.3 candidate, not released | 2b9b0b8 | runs/059 | `SIGNOFF PASS` (28 passed; 29 with `--release`); correlation passes, clock tree check fails (skew 95.8 ps extracted at SS, limit 80 ps) |
 | 1.3 | 0b94c0e | runs/060 | `SIGNOFF PASS` (28 passed; 29 with `--release`); every own check passes (0 of 200 paths over 5%, skew 42.4 ps extracted at SS) |
+| 1.4, not signed off | a537a6e | runs/062 | release 1.3's configuration `SIGNOFF PASS` on the rebuilt database (28 passed; 29 with `--release`); the fix's configuration `SIGNOFF OPEN` (26 passed; open: equiv, routing, drc), and `SIGNOFF FAIL` with `--release` (27 passed; failed: equiv, routing, drc) |
 
 - runs/060 ran `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 0b94c0e, `build/` on an empty folder, at 12
   threads, in 1 h 52 min. The sign-off run ended
@@ -62,6 +77,11 @@ Each release is the commit that its clean run built: `git checkout COMMIT`, link
   `doc/pins.csv` is written from its abstract LEF. Five pins on the east edge moved for `rst_n` (integration notes).
 - The commits after 0b94c0e change documents, the run record and `runs/signoff.csv` only; the flow, the RTL, the
   constraints and the scripts are those of 0b94c0e.
+- runs/062 ran `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 7f89963, advanced to a537a6e during global
+  routing (only the fix's router, its configuration and open items changed; record 062), in 2 h 50 min. Release 1.3's
+  stages repeated runs/060. `.ci/run` on a clean clone of a537a6e with an empty HOME passed (`ci: 9 passed, 0
+  failed`) in 16 min 56 s, niced beside that run; the commits after it change documents, `runs/signoff.csv` and the
+  last message of `make signoff`.
 - `.ci/run` on a clean clone of c24fec7 (the flow of 0b94c0e) with an empty HOME passed (`ci: 7 passed, 0 failed`) in
   10 min 50 s, niced beside runs/060's global route and detailed route. Earlier, a clean clone of ec19e6c passed in
   11 min 54 s on an idle machine.
@@ -111,10 +131,23 @@ the static IR drop, DRC and LVS, the per-layer RC fit and the correlation of est
 views with timing models that read every port's flat slack with the derates (read back at SS, TT and FF), pins by data
 flow, spare cells within reach with delay cells, the reset synchronizers at their pins, stage sessions that read their
 wires before the constraints, the planned fanout and driver sizes before routing, port hold read one corner a session
-in the final stage, and releases 1.0 to 1.3 with their sign-off runs.
+in the final stage, and releases 1.0 to 1.3 with their sign-off runs. For release 1.4: the rule in the
+specification, model and testbench as patches with four directed runs that fail on release 1.3's RTL, the metal fix in
+spare cells with no cell added, moved or resized and 29 nets routed again, its plan and review (F1 to F5), and a
+sign-off configuration that passes everything but the three open items below.
 
 What is open:
 
+- Release 1.4 is not signed off. One corner-spacing marker on M3 (18.1 nm against 20 nm) at (152.84, 80.25) um,
+  between a via of bit 2's rerouted register output and a via of a held net, fails the routing check and the deck's
+  M3.S.6. The fix's router holds new wires to the spacing of the held wires but not to their corner spacing, and its
+  keep-out rounds cleared seven of eight such markers (record 061, `signoff/pending`).
+- `equiv` of release 1.4 leaves 22 registers of the CRC-32C data term undecided at its fixed effort, because the
+  patched RTL's synthesis maps their XOR trees differently from release 1.3's. `scripts/check_equiv_rest.sh` proves
+  the miter that it leaves with BDDs, and the item stands as a limit of the tool (`signoff/pending`).
+- The fix routes the 14 register outputs that it taps again whole, so M5, M6, V4 and V5 changed too. Routing only a
+  branch onto each old wire left the nets open in the router (record 061).
+- Review F1's same-pointer case (a resume slot claimed again with the failed item's pointer) has no directed run.
 - Two paths outside the 200 of the correlation check read high: `u_completion.halves[0].memory.macro/addr_in[0]`
   (+9.69%) and `u_completion.port.entries[1].entry_gate.gate_clone_17/ENA` (+6.02%). Both run through the cone of
   `u_completion.queue.count[0]`, where the estimate reads the nets of weak drivers 17 to 36% above extraction, and
@@ -222,6 +255,7 @@ pytest, and rumur for the models.
 | `tests/` | model tests, generated vectors and bad inputs for our own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS configuration, platform set-up and hooks |
+| `eco/` | release 1.4's fix: the patches of RTL, model and testbench, the script that builds the patched copy, and the metal fix and its router on release 1.3's database |
 | `scripts/` | our own checks and simulations |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, review table, verification |
