@@ -78,7 +78,7 @@ present; everything else of it runs as it did.
 - The commits after 0b94c0e change documents, the run record and `runs/signoff.csv` only; the flow, the RTL, the
   constraints and the scripts are those of 0b94c0e.
 - runs/062 ran `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 7f89963, advanced to a537a6e during global
-  routing (only the fix's router, its configuration and open items changed; record 062), in 2 h 50 min. Release 1.3's
+  routing (only the fix's router, its configuration and open items changed; record 062), in 2 h 49 min. Release 1.3's
   stages repeated runs/060. `.ci/run` on a clean clone of a537a6e with an empty HOME passed (`ci: 9 passed, 0
   failed`) in 16 min 56 s, niced beside that run; the commits after it change documents, `runs/signoff.csv` and the
   last message of `make signoff`.
