@@ -81,7 +81,7 @@ present; everything else of it runs as it did.
   routing (only the fix's router, its configuration and open items changed; record 062), in 2 h 49 min. Release 1.3's
   stages repeated runs/060. `.ci/run` on a clean clone of a537a6e with an empty HOME passed (`ci: 9 passed, 0
   failed`) in 16 min 56 s, niced beside that run; the commits after it change documents, `runs/signoff.csv` and the
-  last message of `make signoff`.
+  last message of `make signoff`, and a clean clone of 7ed0676 passed as well (`ci: 9 passed, 0 failed`, 13 min 15 s).
 - `.ci/run` on a clean clone of c24fec7 (the flow of 0b94c0e) with an empty HOME passed (`ci: 7 passed, 0 failed`) in
   10 min 50 s, niced beside runs/060's global route and detailed route. Earlier, a clean clone of ec19e6c passed in
   11 min 54 s on an idle machine.
