@@ -68,6 +68,8 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/post_synth.tcl
 # Floorplan
 #
 
+# Outline frozen at RTL freeze: die and core width and height in um
+export FLOORPLAN_OUTLINE = 274.752 174.960 266.112 166.320
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 

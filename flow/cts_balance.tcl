@@ -11,6 +11,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_cts.odb 4_cts.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 source [file dirname [info script]]/checks.tcl
 
 set ::clock_tree_built 1

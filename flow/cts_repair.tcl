@@ -13,10 +13,6 @@ free_scan_enable
 estimate_parasitics -placement
 
 # Timing repair
-# The platform's don't-use list is not set in this session, so the hold
-# repair may take the HB4xp67 delay cells, which the list bars by name: with
-# them the tree of runs/055 took 3,113 hold cells, and with plain BUFx2 cells
-# alone 5,418 (runs/057).
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 repair_timing_helper

@@ -373,12 +373,9 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $slew == 0 && $cap == 0 
 
     # Hold endpoints that repair_timing left (RSZ-0064)
     # Each gets cells in front of its pin, one at a time, until its hold slack
-    # reaches the margin: the delay cell, or a buffer where the delay cell
-    # would take the setup slack of the pin under its margin. At the fast
-    # corner HB1xp67 adds about 20 ps of hold and costs about 70 ps of setup at
-    # the slow one. The kit bars the HB cells from repair by name (*xp*), but an
-    # explicit insertion may use them.
-    set delay_cells {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+    # reaches the margin. The HB delay cells are on the don't-use list (*xp*),
+    # so the slowest buffer that it leaves serves.
+    set delay_cells {BUFx2_ASAP7_75t_R}
     # A path through a cell that this stage added is timed on estimated nets,
     # which read slower than extraction, so its hold leans optimistic here. In
     # runs/048 such a path (scan_in[12], rebuffered by this stage) was 1.2 ps

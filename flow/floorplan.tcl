@@ -1,7 +1,12 @@
 # Die and core outline of lookup_engine
 
-# A frozen outline is given as FLOORPLAN_OUTLINE = "die_width die_height core_width core_height"
-# in um. Until then the core follows the synthesized area.
+# The stock floorplan session sizes and swaps cells after this hook, and
+# sets no don't-use list of its own.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The outline is frozen in flow/config.mk (FLOORPLAN_OUTLINE, "die_width
+# die_height core_width core_height" in um). Without it the core would follow
+# the synthesized area at the figures below.
 set utilization 0.54
 set aspect_ratio 1.6
 

@@ -16,9 +16,6 @@ free_scan_enable
 # Layers and adjustments of the global route, and its margins
 source $::env(FASTROUTE_TCL)
 source [file dirname [info script]]/pre_grt.tcl
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
-}
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

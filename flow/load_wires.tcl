@@ -91,6 +91,7 @@ proc load_with_wires {odb stem} {
         set odb $::env(RESULTS_DIR)/$odb
     }
     log_cmd read_db $odb
+    set_dont_use $::env(DONT_USE_CELLS)
     if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
         log_cmd source $::env(PLATFORM_DIR)/derate.tcl
     }

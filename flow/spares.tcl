@@ -7,12 +7,12 @@ set dbu [$block getDbUnitsPerMicron]
 # Group contents, west to east. The kit has no MUX2, so the group's AO22x1
 # with one of its inverters on the select serves as one. The flop's place is
 # held by a blockage until flow/post_global_place.tcl adds it after scan
-# stitching. The delay cell is the one the hold repair uses, in its flavour,
-# because hold is the first thing a metal fix has to repair.
+# stitching. The delay cell is the slowest buffer that the don't-use list
+# leaves, because hold is the first thing a metal fix has to repair.
 set spare_flop SDFHx1_ASAP7_75t_L
 set spare_cells {
     tie TIELOx1_ASAP7_75t_L inv_0 INVx2_ASAP7_75t_L inv_1 INVx2_ASAP7_75t_L
-    buf_0 BUFx2_ASAP7_75t_L buf_1 BUFx4_ASAP7_75t_L delay HB4xp67_ASAP7_75t_R
+    buf_0 BUFx2_ASAP7_75t_L buf_1 BUFx4_ASAP7_75t_L delay BUFx2_ASAP7_75t_R
     nand2_0 NAND2x1_ASAP7_75t_L nand2_1 NAND2x1_ASAP7_75t_L
     nor2_0 NOR2x1_ASAP7_75t_L nor2_1 NOR2x1_ASAP7_75t_L
     aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L mux2 AO22x1_ASAP7_75t_L

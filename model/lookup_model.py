@@ -62,7 +62,8 @@ def crc32c(data):
 # Hash and bucket address
 
 def fingerprint(key):
-    return crc64_xz(key) >> 50
+    # Fingerprint 0 marks a slot that the table writer has claimed but not finished.
+    return crc64_xz(key) >> 50 or 1
 
 
 def bucket_index(key, table_mask):

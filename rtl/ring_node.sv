@@ -174,20 +174,20 @@ module ring_node #(
     end
   end
 
+  // A ring reset keeps the copies, because the core's counters run on through it. While the core asks
+  // for its configuration it has been reset since the last one, so its counters restarted at 0, and a
+  // ring reset at that time (power-on) clears the copies to match.
   logic [31:0] counter_copy [COUNTERS];
-  logic        copies_valid;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_rst && cfg_needed_sync) begin
       for (int i = 0; i < COUNTERS; i++) begin
         counter_copy[i] <= '0;
       end
-      copies_valid <= 1'b0;
     end else if (snap_capture) begin
       for (int i = 0; i < COUNTERS; i++) begin
         counter_copy[i] <= snap_data[32*i +: 32];
       end
-      copies_valid <= 1'b1;
     end
   end
 
@@ -204,9 +204,9 @@ module ring_node #(
     end else begin
       snap_captured <= snap_capture;
       if (snap_capture) begin
-        counter_changed[0] <= copies_valid && snap_data[32*UNEXPECTED +: 32] != counter_copy[UNEXPECTED];
-        counter_changed[1] <= copies_valid && snap_data[32*TRANSPORT_ERRORS +: 32] != counter_copy[TRANSPORT_ERRORS];
-        counter_changed[2] <= copies_valid && snap_data[32*INCONSISTENT +: 32] != counter_copy[INCONSISTENT];
+        counter_changed[0] <= snap_data[32*UNEXPECTED +: 32] != counter_copy[UNEXPECTED];
+        counter_changed[1] <= snap_data[32*TRANSPORT_ERRORS +: 32] != counter_copy[TRANSPORT_ERRORS];
+        counter_changed[2] <= snap_data[32*INCONSISTENT +: 32] != counter_copy[INCONSISTENT];
       end
     end
   end

@@ -458,7 +458,7 @@ proc first_stage {inst pattern} {
 # Spare cells: each group fixed and whole, every input on the group's tie, every output open.
 # SPARES_TAKEN names the spares that a fix has wired into the logic.
 set spares_taken [expr {[info exists ::env(SPARES_TAKEN)] ? $::env(SPARES_TAKEN) : {}}]
-set spare_group {TIELOx1 1 INVx2 2 BUFx2 1 BUFx4 1 HB4xp67_ASAP7_75t_R 1 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AO22x1 1 SDFHx1 1}
+set spare_group {TIELOx1 1 INVx2 2 BUFx2 1 BUFx4 1 BUFx2_ASAP7_75t_R 1 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AO22x1 1 SDFHx1 1}
 set before $::failures
 set groups [dict create]
 set spare_count [dict create]
