@@ -156,10 +156,11 @@ Host request
    * - 319:308
      - tag, returned in the completion
 
-The engine takes at most one request every four cycles. ``hreq_ready`` is low while no context is free, while the
-context write of the previous request waits for its bank, while ``enable`` is 0, and after a core reset until a full
-configuration has arrived from the ring. Tags are the host's and need not be unique. Completions carry the tag and the
-queue pair back, and their order is free: a lookup that was posted later may complete first.
+The engine takes at most one request every four cycles. ``hreq_ready`` is low while no context is free, while the context
+write of the previous request waits for its bank, while ``enable`` is 0, and after a core reset until a full configuration
+has arrived from the ring. ``hreq_valid`` may fall before its request is taken. Tags are the host's and need not be unique.
+Completions carry the tag and the queue pair back, and their order is free: a lookup that was posted later may complete
+first.
 
 Hash and bucket
 ^^^^^^^^^^^^^^^
@@ -194,9 +195,9 @@ After a core reset the engine holds no credit. Each cycle with ``rreq_credit`` h
 credit, and each READ uses one. The transport engine never grants more than 512 credits beyond the READs that it has
 received. The engine sends at most one READ per cycle and has at most one READ outstanding per context.
 
-Pending contexts are picked for issue round robin. The pointer moves past each context that is issued, so a context that
-becomes pending again waits behind every context that was pending before it. With credits scarcer than demand, no pending
-context waits longer than 512 issued READs.
+Pending contexts are picked for issue round robin. The pointer moves past each context that is issued, so once a context is
+issued, it is not issued again before every context that was pending at that moment. With credits scarcer than demand, no
+pending context waits longer than 512 issued READs.
 
 Responses
 ---------
@@ -213,7 +214,8 @@ A response for a context that has no READ outstanding is unexpected. All its bea
 ``unexpected`` counter and status bit record it. Responses that arrive after a core reset for READs sent before it are
 unexpected.
 
-``rsp_tready`` is registered and is granted by reservation, so a beat is never refused after ``rsp_tready`` was high.
+``rsp_tready`` is registered and granted by reservation, and it may fall in any cycle, with or without a beat offered, as
+AXI4-Stream allows.
 
 Remote data
 -----------
@@ -248,7 +250,7 @@ A scan starts at slot 0 of a new bucket and looks at slots 0 to 6 in order:
    are zero matches a claimed slot.
 
 A resume slot that has been claimed since the key mismatch follows the resume rule (see `Item`_) as any other slot. With
-a new pointer it has changed, which counts a retry, or ends the lookup as inconsistent when the retries are already at
+a new pointer it has changed, which counts a retry, or ends the lookup as inconsistent when the retries are at or above
 ``retry_limit``, and it is then examined as an ordinary slot and skipped. Claimed again with the failed item's pointer,
 it is unchanged and skipped with no retry. Slot 7 is a link and its fingerprint is not compared, so the rule on
 fingerprint 0 does not apply to it.
@@ -288,14 +290,15 @@ Verify checks, in this order:
 2. The version, which must be even. An odd version re-reads the item.
 3. The key, all 32 bytes. A mismatch re-reads the bucket and resumes the scan as below.
 
-A re-read of the item counts as a retry. When a failure finds the retries already at ``retry_limit``, the lookup ends with
-status inconsistent. With ``retry_limit`` 0 the first failure ends it.
+A re-read of the item counts as a retry. When a CRC or version failure finds the retries at or above ``retry_limit``, the
+lookup ends with status inconsistent. With ``retry_limit`` 0 the first such failure ends it. A key mismatch counts no retry
+and follows the resume rule below.
 
 After a key mismatch in slot *s*, the bucket is read again and the scan resumes at slot *s*. If slot *s* still holds the
 same pointer (bits 47:0) and is occupied and not deleted, it is skipped and the scan goes on at slot *s* + 1, with no retry
 counted. If the slot has changed, it is examined again as an ordinary slot, and that counts as a retry, so a key that
-moved while it was being looked up is still found. When the retries are already at ``retry_limit``, a changed slot ends the
-lookup with status inconsistent.
+moved while it was being looked up is still found. When the retries are at or above ``retry_limit``, a changed slot ends
+the lookup with status inconsistent.
 
 A transport error on any READ ends the lookup with status transport error, with no retry.
 
@@ -341,10 +344,11 @@ bucket that was requested.
 Latency and throughput
 ^^^^^^^^^^^^^^^^^^^^^^
 
-When the completion path is idle (``cpl_ready`` high and no completion waiting), ``cpl_valid`` with an item's record rises
-at most twelve cycles after the item's last beat was taken on ``rsp_*``. The engine keeps up to 512 lookups in flight. With a
-round trip of 2,000 cycles on every READ, ample credits and ``cpl_ready`` high, it completes one lookup every 8.0 cycles or
-faster in steady state.
+When the completion path is idle (``cpl_ready`` high, and no lookup that ended earlier with its completion still to leave),
+``cpl_valid`` with an item's record rises at most twelve cycles after the item's last beat was taken on ``rsp_*``. The engine
+keeps up to 512 lookups in flight. With two READs per lookup (hits in the first bucket), the first beat of every response
+2,000 cycles after its READ, ample credits and ``cpl_ready`` high, it completes one lookup every 8.0 cycles or faster in
+steady state.
 
 Configuration ring
 ------------------
@@ -446,9 +450,10 @@ non-zero counter cleared by a core reset. Bit 3 is set when the core asks for it
 after power-on. Writing 1 to a status bit clears it, and a set in the same cycle wins. Register bits above a register's
 fields read 0, and counters read in data bits 31:0.
 
-A write to ``control``, ``table_mask`` or ``retry_limit`` reaches the core within 16 ``ring_clk`` cycles, all three values
-together. ``table_mask`` applies to requests taken after it arrives, ``retry_limit`` to decisions made after it arrives,
-and ``enable`` = 0 stops only the intake, so lookups in flight complete.
+A write to ``control``, ``table_mask`` or ``retry_limit`` takes effect within 16 ``ring_clk`` cycles of the cycle in which
+its frame is served, all three values together, and ``hreq_ready`` follows within two ``clk`` cycles. ``table_mask`` applies
+to requests taken after it takes effect, ``retry_limit`` to decisions made after it takes effect, and ``enable`` = 0 stops
+only the intake, so lookups in flight complete.
 
 Resets
 ------
@@ -468,14 +473,16 @@ a READ from before the reset, because ``rsp_tid`` cannot tell an old READ of a c
 arrives for a READ from before the reset while the context has no READ outstanding is unexpected.
 
 After a core reset the core has no configuration. It asks the ring node for one, and ``hreq_ready`` stays low until the
-configuration has arrived and ``enable`` is 1. Counters restart at 0, and status bit 3 is set.
+configuration has arrived and ``enable`` is 1, and then rises within 16 ``ring_clk`` cycles of the end of the reset when
+``enable`` is 1. Counters restart at 0, and status bit 3 is set.
 
 Ring reset
 ^^^^^^^^^^
 
 From the third rising edge of ``ring_clk`` after ``ring_rst_n`` falls until the third after it rises, ``ring_out_valid`` is
-low and frames on ``ring_in_*`` are dropped. Hold ``ring_rst_n`` low for at least three ``ring_clk`` cycles. The registers return to their reset values, and that configuration (with
-``enable`` = 0) is sent to the core, which then stops taking requests. Lookups in flight complete, and counters are kept.
+low and frames on ``ring_in_*`` are dropped. Hold ``ring_rst_n`` low for at least three ``ring_clk`` cycles. The registers
+return to their reset values, and that configuration (with ``enable`` = 0) takes effect within 16 ``ring_clk`` cycles of the
+end of the reset, and the core then stops taking requests. Lookups in flight complete, and counters are kept.
 
 Where requests meet
 -------------------
@@ -491,6 +498,8 @@ Where requests meet
      - the CRC or version check fails and the item is read again, up to ``retry_limit``
    * - a remote writer moves a key to a new item while it is looked up
      - the changed slot is examined again (see `Item`_), so the key is found
+   * - the table writer moves a key to another slot
+     - a lookup in flight may end as a miss
    * - a response and a context write-back on one bank
      - the write-back lands before the context's next READ is sent, so a response always meets the context's latest state
    * - a ring write while lookups are in flight
@@ -500,7 +509,7 @@ Where requests meet
    * - a ring reset in mid-traffic
      - lookups in flight complete, new requests wait for ``enable`` (see `Ring reset`_)
    * - completions of several lookups
-     - leave whole, in the order in which their lookups ended
+     - leave whole, in the order in which the last responses of their lookups were taken
 
 Test mode
 ---------

@@ -74,16 +74,16 @@ Issue
 ^^^^^
 
 Issue picks a pending context round robin, reads its address and state words, builds the READ and sends it when a credit is
-held. The pointer moves past each issued context, so a context that becomes pending again waits behind all those that were
-pending before it. Responses never wait for credits, because a context's next READ is a pending bit and not a request queued
-toward the transport engine. The credit counter counts ``rreq_credit`` only while ``rreq_active`` is high.
+held. The pointer moves past each issued context, so once a context is issued, it is not issued again before every context
+that was pending at that moment. Responses never wait for credits, because a context's next READ is a pending bit and not a
+request queued toward the transport engine. The credit counter counts ``rreq_credit`` only while ``rreq_active`` is high.
 
 Response ingress
 ^^^^^^^^^^^^^^^^
 
-``rsp_tready`` is registered, so a beat can still arrive in the cycle after it falls. A two-entry skid buffer takes that beat.
-Beats are admitted by reservation. ``rsp_tready`` falls while any of these is short of what the beats in the skid buffer and
-in RSP0 to RSP4 could still need:
+``rsp_tready`` is registered, so a beat can still be taken in the cycle after the reservation runs short, and a two-entry
+skid buffer holds it. Beats are admitted by reservation. ``rsp_tready`` falls while any of these is short of what the beats
+in the skid buffer and in RSP0 to RSP4 could still need:
 
 - free item buffer slots,
 - unreserved completion stage entries,
@@ -193,8 +193,9 @@ The testbench measures the interval in steady state and prints it as ``FIGURE lo
 Twelve-cycle bound
 ^^^^^^^^^^^^^^^^^^
 
-When the completion path is idle, the record of an item's lookup must reach ``cpl_valid`` within twelve cycles of the item's
-last beat on ``rsp_*``. The planned path takes about seven.
+When the completion path is idle (``cpl_ready`` high, and no lookup that ended earlier with its completion still to leave),
+the record of an item's lookup must reach ``cpl_valid`` within twelve cycles of the item's last beat on ``rsp_*``. The
+planned path takes about seven.
 
 =====  =============================================================
 cycle  register reached by the last beat or its result
