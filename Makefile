@@ -202,47 +202,43 @@ cell-counts:
 		CELL_COUNTS_ODB=$(RESULTS)/$$stage.odb openroad -exit -no_init -no_splash -threads 1 scripts/cell_counts.tcl || exit 1; \
 	done
 
-.PHONY: ci-flow check-floorplan early
+.PHONY: ci-flow check-floorplan check-dont-use early
 
-ci-flow: place check-floorplan early
+ci-flow: place check-floorplan check-dont-use early
 
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
+
+check-dont-use: place
+	DONT_USE_CHECK_ODB=$(RESULTS)/3_place.odb $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_dont_use.tcl) \
+		RUN_LOG_NAME_STEM=check_dont_use
 
 early: place
 	signoff run signoff/lookup_engine.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff-early
 
 # Full sign-off
-# Every result is rebuilt from a clean start: release 1.3's database and the
-# fix on it (release 1.4). Each configuration's sign-off run and our own
-# checks of its database run whatever the others gave, and the last step fails
-# if any of them did, naming them. Release 1.3's checks run beside the fix's
-# stage.
+# Every result is rebuilt from a clean start. The sign-off run and each of our
+# own checks run whatever the others gave, and the last step fails if any of
+# them did, naming them.
 SIGNOFF_OUT := $(BUILD)/signoff/lookup_engine
-FIX_SIGNOFF_OUT := $(BUILD)/signoff/lookup_engine_eco1
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS :=
 FAILED_CHECKS := $(BUILD)/signoff/failed_checks.txt
 
-.PHONY: signoff signoff-run signoff-base signoff-eco1 checks-base checks-eco1 signoff-verdict
+.PHONY: signoff signoff-run signoff-base checks-base signoff-verdict
 
 signoff:
 	$(MAKE) --no-print-directory clean
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(FAILED_CHECKS)
-	$(MAKE) --no-print-directory eco1-synth
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory signoff-base > $(BUILD)/signoff/base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco1-final && $(MAKE) --no-print-directory signoff-eco1 \
-		|| echo "eco1-final or signoff-eco1" >> $(FAILED_CHECKS); \
-	wait $$base || true; cat $(BUILD)/signoff/base.log
+	$(MAKE) --no-print-directory signoff-base
 	$(MAKE) --no-print-directory signoff-verdict
 
 signoff-run:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(FAILED_CHECKS)
 	$(MAKE) --no-print-directory signoff-base
-	$(MAKE) --no-print-directory signoff-eco1
 	$(MAKE) --no-print-directory signoff-verdict
 
 signoff-base:
@@ -266,33 +262,8 @@ checks-base:
 	SPARE_REACH_ODB=$(RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_spare_reach.tcl) \
 		RUN_LOG_NAME_STEM=check_spare_reach || echo "check_spare_reach.tcl on 6_final.odb" >> $(FAILED_CHECKS)
 	scripts/scan_shift_sim.sh $(RESULTS)/6_final.odb || echo "scan_shift_sim.sh on 6_final.odb" >> $(FAILED_CHECKS)
-
-# The fix's database has no tree stage of its own: its clock tree is checked on
-# the final database against release 1.3's limits, and its floorplan with the
-# spares that the fix took.
-signoff-eco1:
-	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/lookup_engine_eco1.toml $(SIGNOFF_FLAGS) --out $(FIX_SIGNOFF_OUT) \
-		|| echo "signoff run of release 1.4" >> $(FAILED_CHECKS)
-	$(MAKE) --no-print-directory checks-eco1
-
-checks-eco1:
-	@mkdir -p $(BUILD)/signoff
-	CLOCK_TREE_ODB=$(FIX_RESULTS)/6_final.odb $(FIX_ORFS) run RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) \
-		RUN_LOG_NAME_STEM=check_clock_tree_final || echo "check_clock_tree.tcl on release 1.4's 6_final.odb" >> $(FAILED_CHECKS)
-	$(FIX_ORFS) run RUN_SCRIPT=$(abspath scripts/check_vt_share.tcl) RUN_LOG_NAME_STEM=check_vt_share \
-		|| echo "check_vt_share.tcl on release 1.4" >> $(FAILED_CHECKS)
-	CORRELATION_SIGNOFF_REPORT=$(FIX_SIGNOFF_OUT)/report.json $(FIX_ORFS) run RUN_SCRIPT=$(abspath scripts/check_correlation.tcl) \
-		RUN_LOG_NAME_STEM=check_correlation || echo "check_correlation.tcl on release 1.4" >> $(FAILED_CHECKS)
-	FLOORPLAN_CHECK_ODB=$(FIX_RESULTS)/6_final.odb FLOORPLAN_CHECK_SYNTH=$(RESULTS)/1_synth.odb \
-		SPARES_TAKEN="$$(cat $(FIX_RESULTS)/fingerprint_zero_spares.txt)" $(FIX_ORFS) run \
-		RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_final \
-		|| echo "check_floorplan.tcl on release 1.4's 6_final.odb" >> $(FAILED_CHECKS)
-	SPARE_REACH_ODB=$(FIX_RESULTS)/6_final.odb $(FIX_ORFS) run RUN_SCRIPT=$(abspath scripts/check_spare_reach.tcl) \
-		RUN_LOG_NAME_STEM=check_spare_reach || echo "check_spare_reach.tcl on release 1.4's 6_final.odb" >> $(FAILED_CHECKS)
-	scripts/scan_shift_sim.sh --out $(BUILD)/scan_shift/eco1 $(FIX_RESULTS)/6_final.odb \
-		|| echo "scan_shift_sim.sh on release 1.4's 6_final.odb" >> $(FAILED_CHECKS)
-	scripts/check_equiv_rest.sh $(FIX_SIGNOFF_OUT)/equiv || echo "check_equiv_rest.sh on release 1.4" >> $(FAILED_CHECKS)
+	DONT_USE_CHECK_ODB=$(RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_dont_use.tcl) \
+		RUN_LOG_NAME_STEM=check_dont_use_final || echo "check_dont_use.tcl on 6_final.odb" >> $(FAILED_CHECKS)
 
 signoff-verdict:
 	@if [ -s $(FAILED_CHECKS) ]; then echo "signoff: failed:"; sed 's/^/  /' $(FAILED_CHECKS); exit 1; fi
@@ -314,41 +285,38 @@ bench:
 clean:
 	rm -rf $(WORK_HOME) $(BUILD)/platform $(STAMPS) $(BUILD)/signoff-early $(BUILD)/signoff-bench $(BUILD)/signoff
 
-# Continuous integration: the model's tests, the function checks of release 1.3 and of the release 1.4
-# fix, the flow through placement with its checks, the four-state reset simulation and the equivalence
-# stand-in on a bad miter. The function checks and the reset simulation run beside the flow (they
-# share none of its files), and the two checks of the placed design run side by
-# side; each side step writes to a log of its own under build/ci, printed when it ends. Every step
-# runs whatever the others gave; the last line names the steps that failed, and then make fails.
+# Continuous integration: the model's tests, the function checks, the flow through placement with its
+# checks and the four-state reset simulation. The function checks and the reset simulation run beside
+# the flow (they share none of its files), and the early sign-off runs beside the other checks of the
+# placed design; each side step writes to a log of its own under build/ci, printed when it ends. Every
+# step runs whatever the others gave; the last line names the steps that failed, and then make fails.
 CI_STEPS := 9
 CI_LOGS := $(BUILD)/ci
 # Once the placed design is built, the steps that read it take it as it is (-o), so that two makes
 # side by side never rewrite the same stage hash.
 CI_PLACED := -o $(RESULTS)/3_place.odb
 
-.PHONY: ci function floorplan-bad reset-x equiv-rest-bad
+.PHONY: ci function floorplan-bad dont-use-bad reset-x
 
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
 	@failed=""; \
 	/usr/bin/python3 -m pytest -q tests/test_model.py tests/test_views_arcs.py tests/test_pin_table.py || failed="$$failed pytest"; \
-	$(MAKE) --no-print-directory equiv-rest-bad || failed="$$failed equiv-rest-bad"; \
 	$(MAKE) --no-print-directory function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory eco1-function > $(CI_LOGS)/eco1-function.log 2>&1 & fix_function=$$!; \
 	$(MAKE) --no-print-directory reset-x > $(CI_LOGS)/reset-x.log 2>&1 & reset=$$!; \
 	if $(MAKE) --no-print-directory place; then \
 	  $(MAKE) --no-print-directory $(CI_PLACED) early > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
 	  $(MAKE) --no-print-directory $(CI_PLACED) check-floorplan || failed="$$failed check-floorplan"; \
 	  $(MAKE) --no-print-directory $(CI_PLACED) floorplan-bad || failed="$$failed floorplan-bad"; \
+	  $(MAKE) --no-print-directory $(CI_PLACED) check-dont-use || failed="$$failed check-dont-use"; \
+	  $(MAKE) --no-print-directory $(CI_PLACED) dont-use-bad || failed="$$failed dont-use-bad"; \
 	  wait $$early || failed="$$failed early"; \
 	  echo "== early (beside the floorplan checks)"; cat $(CI_LOGS)/early.log; \
 	else \
-	  failed="$$failed place check-floorplan early floorplan-bad"; \
+	  failed="$$failed place check-floorplan early floorplan-bad check-dont-use dont-use-bad"; \
 	fi; \
 	wait $$function || failed="$$failed function"; \
 	echo "== function (beside the flow)"; cat $(CI_LOGS)/function.log; \
-	wait $$fix_function || failed="$$failed eco1-function"; \
-	echo "== eco1-function (beside the flow)"; cat $(CI_LOGS)/eco1-function.log; \
 	wait $$reset || failed="$$failed reset-x"; \
 	echo "== reset-x (beside the flow)"; cat $(CI_LOGS)/reset-x.log; \
 	if [ -n "$$failed" ]; then \
@@ -362,8 +330,8 @@ function:
 floorplan-bad: place
 	tests/cases/floorplan_bad/run.sh
 
-equiv-rest-bad:
-	tests/cases/equiv_rest_bad/run.sh
+dont-use-bad: place
+	tests/cases/dont_use_bad/run.sh
 
 reset-x:
 	scripts/sim_reset_x.sh
@@ -457,65 +425,3 @@ pictures: | $(PLATFORM_DIR)/config.mk
 	klayout -zz -r scripts/layout_image.py -rd shapes=$(PICTURES)/layout_shapes.txt -rd png=$(PICTURES_DOC)/layout.png
 	klayout -zz -r scripts/clock_tree_image.py -rd shapes=$(PICTURES)/clock_tree_shapes.txt \
 		-rd png=$(PICTURES_DOC)/clock_tree.png
-
-# Release 1.4 fix: patched source and its bench
-# eco/source.sh writes release 1.3 with the patches of eco/ to build/eco1/src, and eco1-frozen-bench runs
-# that bench on release 1.3's intake (build/eco1/frozen) and writes build/eco1/frozen_rtl_bench.txt.
-.PHONY: eco1-source eco1-function eco1-frozen-bench
-
-eco1-source:
-	eco/source.sh
-
-eco1-function: eco1-source
-	signoff run signoff/lookup_engine_eco1.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff-eco1-function
-
-eco1-frozen-bench:
-	eco/frozen_bench.sh
-
-# Release 1.4 fix: the metal-only change on release 1.3's final database
-# eco/fingerprint_zero.tcl wires the fix into spare cells of release 1.3's
-# 6_final.odb, eco/route_touched.py routes the nets that it touched and nothing
-# else, and the flow's own final stage then runs on the result as on release
-# 1.3's. The patched RTL is synthesized by the block's own synthesis, for
-# equivalence.
-FIX_RESULTS := $(WORK_HOME)/results/asap7/lookup_engine/eco1
-FIX_SYNTH := $(WORK_HOME)/results/asap7/lookup_engine/eco1_synth
-FIX_LOGS := $(WORK_HOME)/logs/asap7/lookup_engine/eco1
-FIX_REPORTS := $(WORK_HOME)/reports/asap7/lookup_engine/eco1
-FIX_ORFS = $(ORFS) FLOW_VARIANT=eco1
-FIX_THREADS := 8
-FIX_INPUTS := eco/fingerprint_zero.tcl eco/route_touched.py $(FINAL_INPUTS)
-FIX_SOURCE_INPUTS := eco/source.sh eco/intake.patch eco/model.patch eco/tb.patch eco/design.patch design.json $(RTL)
-
-$(eval $(call content_hash,eco1,$(STAMPS)/final.hash $(FIX_INPUTS)))
-$(eval $(call content_hash,eco1_yosys,$(STAMPS)/platform.hash flow/config.mk $(FIX_SOURCE_INPUTS)))
-
-.PHONY: eco1-synth eco1-final
-
-eco1-synth: $(FIX_SYNTH)/1_2_yosys.v
-
-$(FIX_SYNTH)/1_2_yosys.v: $(STAMPS)/eco1_yosys.hash | $(PLATFORM_DIR)/config.mk
-	eco/source.sh
-	$(ORFS) FLOW_VARIANT=eco1_synth clean_synth
-	$(ORFS) FLOW_VARIANT=eco1_synth VERILOG_FILES="$$(python3 -c 'import json; print(" ".join("$(CURDIR)/" + name for name in json.load(open("build/eco1/src/design.json"))["files"]))')" \
-		do-yosys-canonicalize do-yosys
-
-eco1-final: $(FIX_RESULTS)/6_final.gds
-
-$(FIX_RESULTS)/6_final.gds: $(STAMPS)/eco1.hash | $(RESULTS)/6_final.gds
-	rm -rf $(FIX_RESULTS) $(FIX_LOGS) $(FIX_REPORTS)
-	mkdir -p $(FIX_RESULTS) $(FIX_LOGS) $(FIX_REPORTS)
-	cp $(RESULTS)/6_final.odb $(FIX_RESULTS)/5_5_release.odb
-	cp $(RESULTS)/6_final.sdc $(FIX_RESULTS)/5_5_release.sdc
-	$(FIX_ORFS) run RUN_SCRIPT=$(abspath eco/fingerprint_zero.tcl) RUN_LOG_NAME_STEM=5_6_fingerprint_zero
-	RESULTS_DIR=$(FIX_RESULTS) REPORTS_DIR=$(FIX_REPORTS) NUM_CORES=$(FIX_THREADS) \
-		openroad -python -exit -no_init eco/route_touched.py 2>&1 | tee $(FIX_LOGS)/5_7_route_touched.log
-	cp $(RESULTS)/6_final.sdc $(FIX_RESULTS)/5_route.sdc
-	$(FIX_ORFS) do-finish
-	$(FIX_ORFS) run RUN_SCRIPT=$(abspath flow/final_timing.tcl) RUN_LOG_NAME_STEM=6_final_timing
-	for corner in slow typ fast; do \
-		PORT_SLACK_ODB=$(FIX_RESULTS)/6_final.odb PORT_SLACK_SPEF=$(FIX_RESULTS)/6_final.spef \
-		PORT_HOLD_MARGIN_PS=$(call margin,ECO_HOLD_SLACK_MARGIN) PORT_HOLD_STOP=1 $(FIX_ORFS) run CORNERS=$$corner \
-		RUN_SCRIPT=$(abspath scripts/port_slack.tcl) RUN_LOG_NAME_STEM=6_port_hold_$$corner || exit 1; \
-	done
-	$(FIX_ORFS) do-gds

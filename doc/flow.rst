@@ -94,8 +94,9 @@ share, and every check in it fails the stage with an ``FLW`` error.
        by odb (``scan_replace`` crashes on ASAP7) with SE on ``scan_en``
    * - ``floorplan.tcl``
      - ``PRE_FLOORPLAN_TCL``
-     - die and core from 54% utilization of the synthesized area at 1.6:1, on a 2.16 um grid, or from
-       ``FLOORPLAN_OUTLINE`` once the outline is frozen
+     - the kit's don't-use list ahead of the stock session's sizing, and die and core from ``FLOORPLAN_OUTLINE``
+       (the frozen outline, set in ``flow/config.mk``), else from 54% utilization of the synthesized area at 1.6:1 on a
+       2.16 um grid
    * - ``pins.tcl``
      - ``FOOTPRINT_TCL``
      - every port on its edge and layer (Plan of the lookup engine, Pins), the link pins of each half edge in the
@@ -169,8 +170,7 @@ share, and every check in it fails the stage with an ``FLW`` error.
      - the balanced tree through ``load_with_wires``, repair at the tree's margins, ``critical_nets.tcl`` and the repair
        again, legal placement, a hold-only pass and a second legalization (the first one left 49 input ports under the
        margin), and the port hold at each corner against the tree's hold margin (``FLW-0917``, endpoints under it named by
-       ``FLW-0918``). The platform's don't-use list is not set, so the hold repair takes the HB4xp67 delay cells
-       (runs/057 took 5,418 BUFx2 cells with the list set, runs/058 3,162 cells without it)
+       ``FLW-0918``)
    * - ``critical_nets.tcl``
      - sourced by ``cts_repair.tcl``
      - planned fanout: each net of more than 40 loads whose driver is within 30 ps of the worst setup slack at SS gets
@@ -214,7 +214,7 @@ share, and every check in it fails the stage with an ``FLW`` error.
        round only, the clock tree touched up where routing left it (drivers sized up for the clock pin slew, a cluster
        still over it halved, then, while clk's arrivals at SS spread over 56 ps, early branch buffers and early
        clusters moved to a slower flavour, the extraction read again after each round), repair at the ``eco`` margins with a 20% slew margin, no buffer
-       removed, gate cloned or pin swapped, then delay cells (``HB1xp67``, else ``BUFx2``) at hold endpoints still
+       removed, gate cloned or pin swapped, then RVT ``BUFx2`` cells at hold endpoints still
        under the margin, 5 ps at macro inputs (``ECO_MACRO_HOLD_SLACK_MARGIN``, ``FLW-0939``), only new and resized
        cells legalized, and the changed nets routed again together with every
        net whose wire was cut on a pin at a router tile edge (the cause of ``DRT-1231``)
@@ -318,7 +318,9 @@ Technology set-up
 ``flow/setup_platform.sh`` copies the installed ASAP7 platform to ``build/platform/asap7``, renames its ``config.mk``
 to ``kit.mk`` and writes a new ``config.mk`` that includes it and then adds our restrictions. It only removes cells or
 tightens limits, so the kit's DRC and LVS decks apply unchanged. Every cell name that it adds must exist as an LVT cell
-of the kit, so a typing error stops the set-up instead of leaving a cell in use.
+of the kit, so a typing error stops the set-up instead of leaving a cell in use. Every session that sizes, buffers or
+repairs sets the list: the floorplan hook, ``load_with_wires`` (tree repair, global route repair, ``eco`` and the final
+timing) and the clock balance, and the stock placement, tree and global route sessions set it themselves.
 
 ==================  =========================================================================================
 setting             value and reason
@@ -340,8 +342,9 @@ The lists as the flow used them in runs/051, read off its synthesis log (the ``-
 
 - don't use: ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``SDF*``, ``ICG*`` (the kit's), ``DFFHQx4_ASAP7_75t_*``,
   ``DFFLQx4_ASAP7_75t_*``, ``DFFASRHQNx1_ASAP7_75t_*`` (ours). Synthesis maps no scan flop and no clock gate, since
-  ``flow/scan_swap.tcl`` places the scan flops and the RTL instantiates its clock gates. The ``eco`` stage inserts ``HB1xp67`` by name
-  as its delay cell, which the kit's ``*xp*`` keeps from every repair;
+  ``flow/scan_swap.tcl`` places the scan flops and the RTL instantiates its clock gates. No barred cell is placed by name
+  but these, and ``scripts/check_dont_use.tcl`` fails on any other cell of the list in the placed database (CI) and in
+  the final one (``make signoff``);
 - clock-tree buffers: ``BUFx4_ASAP7_75t_L``, ``BUFx8_ASAP7_75t_L``, ``BUFx12f_ASAP7_75t_L``, ``BUFx16f_ASAP7_75t_L``;
 - ties: ``TIEHIx1_ASAP7_75t_L`` (pin ``H``) and ``TIELOx1_ASAP7_75t_L`` (pin ``L``);
 - fillers: the kit's list filtered to ``*_ASAP7_75t_L``.
@@ -483,7 +486,7 @@ TIELOx1        1          holds every input of the group low
 INVx2          2          an inverted term, the select of the mux
 BUFx2          1          a buffer on a net that the fix makes long
 BUFx4          1          the same for a longer net or more loads
-HB4xp67 (RVT)  1          hold on a path that the fix makes short, as the hold repair pads it
+BUFx2 (RVT)    1          hold on a path that the fix makes short, as the hold repair pads it
 NAND2x1        2          with the inverters, any small function in two levels
 NOR2x1         2
 AOI22x1        1          an and-or term in one cell, or AOI21 with one input left on the tie
