@@ -386,15 +386,15 @@ Spare cells
 The block carries spare cells, so that a fix after tape-out needs only metal and vias. Most late fixes add or invert a
 term in a cone of logic or move a condition by a cycle. Inverters, NAND2 and NOR2 build any such term, AOI22, OAI22 and
 an AO22 used as a mux do it in one level on a tight path (ASAP7 has no MUX2 cell), two buffers drive the longer nets of
-a fix, and a scan flop adds the cycle. Hold is the first thing a metal fix has to repair, so every group also holds one
-``HB4xp67_ASAP7_75t_R``, the delay cell that the flow's hold repair uses (3,166 of the 3,169 hold cells of runs/058).
-Each group holds one SDFHx1, TIELOx1, BUFx2, BUFx4, HB4xp67, AOI22x1, OAI22x1 and AO22x1 and two each of INVx2, NAND2x1
+a fix, and a scan flop adds the cycle. Hold is the first thing a metal fix has to repair, so every group also holds a
+delay cell, an RVT ``BUFx2``, the slowest buffer that the kit's don't-use list leaves (its ``HB`` delay cells are barred).
+Each group holds one SDFHx1, TIELOx1, BUFx2, BUFx4, the RVT BUFx2, AOI22x1, OAI22x1 and AO22x1 and two each of INVx2, NAND2x1
 and NOR2x1, 14 cells in one row. Every input is tied low by the group's own tie cell and every output is open. The
 gates, the delay cell and the tie are fixed and ``dont_touch``, and the flop is fixed but not ``dont_touch``, because the
 tree builder stops on such a flop (ODB-0370); its clock is tied low, so it is no sink of the tree and no member of a scan
 chain. The logic cells are LVT like the flops, faster than the RVT that synthesis gives most of the logic (80% of
 runs/051's logic cells), outside the SLVT share, and a metal fix cannot change a flavour later. The delay cell is RVT,
-as the hold repair takes it.
+as the hold repairs take it.
 
 No logic cell may lie more than 50 um (Manhattan, to the group's tie) from a group. Up to release 1.2 the groups sat on
 a plain 22 um by 23.76 um grid, and grid points on a macro got no group, so the logic in the channels of the context
@@ -733,120 +733,26 @@ has not set yet says so.
        typical-only view is derated, so that their hold is an estimate at FF. Only new and resized cells move, no
        buffer is removed, and only the nets whose pins changed are routed again.
 
-Release 1.4: fingerprint 0 in metal
------------------------------------
+Release 1.4
+-----------
 
 Release 1.4 reserves fingerprint 0 for slots that the host's table writer has claimed but not finished (Interface, Hash
-and bucket). The key's fingerprint becomes 1 where hash bits 63:50 are 0, and a slot holding 0 then never matches. It is
-release 1.3's database with the change wired into spare cells: every cell, its place, size and flavour, the fill, the
-clock tree and the pins stay as release 1.3 built them, and only wires and vias change. Release 1.3's RTL, testbench,
-model and flow scripts are not edited, so ``make`` still rebuilds its database exactly. The RTL, model and testbench
-changes are patches in ``eco/`` that ``eco/source.sh`` applies to a copy in ``build/eco1/src``.
+and bucket). The key's fingerprint becomes 1 where hash bits 63:50 are 0, and a slot holding 0 then never matches. The
+change sits in ``u_intake`` on the way from the context write register to the store's write data
+(``write_fingerprint == 0 ? 1 : write_fingerprint``), so the register and the CRC-64 cycle stay as they were.
 
-Where the change goes
-^^^^^^^^^^^^^^^^^^^^^
+The same release keeps the ring node's counter copies through a ring reset. The copies are cleared only when a ring
+reset comes while the core asks for its configuration, which happens at power-on, when the core's counters restart at
+0 as well. After a ring reset alone a read returns the counters straight away, and the next snapshot is compared with
+the copies from before the reset, so a counter that changed sets its status bit.
 
-The fingerprint is computed in the hash's last cycle and loaded into the context write register
-(``u_intake.write_fingerprint``), which drives the context store's write data for two cycles before the write is
-offered to the store, after the bucket adder's cycle. The patch replaces the register's output by
-``write_fingerprint == 0 ? 1 : write_fingerprint`` on its way to the store, so only bit 0 changes:
+Release 1.4 is laid out anew from synthesis, with the kit's don't-use list in force in every session that sizes,
+buffers or repairs, and with the frozen outline set in the flow's configuration. The hold repair of the tree stage and
+the routed repair therefore use RVT ``BUFx2`` cells where release 1.3 had ``HB4xp67`` and ``HB1xp67``, and each spare
+group's delay cell is an RVT ``BUFx2`` too. The only cells of the list in the netlist are the scan flops and the clock
+gates, which full scan and clock gating place by name.
 
-    f0' = f0 | ~(f1 | f2 | ... | f13)
-
-The register stays as it is, so the patched RTL and the fixed netlist agree register for register, and the CRC-64 cycle
-is not touched. The flops are SDFHx1, which has only QN, and the store's write muxes (two AOI21 for each bit, one per
-store bank) take QN. In that polarity, with gi = QN of bit i, the fixed bit is
-
-    zn = g0 & ~(g1 & g2 & ... & g13)
-
-and ``zn`` replaces QN of bit 0 at both AOI21 inputs. QN of bit 0 keeps the next flop of its scan chain.
-
-Spare cells
-^^^^^^^^^^^
-
-``eco/fingerprint_zero.tcl`` finds the register, its QN nets and the store inputs of bit 0 by name and connectivity,
-and the spare groups by distance. The 13-input AND is a tree of 2-input cells: six NAND2 on pairs of bits, three NOR2 on
-pairs of NAND outputs, two NAND2 on the NOR outputs and the bit left over, and the AO22 as ``g0 & (c1 | c2)``. A
-group's AOI22 with B1 and B2 left on its tie is a NAND2, so a group gives three NAND2 and two NOR2. The first two
-levels take the two groups nearest the register, and the last level the group nearest the middle between the register
-(136.0, 113.1 um) and the two AOI21 (153.0, 76.4 um). On release 1.3's database (runs/060) that gives 12 cells in three
-groups, with distances from the register's centre (Manhattan, um):
-
-=================  =========  ===========================  ========
-cell               group      inputs                       distance
-=================  =========  ===========================  ========
-NAND2              spare_31   bits 11 and 6                9.1
-NAND2              spare_31   bits 1 and 12                9.5
-AOI22 as NAND2     spare_31   bits 4 and 9                 10.5
-NAND2              spare_47   bits 5 and 2                 12.7
-NAND2              spare_47   bits 3 and 8                 12.4
-AOI22 as NAND2     spare_47   bits 10 and 13               11.3
-NOR2               spare_31   pairs 0 and 1                9.8
-NOR2               spare_31   pairs 2 and 3                10.1
-NOR2               spare_47   pairs 4 and 5                12.1
-NAND2              spare_23   the first two NOR2           19.5
-NAND2              spare_23   the third NOR2 and bit 7     19.8
-AO22               spare_23   bit 0 and the two NAND2      22.0
-=================  =========  ===========================  ========
-
-Every group still holds its flop, delay cell, buffers, inverters and OAI22, so the 48 groups and their reach, which
-``scripts/check_spare_reach.tcl`` measures to each group's tie, stay as in release 1.3. Counted by kind, spare_31 and
-spare_47 have no NAND2 or AOI22 left, spare_31 no NOR2 and spare_23 no NAND2 or AO22, and the next fix that needs
-those takes them from the groups around. The used cells keep ``dont_touch``, and ``SPARES_TAKEN`` exempts them from the
-floorplan check's tie rule. The fix needs no buffer: the AO22 drives two AOI21 inputs about 40 um away, QN of bit 0
-gains two inputs (the AO22's A1 and B1) and every other QN net one.
-
-Timing
-^^^^^^
-
-The register's paths into the store's ``fields[4]`` macros had 583 to 619 ps of setup slack at SS in runs/060's
-sign-off extraction. The new paths run from bits 1 to 13 through four cells and about 60 um of wire to bit 0's store
-inputs, roughly 120 ps at SS, and from bit 0 through the AO22 alone, so their setup slack should stay above 400 ps.
-Hold at FF is tighter: the register's paths into the same macros had +8.3 ps (bit 6), +11.0 (bit 8) and +12.1 (bit 9)
-at FF in runs/060, against the 5 ps that every macro input must keep. Bit 0's path only grows. The 14 QN nets are
-routed again whole (below), which can shorten or lengthen their wires by a few micrometres and move their hold by
-about a picosecond. The same nets carry the scan chain to the next flop's SI, so their hold in shift mode at FF moves
-in the same way, and bit 0's net, which loses its 54 um run to the store, gets faster there. Both are read on the
-release run. If a bit fell under its bar, the delay cell of its nearest group would go in series with its loads, and
-the nets routed again would grow by one for the delay cell's output and one for each further group's tie.
-
-Routing
-^^^^^^^
-
-The detailed router, run on the whole database, rerouted far more than the changed nets (its first iteration started
-over every net). ``eco/route_touched.py`` therefore routes in a scratch copy read from DEF. It keeps the cells within
-15 um of the changed nets' pins, makes every other net special with its wires, vias and patches in that window as fixed
-shapes, routes the changed nets, and copies their wires into the edited database, whose other wires are not touched.
-The router holds its wires to the spacing of the fixed shapes but not to their corner spacing (20 nm on M2 and M3),
-so each copy is checked with the router's own checker among the real wires. A marker on a changed net becomes a fixed
-shape of a keep-out net in the scratch copy before the changed nets on it are routed again, and a marker that comes
-back gets a shape 10 nm wider each round. The rounds stop after six, and whatever markers remain are left to
-sign-off's routing and DRC checks.
-
-The nets that change are the 14 QN nets (bit 0's lost its two store inputs and gained two, the others gained one),
-the three groups' tie nets (which lost the inputs that the fix took) and the 12 new outputs, 29 nets. This is the bound of the
-``nets_rerouted`` goal. On release 1.3's database the rounds cleared seven of the eight corner markers of the first
-route, and the eighth stayed, between the M3 enclosure of a V3 via of bit 2's new wire and that of a V2 via of the held
-net ``_22330_`` (record 061). Routing the held net again as well was tried and stopped the router (DRT-0218, its
-guides not connected in the scratch copy), so that marker is open. They are routed whole on M2 to M4. The QN nets' old wires reached M5 (six nets, bit 0 not
-among them) and M6 (two), so M1 to M6 and V1 to V5 change, and V6, M7, V7, M8, V8 and M9 stay as release 1.3 drew them
-(the ``layers`` of the ``[frozen]`` table). Routing only a branch onto each old wire would leave M5, M6, V4 and V5
-alone. We tried it in the scratch copy by turning the old wires of bits 1 to 13 into fixed shapes of their own nets:
-the router then left those nets unrouted, and their new inputs open, so every QN net is routed whole.
-
-Sign-off
-^^^^^^^^
-
-``signoff/lookup_engine_eco1.toml`` signs off the fixed database. Its design is the patched copy, its synthesis
-netlist (for ``equiv``) the patched RTL through the block's own synthesis (``make eco1-synth``), and its ``[frozen]``
-table starts from release 1.3's ``6_final.odb`` and keeps the base layers, placement, clock tree, pins, pin order and
-outline. Its goals hold cells added, removed, moved and resized at 0 and the rerouted nets at 29. ``make signoff``
-rebuilds release 1.3, runs the fix on it (``make eco1-final``) and signs off both, each with our own checks.
-
-``equiv`` compares the final netlist with that synthesis register by register and at every macro input, so bit 0 of
-the ``fields[4]`` write data is a compare point. The final netlist keeps release 1.3's synthesis everywhere else, and
-the patched RTL's synthesis maps the rest of the block differently (the smallest text change we tried moved about
-1,700 cells between kinds), because synthesis maps the flat block in one piece. The CRC-32C data term is made of wide
-XOR trees, and 22 of its registers are left undecided at ``equiv``'s fixed effort (record 061).
-``scripts/check_equiv_rest.sh`` proves the miter that ``equiv`` leaves for them with BDDs, which keep XOR trees small,
-and the item stays open as a limit of the tool (``signoff/pending``).
+Before this layout the change was made in metal on release 1.3's database, with 12 spare cells and 29 nets routed
+again (commit a537a6e, records 061 and 062). That fix left one corner-spacing marker and 22 registers that ``equiv``
+could not decide, and the ring node change above needs new cells in any case. Its scripts and patches stay in
+``eco/`` and run at that commit only.

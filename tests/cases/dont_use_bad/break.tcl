@@ -4,7 +4,7 @@ read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set swaps {INVx2_ASAP7_75t_L INVxp67_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+set swaps {INVx1_ASAP7_75t_R INVxp67_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
 foreach {from to} $swaps {
   set target [$db findMaster $to]
   if {$target eq "NULL"} {

@@ -42,7 +42,7 @@ if [ $status -eq 0 ]; then
   echo "FAIL: check_dont_use.tcl passed the broken copy"
   missed=1
 fi
-for cell in INVxp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L; do
+for cell in INVxp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L; do
   if ! grep -q "^FAIL  dont_use: *1 x $cell\$" $work/check.log; then
     echo "FAIL: $cell was not reported"
     missed=1
