@@ -48,7 +48,10 @@ copy is refreshed, and read every counter. The counts we expect are the requests
 the expected records, and the unexpected responses that the bench sent, all since the last core reset. The status
 register must then show exactly the bits whose events happened, and it is cleared by writing ones.
 
-Status must read 8 (bit 3 alone) straight after power-on, in every run.
+At power-on, status and the seven counters are read in the eight ``ring_clk`` cycles that follow the end of the ring
+reset, one read a cycle, in every run. Status must read 8 (bit 3 alone) and every counter 0. On an RTL copy whose ring
+node never cleared its counter copies, started from random values (``+verilator+rand+reset+2``), every counter read
+failed.
 
 A run ends with ``BENCH PASS`` when no check failed. Every failed check prints a line starting ``BENCH FAIL``, and the
 last line then says how many failed. A watchdog (60 us, 100 us for the long runs) ends a run that hangs.
@@ -88,10 +91,10 @@ Checks
 A lookup counts as in flight from the cycle its request is taken until the last beat of its completion leaves.
 While fewer than 512 are in flight, at least one context is free, and ``hreq_ready`` may then stay low for a few cycles
 only (one request every four cycles, and a context write that waits for its bank). A waiting request that sees
-``hreq_ready`` low for more than 64 such cycles fails the run. The longest wait on the RTL is 14 cycles, in
-``mixed``. The check is off in ``ring``, ``core_reset`` and ``ring_reset``, where ``enable`` is cleared on purpose,
-and ``+intake_stall=N`` changes the limit. It was seen to fail in ``workload`` and ``fairness`` on an RTL copy in
-which one context is never free after reset.
+``hreq_ready`` low for more than 64 such cycles fails the run. The longest wait on the RTL is 17 cycles, in
+``record_queue``. The check is off in ``ring``, ``core_reset`` and ``ring_reset``, where ``enable`` is cleared on
+purpose, and ``+intake_stall=N`` changes the limit. It was seen to fail in ``workload`` and ``fairness`` on an RTL copy
+in which one context is never free after reset.
 
 In the same way, while the engine holds a credit and no completion beat is offered, a lookup that has no READ
 outstanding is either deciding, which takes a few cycles, or waiting to send a READ. If that state lasts 200 cycles
@@ -106,12 +109,14 @@ bench also runs on a netlist that starts from random values.
 Remote memory and responses
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The responder numbers the READs of each start address in the order in which the engine sends them and serves beat *j*
-of READ *k* by the rule under *Vector format* in *Verification*. A response leaves after the run's round trip plus a
-uniform jitter of up to the given spread either way, so responses of different contexts return out of order. Responses
-never interleave, and in some runs ``rsp_tvalid`` drops for one to three cycles between the beats of a response. Where
-the memory entry flags a transport error, the error runs send one of three forms at random: ``rsp_tuser`` on every
-beat, a single beat with ``rsp_tuser``, or the full length with ``rsp_tuser`` on the last beat only.
+The responder numbers the READs of each start address in the order in which the engine sends them and serves beat *j* of
+READ *k* by the rule under *Vector format* in *Verification*. The first beat of a response is offered the run's round
+trip after the cycle of its READ, plus a uniform jitter of up to the given spread either way, so responses of different
+contexts return out of order. It comes later only when the link is still busy with another response or the engine holds
+``rsp_tready`` low. Responses never interleave, and in some runs ``rsp_tvalid`` drops for one to three cycles between
+the beats of a response. Where the memory entry flags a transport error, the error runs send one of three forms at
+random: ``rsp_tuser`` on every beat, a single beat with ``rsp_tuser``, or the full length with ``rsp_tuser`` on the last
+beat only.
 
 In a run with batches, responses that fall due wait for the last quarter of each period and then leave back to back,
 so the engine sees runs of one-beat bucket responses for contexts of both banks.
@@ -154,36 +159,38 @@ case's requests are posted).
      - credits
      - ``cpl_ready``
      - what it adds
-   * - ``basic``
+   * - ``fingerprint_zero``
      - basic
      - 70 ± 50
      - bursts of 12
      - 85% random
-     - host gaps, two unexpected responses
-   * - ``retries``
+     - host gaps, two unexpected responses, then 24 lookups of keys with fingerprint 0
+   * - ``claimed_resume``
      - retries
      - 80 ± 60
      - ample
      - 90% random
-     - torn, odd and moved items, ``rsp_tvalid`` bubbles, responses in batches every 120 cycles
+     - torn, odd and moved items, ``rsp_tvalid`` bubbles, responses in batches every 120 cycles, then 24 lookups
+       whose resume slot has been claimed
    * - ``retry_zero``
      - retry_zero
      - 50 ± 30
      - ample
      - 70% random
      - ``retry_limit`` 0, then 96 moved keys of the bench's own
-   * - ``errors``
+   * - ``claimed_skip``
      - errors
      - 110 ± 90
      - ample
      - 80% random
-     - the three forms of transport error, three unexpected responses
-   * - ``mixed``
+     - the three forms of transport error, three unexpected responses, then 24 lookups that pass over claimed slots
+   * - ``claimed_miss``
      - mixed
      - 100 ± 80
      - ample
      - 90% random
-     - random chains, collisions, retries and errors, responses in batches every 160 cycles
+     - random chains, collisions, retries and errors, responses in batches every 160 cycles, one unexpected
+       response, then 24 lookups that end as a miss behind a claimed slot
    * - ``backpressure``
      - stress
      - 110 ± 90
@@ -208,25 +215,30 @@ case's requests are posted).
      - 150 ± 50
      - ample
      - high
-     - four ring resets in mid-traffic with frames in flight
+     - four ring resets in mid-traffic with frames in flight, then reads and an event right after a ring reset
    * - ``workload``
      - workload
-     - 2000 ± 4
+     - 2000 exactly
      - ample
      - high, one stall of 100 cycles
      - ``FIGURE lookup_interval``, activity for power
    * - ``fairness``
-     - workload
+     - workload_mixed
      - 2000 ± 4
      - one per 8 cycles
      - high
-     - issue order over 200 sparse lookups, then worst issue wait over 1,200 more
+     - issue order over 200 sparse lookups, worst issue wait over 1,200 more, then ``FIGURE
+       mixed_lookup_interval`` with ample credits
    * - ``record_queue``
      - stress
      - 40 ± 20
      - ample
      - forced low and high
      - misses held back and released back to back
+
+The four runs of fingerprint 0 play an older run's case first, and ``+test=basic``, ``retries``, ``errors`` and
+``mixed`` play that case alone with the same settings. ``+test=ring_reset_read`` and ``+test=ring_reset_event`` play
+the last two parts of ``ring_reset`` alone.
 
 Core reset
 ^^^^^^^^^^
@@ -248,40 +260,74 @@ The run then waits until the engine is idle, holds ``rst_n`` low for exactly thr
 Ring reset
 ^^^^^^^^^^
 
-The ``ring_reset`` run first sends one unexpected response, so a counter that feeds the status register is not zero.
-It then resets the ring four times while the host is still posting, each time a few ``clk`` cycles later against the
-request stream. Eight frames are in flight when ``ring_rst_n`` falls. Their writes repeat the values in use, so the
-lookups keep their expected outcome whether or not a write lands. A read of ``retry_limit`` presented in the first
-cycle after the reset must return 3, and the other registers must read their reset values, status 0 included. Within
-16 ``ring_clk`` cycles the core must stop taking requests, the lookups in flight must complete, and the counters must
-still hold their totals. The run then configures the engine again and goes on.
+The ``ring_reset`` run has three parts. The first sends one unexpected response, so a counter that feeds the status
+register is not zero. It then resets the ring four times while the host is still posting, each time a few ``clk`` cycles
+later against the request stream. Eight frames are in flight when ``ring_rst_n`` falls. Their writes repeat the values
+in use, so the lookups keep their expected outcome whether or not a write lands. A read of ``retry_limit`` presented in
+the first cycle after the reset must return 3, and the other registers must read their reset values, status 0
+included. Within 16 ``ring_clk`` cycles the core must stop taking requests, the lookups in flight must complete, and
+the counters must still hold their totals. The run then configures the engine again and goes on.
+
+The other two parts check that the ring node keeps its counter copies through a ring reset, even before it has copied
+the counters again. Each round starts with a power-on and writes ``table_mask`` 0xFF, ``retry_limit`` 3 and
+``enable`` 1. It then runs 40 hits of the bench's own (first bucket, items of one to four beats) and one unexpected
+response, and waits until nothing is in flight and ``lookups`` reads 40. The ring reset that follows holds
+``ring_rst_n`` low for three ``ring_clk`` cycles. We count cycles from the third rising edge after ``ring_rst_n``
+rises, which ends the reset window.
+
+* Read round: ``lookups`` is read in each of the first 24 cycles after the reset window, and every read must return
+  40.
+* Event rounds: status is cleared before the reset, and a one-beat response for a context with no READ outstanding is
+  sent *N* cycles after the reset window ends. Status read 40 ``ring_clk`` cycles later must be 1, and ``unexpected``
+  must read 2. There is one round for each *N* from 0 to 11, and ``+event_delay=N`` plays a single one.
+
+On an RTL copy whose ring node clears its counter copies at every ring reset, the read round failed with ``lookups``
+reading 0 in the first six cycles, and the event rounds failed for *N* = 0, 1 and 2, where the response is counted
+before the node's first copy after the reset.
 
 Workload figure
 ^^^^^^^^^^^^^^^
+
+The ``workload`` run measures throughput on the workload that the Latency and throughput section states. Its case holds
+3,000 lookups that hit in their first bucket, so each sends two READs, and every item is one beat. Credits are ample,
+``cpl_ready`` is high, and the first beat of every response is offered exactly 2,000 cycles after the cycle of its
+READ. The engine sends at most one READ a cycle, so one-beat responses never wait behind each other and the responder
+can keep that timing. The run fails if any lookup sends other than two READs, or if a response offered inside the
+window below has another round trip. With ``+case=workload_mixed`` or ``+jitter=4`` the run fails these checks.
 
 The engine takes at most one request every four cycles while 512 contexts are free, so after the first fill the
 completions come in bursts with one group of 512 lookups in each context lifetime. We therefore time the record beats
 of completions 512 and 2048 and divide by the 1,536 lookups between them. The window starts after the first group has
 completed and ends while the host still has requests waiting. The run prints ``FIGURE lookup_interval`` with three
-decimals, and the specification's limit is 8.0. From completion 1024 on, every one of the 512 contexts must send a
-READ again, so a context that is never freed fails the run. A single 100-cycle stall of ``cpl_ready`` comes at
-completion 256, before the window, so the figure also shows that the completion stage returns to bypass after a stall.
+decimals, 7.882 on the RTL, against the specification's limit of 8.0. Two round trips shared by 512 contexts would
+give 4,000 / 512 = 7.81, and the rest is the engine's own work on each lookup.
+
+From completion 1024 on, every one of the 512 contexts must send a READ again, so a context that is never freed fails
+the run. A single 100-cycle stall of ``cpl_ready`` comes at completion 256, before the window, so the figure also shows
+that the completion stage returns to bypass after a stall. The stall holds back some responses, which is why round
+trips are judged inside the window only.
+
+The mixed workload (case ``workload_mixed``, 1.9 READs a lookup) is measured in the last part of the ``fairness`` run,
+which posts the case's remaining 1,600 requests with ample credits and round trips of 2,000 ± 4 cycles. That part
+starts from an idle engine, so its window holds a single group, completions 512 to 1024 of the part. It prints
+``FIGURE mixed_lookup_interval``, 7.850 on the RTL.
 
 Issue fairness
 ^^^^^^^^^^^^^^
 
-The ``fairness`` run has two parts. The first posts 200 requests with at most 64 lookups in flight, a credit every 62
+The ``fairness`` run has three parts. The first posts 200 requests with at most 64 lookups in flight, a credit every 62
 cycles and round trips of 2,000 ± 1,500 cycles, so about half of the contexts in use are pending at any time and in no
 particular order. The pointer then often finds nothing left in its own group of 32 contexts and must go on to a later
 group or wrap. This part comes first because credits pile up in the engine while it drains. The second part posts the
-next 1,200 requests with the settings in the table.
+next 1,200 requests with the settings in the table. The third gives the mixed workload figure (see above), and the issue
+checks stay on through it.
 
-The run computes the first bucket address of every request as it is taken (CRC-64/XZ of the key, the configured mask
-and the base). A READ for a context that has no lookup bound to it must start a waiting lookup with that bucket, and
-it binds the oldest such lookup to the context until that lookup's record leaves. The wait is the number of READs
-issued after the lookup was taken and before its first READ. It must stay at or below 512, and the run prints the
-worst wait (261 on the RTL). The run also checks that 512 lookups were in flight at once. Two waiting lookups with the
-same first bucket would be told apart by age only, which the workload case avoids.
+The run computes the first bucket address of every request as it is taken (CRC-64/XZ of the key, the configured mask and
+the base). A READ for a context that has no lookup bound to it must start a waiting lookup with that bucket, and it
+binds the oldest such lookup to the context until that lookup's record leaves. The wait is the number of READs issued
+after the lookup was taken and before its first READ. It must stay at or below 512, and the run prints the worst wait
+over the first two parts (261 on the RTL). The run also checks that 512 lookups were in flight at once. Two waiting
+lookups with the same first bucket would be told apart by age only, which the ``workload_mixed`` case avoids.
 
 The wait bound is loose, so the run also checks the issue order itself. Round robin never passes over a pending
 context, so for each pair of consecutive READs (contexts *a* then *b*) no context between *a* and *b*, counting up
@@ -422,4 +468,4 @@ Running
 
 ``tb/run.sh build`` builds the bench with Verilator into ``build/bench/``, ``tb/run.sh NAME [PLUSARGS]`` runs one run
 and ``tb/run.sh all`` builds and runs all twelve. Each run leaves ``build/bench/run.NAME.log``. All twelve take about
-six seconds of simulation on the RTL, ``fairness`` the longest at about two.
+nine seconds of simulation on the RTL, ``fairness`` the longest at about three, and a fresh build takes about a minute.

@@ -142,7 +142,17 @@ Cases
      - 22
    * - ``workload``
      - 3,000
-     - 10,370
+     - 6,000
+     - 0xF_FFFF
+     - 3
+     - 3,000
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``workload_mixed``
+     - 3,000
+     - 10,296
      - 0xF_FFFF
      - 3
      - 2,550
@@ -162,14 +172,14 @@ Cases
      - 0
    * - ``mixed``
      - 300
-     - 2,947
+     - 3,030
      - 0xFF_FFFF
      - 2
-     - 198
-     - 61
-     - 10
-     - 9
-     - 22
+     - 182
+     - 70
+     - 16
+     - 11
+     - 21
 
 basic
 ^^^^^
@@ -219,19 +229,28 @@ carry on past each error.
 workload
 ^^^^^^^^
 
-The sustained run with a 2,000-cycle round trip (Latency and throughput section). 3,000 unique keys under one table base
-and static data: 2,400 hits in the first bucket, 450 misses and 150 hits in a second bucket. Hit items are 1 beat (239),
-2 beats (768), 3 beats (727) and 4 beats (816). The lookups send 5,700 READs in all, 1.9 a lookup.
+The workload of the Latency and throughput section, for the sustained run with a 2,000-cycle round trip. 3,000 unique
+keys under one table base and static data, each a hit in its first bucket behind zero to three other, claimed or
+deleted slots. Every item is one beat, so the lookups send exactly two READs each, 6,000 in all, and no response is
+longer than one beat.
+
+workload_mixed
+^^^^^^^^^^^^^^
+
+A mix for the same round trip, which the fairness run uses. 3,000 unique keys under one table base and static data:
+2,400 hits in the first bucket, 450 misses and 150 hits in a second bucket. Hit items are 1 beat (271), 2 beats (742),
+3 beats (757) and 4 beats (780). The lookups send 5,700 READs in all, 1.9 a lookup.
 
 stress
 ^^^^^^
 
 For backpressure runs (``cpl_ready`` held low for long stretches, scarce credits, a full item buffer). 300 misses with a
-record beat only and 300 hits of 4-beat items, in random order over two table bases, with every mask bit set.
+record beat only and 300 hits of 4-beat items, in random order over two table bases, with every mask bit set. A quarter
+of the buckets hold a claimed slot ahead of the key's.
 
 mixed
 ^^^^^
 
 Random lookups with ``retry_limit`` 2 whose outcomes are left to the model: chains of one to four buckets and some past
-the fourth, random deleted slots and collisions, one to three torn or odd reads before a good one, moved keys, and a few
-transport errors on buckets and items. It adds combinations that the hand-built cases do not list.
+the fourth, random deleted and claimed slots and collisions, one to three torn or odd reads before a good one, moved
+keys, and a few transport errors on buckets and items. It adds combinations that the hand-built cases do not list.

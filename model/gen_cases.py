@@ -80,6 +80,15 @@ class CaseBuilder:
     def others(self, fingerprint, count):
         return [self.other(fingerprint) for _ in range(count)]
 
+    def ahead(self, fingerprint):
+        # A slot ahead of the key's own: another key, a claimed slot or a deleted one
+        draw = self.random.random()
+        if draw < 0.7:
+            return self.other(fingerprint)
+        if draw < 0.8:
+            return self.claimed_slot()
+        return self.removed()
+
     def claimed_slot(self, pointer=None):
         # Claimed by the table writer: occupied, fingerprint 0, the new item still being written.
         if pointer is None:
@@ -660,24 +669,32 @@ def errors():
 
 
 def workload():
-    case = CaseBuilder("workload", 505, table_mask=0xFFFFF, retry_limit=3)
+    case = CaseBuilder("workload", 515, table_mask=0xFFFFF, retry_limit=3)
+    base = case.base()
+
+    # One-beat items, so no response waits behind another's beats and every one arrives on time
+    for _ in range(3000):
+        key, first = case.new_key(base)
+        fp = model.fingerprint(key)
+        ahead = [case.ahead(fp) for _ in range(case.random.randrange(4))]
+        found = ahead + [case.used(fp, case.item(key, 1))] + case.others(fp, case.random.randrange(3))
+        case.store_bucket(first, found)
+        case.post(key, base, ("hit", 1, 0))
+
+    return case
+
+
+def workload_mixed():
+    case = CaseBuilder("workload_mixed", 505, table_mask=0xFFFFF, retry_limit=3)
     base = case.base()
     kinds = ["hit"] * 2400 + ["miss"] * 450 + ["chain"] * 150
     case.random.shuffle(kinds)
-
-    def ahead_slot(fp):
-        draw = case.random.random()
-        if draw < 0.7:
-            return case.other(fp)
-        if draw < 0.8:
-            return case.claimed_slot()
-        return case.removed()
 
     for kind in kinds:
         key, first = case.new_key(base)
         fp = model.fingerprint(key)
         count = case.random.randrange(4)
-        ahead = [ahead_slot(fp) for _ in range(count)]
+        ahead = [case.ahead(fp) for _ in range(count)]
         if kind == "miss":
             if case.random.random() < 0.2:
                 case.store_bucket(first, case.others(fp, 7))
@@ -778,7 +795,8 @@ def mixed():
     return case
 
 
-BUILDERS = {builder.__name__: builder for builder in (basic, retries, retry_zero, errors, workload, stress, mixed)}
+BUILDERS = {builder.__name__: builder
+            for builder in (basic, retries, retry_zero, errors, workload, workload_mixed, stress, mixed)}
 
 
 def main(argv=None):

@@ -356,7 +356,7 @@ module lookup_engine_tb;
         ready_percent = 90;
         error_variants = 1'b1;
       end
-      "core_reset", "ring_reset": begin
+      "core_reset", "ring_reset", "ring_reset_read", "ring_reset_event": begin
         case_name = "basic";
         round_trip = 150;
         jitter = 50;
@@ -365,11 +365,11 @@ module lookup_engine_tb;
       "workload": begin
         case_name = "workload";
         round_trip = 2000;
-        jitter = 4;
+        jitter = 0;
         watchdog_us = 100;
       end
       "fairness": begin
-        case_name = "workload";
+        case_name = "workload_mixed";
         round_trip = 2000;
         jitter = 4;
         credit_period = 8;
@@ -432,7 +432,9 @@ module lookup_engine_tb;
       fail($sformatf("case %s has %0d requests", case_name, request_count));
     if (request_limit == 0 || request_limit > request_count)
       request_limit = request_count;
-    host.load(folder);
+    // Played alone, the ring reset cases post only lookups of their own
+    if (test_name != "ring_reset_read" && test_name != "ring_reset_event")
+      host.load(folder);
     transport.load(folder);
     completion.load(folder);
     issue.table_mask = settings[1][41:0];
@@ -451,14 +453,34 @@ module lookup_engine_tb;
 
   // Helpers
   task automatic power_on();
+    logic [5:0]  addresses [];
+    logic [47:0] values [];
+    int          lost;
+
+    // Status and the counters, read from the first ring_clk cycle after the ring reset
+    addresses = new[8];
+    addresses[0] = 6'h03;
+    for (int i = 1; i < 8; i++)
+      addresses[i] = 6'(7 + i);
+
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (8) @(posedge ring_clk);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    repeat (6) @(posedge ring_clk);
-    @(negedge clk);
-    rst_n = 1'b1;
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        repeat (6) @(posedge ring_clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      ring.reads_after_reset(addresses, values, lost);
+    join
+    if (lost > 0)
+      fail($sformatf("%0d reads lost right after power-on", lost));
+    for (int i = 0; i < 8; i++)
+      if (values[i] !== (i == 0 ? 48'h8 : 48'h0))
+        fail($sformatf("register %h reads %h in ring_clk cycle %0d after power-on", addresses[i], values[i], i + 1));
     repeat (10) @(posedge clk);
   endtask
 
@@ -1223,10 +1245,155 @@ module lookup_engine_tb;
     finish_checks();
   endtask
 
+  // Counter copies across a ring reset, on 40 hits of the bench's own under table_mask 0xFF. The count is a
+  // variable because Verilator unrolls loops with a constant bound below 64, which multiplies the build time.
+  int            reset_lookups = 40;
+  logic [255:0]  reset_keys [64];
+  logic [47:0]   reset_buckets [64];
+  logic [47:0]   reset_pointers [64];
+  logic [31:0]   reset_versions [64];
+  logic [2047:0] reset_items [64];
+  bit            reset_lookups_stored = 1'b0;
+
+  task automatic ring_reset_pulse(input int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Power-on, the 40 lookups and one unexpected response, then idle with every counter copied
+  task automatic counted_start();
+    power_on();
+    settings[0] = 64'h1;
+    settings[1] = 64'hFF;
+    settings[2] = 64'h3;
+    configure();
+    clear_status();
+
+    if (!reset_lookups_stored) begin
+      for (int n = 0; n < reset_lookups; n++) begin
+        logic [511:0] bucket;
+        logic [47:0]  item_line;
+        int           length;
+        for (int w = 0; w < 8; w++)
+          reset_keys[n][32 * w +: 32] = directed_next();
+        length = 1 + n % 4;
+        reset_buckets[n] = 48'h4000_0000_0000 + 48'(n) * 48'h1000;
+        item_line = 48'h4800_0000_0000 + 48'(n) * 48'h1000;
+        reset_pointers[n] = item_line | 48'(length - 1);
+        reset_versions[n] = directed_next() & ~32'h1;
+        reset_items[n] = item_of(reset_keys[n], reset_versions[n], length);
+        bucket = '0;
+        bucket[63:0] = slot_word(1'b1, fingerprint_of(reset_keys[n]), reset_pointers[n]);
+        store_lines(reset_buckets[n], 0, {1536'h0, bucket}, 1);
+        store_lines(item_line, 0, reset_items[n], length);
+      end
+      reset_lookups_stored = 1'b1;
+    end
+
+    for (int n = 0; n < reset_lookups; n++)
+      post_lookup(reset_keys[n], reset_buckets[n], 4'd0, reset_pointers[n], reset_versions[n], 1, 0, reset_items[n], 1);
+    host.post_limit = host.request_count;
+    drain();
+    inject_unexpected(1);
+    drain();
+    if (completion.taken != reset_lookups || transport.unexpected_count != 1)
+      fail($sformatf("%0d lookups and %0d unexpected responses ahead of the ring reset", completion.taken,
+                     transport.unexpected_count));
+    check_counters();
+  endtask
+
+  // Round -1 reads lookups in every ring_clk cycle from the end of a three-cycle ring reset. Round N sends one
+  // unexpected response N ring_clk cycles after the reset ends and reads status 40 cycles later.
+  task automatic ring_reset_cases();
+    logic [5:0]  addresses [];
+    logic [47:0] values [];
+    logic [47:0] status;
+    logic [47:0] unexpected;
+    int          first;
+    int          last;
+    int          lost;
+    int          wrong;
+    int          sent;
+
+    first = test_name == "ring_reset_event" ? 0 : -1;
+    last = test_name == "ring_reset_read" ? -1 : 11;
+    if ($value$plusargs("event_delay=%d", first))
+      last = first;
+    addresses = new[24];
+    foreach (addresses[i])
+      addresses[i] = 6'h08;
+
+    for (int round = first; round <= last; round++) begin
+      counted_start();
+      if (round < 0) begin
+        fork
+          ring_reset_pulse(3);
+          ring.reads_after_reset(addresses, values, lost);
+        join
+        if (lost > 0)
+          fail($sformatf("%0d reads lost after the ring reset", lost));
+        wrong = 0;
+        foreach (values[i]) begin
+          if (values[i] !== 48'(reset_lookups)) begin
+            wrong++;
+            fail($sformatf("lookups reads %0d in ring_clk cycle %0d after the ring reset, expected %0d", values[i],
+                           i + 1, reset_lookups));
+          end
+        end
+        $display("ring reset read: %0d of %0d reads of lookups after the ring reset returned %0d",
+                 values.size() - wrong, values.size(), reset_lookups);
+      end else begin
+        clear_status();
+        sent = transport.unexpected_sent;
+        fork
+          ring_reset_pulse(3);
+          begin
+            @(posedge ring_rst_n);
+            repeat (3 + round) @(posedge ring_clk);
+            transport.unexpected_beats = 1;
+          end
+        join
+        while (transport.unexpected_sent == sent)
+          @(posedge clk);
+        repeat (40) @(posedge ring_clk);
+        ring.read_register(6'h03, status);
+        ring.read_register(6'h0E, unexpected);
+        $display("ring reset event %0d cycles after the reset: status %0h, unexpected %0d", round, status, unexpected);
+        if (status !== 48'h1)
+          fail($sformatf("status reads %h after an unexpected response %0d ring_clk cycles after the ring reset",
+                         status, round));
+        if (unexpected !== 48'h2 || transport.unexpected_count != 2)
+          fail($sformatf("unexpected reads %0d with %0d responses sent", unexpected, transport.unexpected_count));
+      end
+    end
+  endtask
+
+  // Contexts are reused in groups of 512, so the window spans whole groups after the first
+  function automatic int window_last(input int start, input int count);
+    return start + 512 + 512 * ((count - 2 * 512) / 512);
+  endfunction
+
+  function automatic void report_interval(input string figure, input int start, input int count);
+    int     first;
+    int     last;
+    longint cycles;
+
+    first = start + 512;
+    last = window_last(start, count);
+    if (last <= first || completion.record_cycles.size() <= last) begin
+      fail($sformatf("%0d completions are too few to measure %s", completion.record_cycles.size(), figure));
+      return;
+    end
+    cycles = completion.record_cycles[last] - completion.record_cycles[first];
+    $display("%s: completions %0d to %0d took %0d cycles", figure, first, last, cycles);
+    $display("FIGURE %s %0.3f", figure, real'(cycles) / real'(last - first));
+  endfunction
+
   task automatic run_workload();
-    int first;
-    int last;
-    real interval;
+    int exact;
+    int other;
 
     intake_watch = 1'b1;
     configure();
@@ -1240,30 +1407,38 @@ module lookup_engine_tb;
     repeat (100) @(posedge clk);
     completion.hold_ready = RELEASE;
 
+    // The stall delays responses, so the round trips are counted inside the window only
+    while (completion.completed_total < 512)
+      @(posedge clk);
+    exact = transport.exact_responses;
+    other = transport.other_responses;
+
     // Every context must be freed and taken again, long after the first lookups have left
     while (completion.completed_total < 1024)
       @(posedge clk);
     issue.watch_contexts = 1'b1;
+    while (completion.completed_total <= window_last(0, request_limit))
+      @(posedge clk);
+    exact = transport.exact_responses - exact;
+    other = transport.other_responses - other;
     drain();
     if (issue.contexts_seen() != 512)
       fail($sformatf("only %0d of 512 contexts sent READs after completion 1024", issue.contexts_seen()));
 
-    // Contexts are reused in groups of 512, so the window spans whole groups
-    first = 512;
-    last = first + 512 * ((request_limit - 2 * 512) / 512);
-    if (last <= first || completion.record_cycles.size() <= last) begin
-      fail($sformatf("%0d completions are too few to measure the interval", completion.record_cycles.size()));
-    end else begin
-      interval = real'(completion.record_cycles[last] - completion.record_cycles[first]) / real'(last - first);
-      $display("workload: completions %0d to %0d took %0d cycles", first, last,
-               completion.record_cycles[last] - completion.record_cycles[first]);
-      $display("FIGURE lookup_interval %0.3f", interval);
-    end
+    $display("workload: %0d READs for %0d lookups, %0d of %0d first beats in the window %0d cycles after the READ",
+             transport.reads_seen, completion.completed_total, exact, exact + other, round_trip);
+    if (transport.reads_seen != 2 * completion.completed_total)
+      fail($sformatf("%0d READs for %0d lookups, expected two each", transport.reads_seen, completion.completed_total));
+    if (other > 0)
+      fail($sformatf("%0d first beats in the window not offered %0d cycles after the READ (longest round trip %0d)",
+                     other, round_trip, transport.longest_round_trip));
+    report_interval("lookup_interval", 0, request_limit);
     finish_checks();
   endtask
 
   task automatic run_fairness();
     int window_end;
+    int start;
 
     intake_watch = 1'b1;
     configure();
@@ -1291,6 +1466,13 @@ module lookup_engine_tb;
              issue.worst_wait, issue.first_reads, max_in_flight, issue.order_checks);
     if (max_in_flight < 512)
       fail($sformatf("only %0d lookups were in flight at once", max_in_flight));
+
+    // The rest of the case with ample credits gives the interval of the mixed workload
+    start = completion.completed_total;
+    transport.credit_period = 0;
+    host.post_limit = request_count;
+    drain();
+    report_interval("mixed_lookup_interval", start, request_count - start);
     if (issue.first_reads != host.taken_count)
       fail($sformatf("%0d first READs for %0d lookups", issue.first_reads, host.taken_count));
     finish_checks();
@@ -1397,11 +1579,14 @@ module lookup_engine_tb;
     choose_settings();
     load_case();
     power_on();
-    ring.expect_register(6'h03, 48'h8, "status after power-on");
     case (test_name)
       "ring": run_ring();
       "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
+      "ring_reset", "ring_reset_read", "ring_reset_event": begin
+        if (test_name == "ring_reset")
+          run_ring_reset();
+        ring_reset_cases();
+      end
       "workload": run_workload();
       "fairness": run_fairness();
       "record_queue": run_record_queue();

@@ -155,4 +155,22 @@ module ring_driver #(
     came_back = ring_out_valid;
   endtask
 
+  // Reads back to back from the first cycle after a ring reset ends, one a cycle
+  task automatic reads_after_reset(input logic [5:0] addresses [], output logic [47:0] values [], output int lost);
+    values = new[addresses.size()];
+    lost = 0;
+    @(posedge ring_rst_n);
+    repeat (3) @(posedge ring_clk);
+    for (int i = 0; i <= addresses.size(); i++) begin
+      @(negedge ring_clk);
+      if (i > 0) begin
+        values[i - 1] = ring_out_data[47:0];
+        if (!ring_out_valid)
+          lost++;
+      end
+      ring_in_valid = i < addresses.size();
+      ring_in_data = i < addresses.size() ? frame(NODE, 1'b0, 1'b0, addresses[i], 48'h0) : '0;
+    end
+  endtask
+
 endmodule

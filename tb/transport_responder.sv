@@ -61,6 +61,7 @@ module transport_responder (
   // Per context
   byte          state [CONTEXTS];
   longint       due [CONTEXTS];
+  longint       read_cycle [CONTEXTS];
   logic [47:0]  read_address [CONTEXTS];
   int           read_beats [CONTEXTS];
   int           read_number [CONTEXTS];
@@ -91,6 +92,9 @@ module transport_responder (
   int           released_sent = 0;
   longint       held_sequence = 0;
   int           errors = 0;
+  int           exact_responses = 0;
+  int           other_responses = 0;
+  longint       longest_round_trip = 0;
   int           rst_high_edges = 0;
   int           rst_low_edges = 0;
   bit           started = 1'b0;
@@ -105,6 +109,7 @@ module transport_responder (
     for (int c = 0; c < CONTEXTS; c++) begin
       state[c] = IDLE;
       due[c] = 0;
+      read_cycle[c] = 0;
       read_address[c] = '0;
       read_beats[c] = 1;
       read_number[c] = 0;
@@ -254,8 +259,10 @@ module transport_responder (
     if (delay < 1)
       delay = 1;
 
+    // The READ was valid in the cycle before this edge, and its response's first beat is valid `delay` cycles later
     state[context_id] = WAITING;
-    due[context_id] = cycle + delay;
+    read_cycle[context_id] = cycle;
+    due[context_id] = cycle + delay - 1;
     read_address[context_id] = address[47:0];
     read_beats[context_id] = length / 64;
     read_number[context_id] = read_count.exists(line) ? read_count[line] : 0;
@@ -411,6 +418,14 @@ module transport_responder (
       held_count++;
     end
     start_response(c, NORMAL);
+
+    // Round trip from the cycle of the READ to the cycle in which its first beat is offered
+    if (cycle + 1 - read_cycle[c] == longint'(round_trip))
+      exact_responses++;
+    else
+      other_responses++;
+    if (cycle + 1 - read_cycle[c] > longest_round_trip)
+      longest_round_trip = cycle + 1 - read_cycle[c];
   endfunction
 
   always @(posedge clk) begin
@@ -450,6 +465,7 @@ module transport_responder (
 
     // Beat taken
     transfer = rsp_tvalid && rsp_tready;
+
     if (transfer) begin
       beat_index++;
       if (beat_index == beat_total) begin
