@@ -104,7 +104,7 @@ which in practice means a buffer or register close to each pin.
 With the block's timing models, a budget becomes a delay at the block's pin by way of the mean clock arrival of the
 corner (``lookup_engine_CORNER.arrival`` beside each model). An input's delay at the pin is its budget plus the mean
 arrival, and an output's is its budget less the mean arrival. At TT, for example, ``hreq_data`` arrives at most
-425 + 184 = 609 ps after the edge of ``clk`` at the block's pin (the database of release 1.3, runs/060). The read-back of ``make views``
+425 + 183 = 608 ps after the edge of ``clk`` at the block's pin (the database of release 1.4, runs/063). The read-back of ``make views``
 times the models this way.
 
 Clock insertion
@@ -114,9 +114,10 @@ The parent balances ``clk`` at the block's pin against its own registers, using 
 block the pin drives one input, a ``BUFx24`` root buffer placed beside it, so the parent's driver sees a short wire and
 a small load.
 
-The figures below are those of the database of release 1.3 (runs/060), the views' columns from ``make views`` on it,
-with the tree described in Plan of the lookup engine, Clock tree (286.0 ps and 42.4 ps over every sink at SS,
-extracted). Release 1.2 (runs/058) had 244.2, 192.9 and 166.4 ps of mean arrival at sign-off and 225.3, 180.4 and
+The figures below are those of the database of release 1.4 (runs/063), the views' columns from ``make views`` on it,
+with the tree described in Plan of the lookup engine, Clock tree (291.2 ps and 48.5 ps over every sink at SS,
+extracted). Release 1.3 (runs/060) had 248.8, 196.4 and 169.0 ps of mean arrival at sign-off and 230.0, 183.9 and
+160.3 ps in its views, with clock tree paths of 200.8 to 253.0 ps at SS. Release 1.2 (runs/058) had 244.2, 192.9 and 166.4 ps of mean arrival at sign-off and 225.3, 180.4 and
 157.7 ps in its views. Release 1.1 (runs/055) had 240.3, 189.5 and 163.2 ps of mean arrival at sign-off and 221.4, 177.0 and
 154.6 ps in its views, release 1.0 (runs/051) 239.9, 191.9 and 167.7 ps at sign-off; runs/045, with the stock tree,
 had 333 ps, 257 ps and 217 ps at sign-off.
@@ -125,16 +126,16 @@ had 333 ps, 257 ps and 217 ps at sign-off.
 corner   mean arrival,         mean arrival,         clock tree paths of the       mean arrival of
          sign-off              views                 model, shortest to longest    ``ring_clk``, views
 =======  ====================  ====================  ============================  =====================
-SS       248.8 ps              230.0 ps              200.8 to 253.0 ps             78.1 ps
-TT       196.4 ps              183.9 ps              162.1 to 203.3 ps             62.8 ps
-FF       169.0 ps              160.3 ps              141.1 to 178.2 ps             55.3 ps
+SS       248.4 ps              229.6 ps              201.5 to 257.9 ps             77.5 ps
+TT       195.2 ps              182.7 ps              157.8 to 208.2 ps             62.7 ps
+FF       167.3 ps              158.6 ps              135.0 to 183.8 ps             55.5 ps
 =======  ====================  ====================  ============================  =====================
 
 Sign-off counts the ``BUFx4_ASAP7_75t_L`` that drives ``clk`` in the constraints, and the views leave it out, because
 ``write_timing_model`` would add its delay to every arc. The difference between the two columns (18.8 ps at SS,
 12.5 ps at TT, 8.7 ps at FF) is that buffer, which drives only the root buffer's input. The model's range is its minimum and
 maximum clock tree path for a rising edge at the ``clk`` pin, and it is what a parent's tree builder sees of the block.
-Sign-off's mean arrival of ``ring_clk`` is 102.3, 78.5 and 66.5 ps.
+Sign-off's mean arrival of ``ring_clk`` is 102.2, 78.6 and 66.8 ps.
 
 Placement and supply
 --------------------
@@ -379,22 +380,21 @@ inside them.
 Changes since release 1.3
 -------------------------
 
-Release 1.4 is release 1.3's database with the fingerprint fix in metal (Plan of the lookup engine, Release 1.4). The
-ports, the outline, the pins, the cells and their places, the clock tree, the constraints and the port budgets are
-those of release 1.3. For a parent:
+Release 1.4 is commit e0eb424, from runs/063, laid out anew from synthesis. The ports, the outline, the pins
+(``doc/pins.csv``), the constraints and the port budgets are those of release 1.3. For a parent:
 
 - Function: fingerprint 0 is kept for claimed slots, so the host's table writer must follow the claim sequence above
-  (Table writer). A table written that way needs release 1.4.
-- Layout: the wires and vias of 29 nets changed, on M1 to M6 and V1 to V5, in a window of about 87 by 75 um around the
-  context write register. M7 and the supply mesh on M8 and M9 are as in release 1.3. The GDS, the DEF, the netlists
-  (12 spare cells now wired into the logic) and the SPEF are new.
-- Views (``make views`` on the fixed database of runs/062, each read back): the abstract LEF is the same file as
-  release 1.3's, so ``doc/pins.csv`` is unchanged. The timing models differ from release 1.3's by hundredths of a
-  picosecond (a clock arc at SS reads 200.811 against 200.819 ps), the flat port slack of each corner is the same
-  (inputs 52.1 ps setup and 19.3 ps hold at SS, 5.2 ps hold at FF), and no port of a model reads better than flat
-  timing by more than 2 ps.
-- Timing and clock: sign-off reads release 1.3's figures on the fixed database (+23.5 ps of setup at SS, +4.2 ps of
-  hold at FF, the same clock arrivals), so a parent balanced to release 1.3 needs no change.
+  (Table writer). A table written that way needs release 1.4. A ring reset no longer clears the ring node's copies of
+  the counters, so reads and status bits right after it reflect the counters (Interface of the lookup engine,
+  Registers).
+- Clock: the mean arrival of ``clk`` at sign-off is 0.4, 1.2 and 1.7 ps shorter at SS, TT and FF than in release 1.3
+  (table above), and the model's clock tree paths span 201.5 to 257.9 ps at SS (release 1.3 200.8 to 253.0). A parent
+  balanced to release 1.3 should balance again with these figures.
+- Port slack (flat, ``make views``): inputs 44.5 ps setup and 29.7 ps hold at SS, 3.3 ps hold at FF
+  (``ring_in_data[15]``), outputs 76.6 ps setup at SS and 45.5 ps hold at FF. No port of a model reads better than
+  flat timing by more than 2 ps (at most +0.2 ps at 1 and 20 fF).
+- Spare cells: 48 groups of 14 cells, each with an RVT ``BUFx2`` as its delay cell, every logic cell within 44.7 um of
+  a group. The netlist holds no cell of the kit's don't-use list but the scan flops and clock gates.
 
 Changes since release 1.2
 -------------------------

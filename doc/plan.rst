@@ -580,7 +580,7 @@ global route of the experiment is a shift hop between two clones of one gate, in
 ``u_response_ingress.item_verify.data_term.partial[69]``, which that stage's repair left (``RSZ-0064``) and the repair
 on the routed database takes up.
 
-The picture below shows the tree of release 1.3 (runs/060) after the tree stage (``4_cts.odb``). Each register clock pin is a small
+The picture below shows the tree of release 1.4 (runs/063) after the tree stage (``4_cts.odb``). Each register clock pin is a small
 square and each macro clock pin a framed square, coloured by its arrival of ``clk`` at SS with the wires estimated from
 placement, as ``scripts/check_clock_tree.tcl`` times them. Tree cells and ports are black. A clock net is drawn as
 straight lines from its driver to its loads, dark where the load is another tree cell and light where it is a sink, so
@@ -591,7 +591,7 @@ and ``scripts/clock_tree_image.py``.
 .. figure:: clock_tree.png
    :width: 100%
 
-   Arrival of ``clk`` at SS at every register and macro clock pin, runs/060 after the tree stage
+   Arrival of ``clk`` at SS at every register and macro clock pin, runs/063 after the tree stage
 
 Stage timing
 ^^^^^^^^^^^^

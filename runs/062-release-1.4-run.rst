@@ -1,5 +1,5 @@
-The clean run of release 1.4
-============================
+The clean run of release 1.4 in metal
+=====================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 7f89963, ``build/`` linked to an empty folder, at
 12 threads, started at 19:24:47. At 19:52:41, while the run was in global routing, the clone was advanced to a537a6e,

@@ -59,6 +59,9 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 061      fix trials on runs/060's database       fix          +23.5       0.0          +4.2       -         8      -
 062      release 1.3 rebuilt, sign-off           final        +23.5       0.0          +4.2       -         0      -
 062      release 1.4, fix on it, sign-off        fix          +23.5       0.0          +4.2       -         1      -
+063      release 1.4 laid out anew, tree         cts          +21.4       -            +10.0      -         -      -
+063      release 1.4 laid out anew, global rte   grt          +13.6       -            +5.0       -         -      -
+063      release 1.4 laid out anew, sign-off     final        +5.5        0.0          +1.1       -         0      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -102,4 +105,5 @@ The records
 - 059: The clean run of the release 1.3 candidate
 - 060: The clean run of release 1.3
 - 061: Trials of the fingerprint fix on release 1.3's database
-- 062: The clean run of release 1.4
+- 062: The clean run of release 1.4 in metal
+- 063: Release 1.4 laid out anew
