@@ -655,8 +655,10 @@ sure went into the release commit; the rest get their status from the release ru
 Fingerprint 0 in metal
 ----------------------
 
-The plan of release 1.4 (Plan of the lookup engine, Release 1.4: fingerprint 0 in metal) and the specification were
-read against the requirements of the change by one reader who had only those documents, before the release run. F1 to
+The plan of the metal fix of commit a537a6e (Plan of the lookup engine, Release 1.4, as it stood at that commit) and the
+specification were read against the requirements of the change by one reader who had only those documents, before its
+release run. Release 1.4 was then laid out anew with the change in the RTL (record 063), so F2 to F5 concern that fix
+only. F1 to
 F5 are the faults it showed. The reader recomputed the spare-cell tree and found it equal to the rule, with every
 group's cell count within its contents.
 
@@ -691,8 +693,8 @@ group's cell count within its contents.
      - medium
      - The release run reads hold in shift mode on the 14 hops against runs/060.
      - release run: shift hold at FF on the QN to SI hops
-     - open: sign-off's hold in shift mode at FF is +4.2 ps, the same ring node path as release 1.3, so every hop has
-       at least that; the 14 hops were not read one by one
+     - not read one by one at a537a6e (sign-off's hold in shift mode at FF was +4.2 ps there); release 1.4 as laid out
+       anew routes no net again for the change
    * - F4
      - If macro inputs were no compare points, equivalence would find no difference in the fix, whose whole cone lies
        between the register and the ``fields[4]`` macros.
