@@ -78,7 +78,7 @@ check where the newer lock is present; everything else of it runs as it did.
   from its abstract LEF lists every pin where release 1.3 put it. `make pictures` drew the two pictures from it.
 - The commits after e0eb424 change documents, the pictures, the pin table, the run record and `runs/signoff.csv` only.
 - `.ci/run` on a clean clone of e0eb424 with an empty HOME passed (`ci: 9 passed, 0 failed`) in 15 min 21 s, niced
-  beside the development run's repair stage.
+  beside the development run's repair stage, and on a clean clone of 8591eb6 in 9 min 2 s on an idle machine.
 - The clean runs of earlier releases are in their records (runs/051 to runs/062).
 
 The table gives the figures of runs/063 (commit e0eb424), with release 1.3's (runs/060) where they differ.
