@@ -112,7 +112,6 @@ The sign-off run of ``make signoff`` and our own checks::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  equiv        6 of 6 items passed, 61 s
    PASS  slack        36 of 36 items passed, 148 s
@@ -139,7 +138,7 @@ The sign-off run of ``make signoff`` and our own checks::
    PASS  dont_use: no cell of the list (*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*) in 6_final.od
    signoff: no sign-off run and no own check failed (an open item is not a failure: read each verdict)
 
-The clone lay outside the folder of the locked limits, so ``lock`` had nothing to compare. With the limits linked
+The clone lay outside the folder of the locked limits, so ``lock`` had nothing to compare (its line is left out above). With the limits linked
 beside the clone, ``signoff run signoff/lookup_engine.toml --release --out build/signoff-release`` on the same database
 ended::
 
