@@ -19,7 +19,8 @@ read six times returned 0 where 40 was expected, and status bit 0 stayed clear f
 the window. Both pass now, and every run reads status 8 and the counters 0 right after power-on.
 
 Don't-use list. The tree's repair session and the repair on the routed database loaded their databases without the
-kit's don't-use list, so the hold repair took ``HB4xp67`` (3,094 of release 1.3's hold cells) and the routed repair
+kit's don't-use list, so the hold repair took ``HB4xp67`` (nearly all of the 3,094 hold cells of release 1.3's tree
+stage) and the routed repair
 placed ``HB1xp67`` by name, and the stock floorplan session sized cells without it too. Each spare group held an
 ``HB4xp67`` as its delay cell. ``load_with_wires``, the floorplan hook and the clock balance now set the list, the
 routed repair pads hold with RVT ``BUFx2`` cells, and the spare delay cell is an RVT ``BUFx2``. The new
@@ -56,7 +57,8 @@ detailed route                       38 min, 30.8 GB, 0 violations
 final stage                          port hold 29.7, 15.9 and 3.3 ps at SS, TT and FF
 ===================================  =================================================================================
 
-The repair of the tree stage needed 5,615 hold cells in RVT ``BUFx2`` where release 1.3's took 3,094, nearly all
+The repair of the tree stage needed 5,615 hold cells in RVT ``BUFx2`` (every hold cell of the final database is that
+cell) where release 1.3's took 3,094, nearly all
 ``HB4xp67``, close to the 5,418 ``BUFx2`` of runs/057. The tree stage's own figures are like release 1.3's (+21.4 ps of
 setup against +20.7 in runs/059), but the routed database read -11.0 ps before the repair stage (runs/060: +19.6 ps),
 and sign-off reads +5.5 ps. We have not traced the loss path by path.
