@@ -480,9 +480,10 @@ Ring reset
 ^^^^^^^^^^
 
 From the third rising edge of ``ring_clk`` after ``ring_rst_n`` falls until the third after it rises, ``ring_out_valid`` is
-low and frames on ``ring_in_*`` are dropped. Hold ``ring_rst_n`` low for at least three ``ring_clk`` cycles. The registers
-return to their reset values, and that configuration (with ``enable`` = 0) takes effect within 16 ``ring_clk`` cycles of the
-end of the reset, and the core then stops taking requests. Lookups in flight complete, and counters are kept.
+low and frames on ``ring_in_*`` are dropped. Hold ``ring_rst_n`` low for at least three ``ring_clk`` cycles. A write served
+less than 16 ``ring_clk`` cycles before the reset may not take effect. The registers return to their reset values, and that
+configuration (with ``enable`` = 0) takes effect within 16 ``ring_clk`` cycles of the end of the reset, and the core then
+stops taking requests. Lookups in flight complete, and counters are kept.
 
 Where requests meet
 -------------------
