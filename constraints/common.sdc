@@ -125,7 +125,7 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
 
 # Core to ring crossing
-# cfg_ack, cfg_needed and snap_ack return through synchronizers in ring_node,
+# cfg_ack, cfg_needed, core_quiet and snap_ack return through synchronizers in ring_node,
 # and snap_data is held while snap_ack is high, where the ring node copies and
 # compares it. One ring period bounds them.
 set core_to_ring [concat \

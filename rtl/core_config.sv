@@ -2,6 +2,7 @@
 // A new configuration request from the ring node loads enable, table_mask and retry_limit at once, and a new
 // snapshot request copies the counters into snap_data, which stays put until the next one. Each acknowledge
 // follows its synchronized request, and after a core reset both stay low for 15 cycles before we answer.
+// core_quiet tells the ring node that the counters are being cleared, so that it clears its copies.
 module core_config (
   input  logic         clk,
   input  logic         rst,
@@ -20,6 +21,7 @@ module core_config (
   input  logic [50:0]  cfg_data,
   output logic         cfg_ack,
   output logic         cfg_needed,
+  output logic         core_quiet,
   input  logic         snap_req,
   output logic         snap_ack,
   output logic [223:0] snap_data
@@ -57,6 +59,16 @@ module core_config (
       quiet_count <= '0;
     end else if (!settled) begin
       quiet_count <= quiet_count + 4'd1;
+    end
+  end
+
+  // core_quiet is high from the first cycle of a core reset until the quiet period ends, at least 18 cycles,
+  // so the ring node's synchronizer sees every core reset. It is a register, because it crosses.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_quiet <= 1'b1;
+    end else begin
+      core_quiet <= !settled;
     end
   end
 

@@ -69,6 +69,7 @@ module lookup_engine #(
   logic [50:0]  cfg_data;
   logic         cfg_ack;
   logic         cfg_needed;
+  logic         core_quiet;
   logic         snap_req;
   logic         snap_ack;
   logic [223:0] snap_data;
@@ -84,6 +85,7 @@ module lookup_engine #(
     .cfg_data       (cfg_data),
     .cfg_ack        (cfg_ack),
     .cfg_needed     (cfg_needed),
+    .core_quiet     (core_quiet),
     .snap_req       (snap_req),
     .snap_ack       (snap_ack),
     .snap_data      (snap_data)
@@ -119,6 +121,7 @@ module lookup_engine #(
     .cfg_data              (cfg_data),
     .cfg_ack               (cfg_ack),
     .cfg_needed            (cfg_needed),
+    .core_quiet            (core_quiet),
     .snap_req              (snap_req),
     .snap_ack              (snap_ack),
     .snap_data             (snap_data)

@@ -1,7 +1,8 @@
 // Configuration ring node, in the ring_clk domain. A frame for this node with done clear reads or writes a
 // register and leaves one cycle later with done set, and any other frame passes through unchanged.
 // Every change of control, table_mask or retry_limit is sent to the core as one 51-bit word over a
-// four-phase handshake, and a second handshake keeps copies of the core's event counters fresh.
+// four-phase handshake, and a second handshake keeps copies of the core's event counters fresh. The ring
+// reset leaves the counter handshake and the copies alone, and a core reset clears the copies.
 module ring_node #(
   parameter logic [7:0] RING_NODE_ID = 8'h01
 ) (
@@ -15,6 +16,7 @@ module ring_node #(
   output logic [50:0]  cfg_data,
   input  logic         cfg_ack,
   input  logic         cfg_needed,
+  input  logic         core_quiet,
   output logic         snap_req,
   input  logic         snap_ack,
   input  logic [223:0] snap_data
@@ -40,6 +42,7 @@ module ring_node #(
   // Synchronizers from the core
   logic cfg_ack_sync;
   logic cfg_needed_sync;
+  logic core_quiet_sync;
   logic snap_ack_sync;
 
   sync_2ff sync_cfg_ack (
@@ -52,6 +55,12 @@ module ring_node #(
     .clk (ring_clk),
     .d   (cfg_needed),
     .q   (cfg_needed_sync)
+  );
+
+  sync_2ff sync_core_quiet (
+    .clk (ring_clk),
+    .d   (core_quiet),
+    .q   (core_quiet_sync)
   );
 
   sync_2ff sync_snap_ack (
@@ -107,8 +116,9 @@ module ring_node #(
   end
 
   // Settle after ring reset
-  // Neither handshake starts until three cycles after the reset. By then any acknowledge that the core
-  // gave for a request cut short by the reset has come and gone, and it cannot pass for a new one.
+  // The configuration handshake does not start until three cycles after the reset. By then any
+  // acknowledge that the core gave for a request cut short by the reset has come and gone, and it cannot
+  // pass for a new one.
   logic [1:0] settle_count;
   logic       settled;
 
@@ -160,31 +170,36 @@ module ring_node #(
   end
 
   // Counter snapshots
+  // The handshake and the copies run on through a ring reset, because the core's counters do. While
+  // core_quiet_sync is high the core is in reset or in its quiet period after one: its counters are 0 or
+  // have restarted from 0 within the last few cycles, and it gives no new acknowledge. The copies are
+  // cleared then, and a capture is ignored, since an acknowledge from before the reset may still be seen
+  // in its first cycles. snap_req is held high, so the capture follows as soon as the core answers.
+  // core_quiet_sync also brings the handshake and the copies out of power-on.
   logic snap_capture;
+  logic copy_load;
 
   assign snap_capture = snap_req && snap_ack_sync;
+  assign copy_load = snap_capture && !core_quiet_sync;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      snap_req <= 1'b0;
+    if (core_quiet_sync) begin
+      snap_req <= 1'b1;
     end else if (snap_capture) begin
       snap_req <= 1'b0;
-    end else if (settled && !snap_ack_sync) begin
+    end else if (!snap_ack_sync) begin
       snap_req <= 1'b1;
     end
   end
 
-  // A ring reset keeps the copies, because the core's counters run on through it. While the core asks
-  // for its configuration it has been reset since the last one, so its counters restarted at 0, and a
-  // ring reset at that time (power-on) clears the copies to match.
   logic [31:0] counter_copy [COUNTERS];
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst && cfg_needed_sync) begin
+    if (core_quiet_sync) begin
       for (int i = 0; i < COUNTERS; i++) begin
         counter_copy[i] <= '0;
       end
-    end else if (snap_capture) begin
+    end else if (copy_load) begin
       for (int i = 0; i < COUNTERS; i++) begin
         counter_copy[i] <= snap_data[32*i +: 32];
       end
@@ -193,21 +208,27 @@ module ring_node #(
 
   // Counter change detection
   // The comparison is registered under the capture enable and reaches status a cycle later, so snap_data
-  // only ever feeds registers enabled by the synchronized acknowledge.
+  // only ever feeds registers enabled by the synchronized acknowledge. A copy that is cleared from a
+  // non-zero value is a change too.
   logic [2:0] counter_changed;
   logic       snap_captured;
+  logic [2:0] copy_cleared;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       counter_changed <= '0;
       snap_captured <= 1'b0;
+      copy_cleared <= '0;
     end else begin
-      snap_captured <= snap_capture;
-      if (snap_capture) begin
+      snap_captured <= copy_load;
+      if (copy_load) begin
         counter_changed[0] <= snap_data[32*UNEXPECTED +: 32] != counter_copy[UNEXPECTED];
         counter_changed[1] <= snap_data[32*TRANSPORT_ERRORS +: 32] != counter_copy[TRANSPORT_ERRORS];
         counter_changed[2] <= snap_data[32*INCONSISTENT +: 32] != counter_copy[INCONSISTENT];
       end
+      copy_cleared[0] <= core_quiet_sync && counter_copy[UNEXPECTED] != '0;
+      copy_cleared[1] <= core_quiet_sync && counter_copy[TRANSPORT_ERRORS] != '0;
+      copy_cleared[2] <= core_quiet_sync && counter_copy[INCONSISTENT] != '0;
     end
   end
 
@@ -216,7 +237,7 @@ module ring_node #(
   logic [3:0] status_set;
   logic [3:0] status_clear;
 
-  assign status_set = {cfg_needed_sync, counter_changed & {3{snap_captured}}};
+  assign status_set = {cfg_needed_sync, (counter_changed & {3{snap_captured}}) | copy_cleared};
   assign status_clear = write_status ? write_value[3:0] : 4'b0;
 
   always_ff @(posedge ring_clk) begin

@@ -79,8 +79,8 @@ reason = "The configuration is held while cfg_req is high and is loaded in the c
 # Core to ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_config.cfg_ack$*", "u_core_config.cfg_needed$*", "u_core_config.snap_ack$*"]
-reason = "Acknowledge levels of both handshakes and the core's request for a configuration, each taken by a two-flop synchronizer in ring_node."
+from = ["u_core_config.cfg_ack$*", "u_core_config.cfg_needed$*", "u_core_config.core_quiet$*", "u_core_config.snap_ack$*"]
+reason = "Acknowledge levels of both handshakes, the core's request for a configuration and its reset and quiet period (core_quiet), each taken by a two-flop synchronizer in ring_node."
 
 [[crossing]]
 scheme = "qualified"

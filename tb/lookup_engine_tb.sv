@@ -362,6 +362,16 @@ module lookup_engine_tb;
         jitter = 50;
         host_gap = 10;
       end
+      "copy_ring_reset": begin
+        case_name = "stress";
+        round_trip = 160;
+        jitter = 140;
+      end
+      "copy_core_reset", "copy_both_resets": begin
+        case_name = "basic";
+        round_trip = 150;
+        jitter = 50;
+      end
       "workload": begin
         case_name = "workload";
         round_trip = 2000;
@@ -432,8 +442,9 @@ module lookup_engine_tb;
       fail($sformatf("case %s has %0d requests", case_name, request_count));
     if (request_limit == 0 || request_limit > request_count)
       request_limit = request_count;
-    // Played alone, the ring reset cases post only lookups of their own
-    if (test_name != "ring_reset_read" && test_name != "ring_reset_event")
+    // Played alone, the ring reset cases and the core reset copy runs post only lookups of their own
+    if (test_name != "ring_reset_read" && test_name != "ring_reset_event" && test_name != "copy_core_reset"
+        && test_name != "copy_both_resets")
       host.load(folder);
     transport.load(folder);
     completion.load(folder);
@@ -1370,6 +1381,172 @@ module lookup_engine_tb;
     end
   endtask
 
+  // Counter copies, by the rule that a read returns a value that the counter held within the previous 16
+  // ring_clk cycles. The bench's count of requests taken is kept for each ring_clk cycle, sampled at the
+  // falling edge. lookups counts a request a few clk cycles after it is taken, so a read served at edge E
+  // must lie between the counts kept at edges E - 18 and E: two cycles beyond the rule for that lag.
+  longint        ring_edges_seen = 0;
+  int            taken_at [1024];
+
+  always @(negedge ring_clk) begin
+    taken_at[ring.cycle % 1024] = completion.taken;
+    ring_edges_seen = ring.cycle;
+  end
+
+  // A ring reset of 30 ring_clk cycles in mid-traffic. The core takes requests through it until the reset's
+  // own configuration arrives, and lookups is read in every cycle from the first after the reset.
+  task automatic run_copy_ring_reset();
+    logic [5:0]  addresses [];
+    logic [47:0] values [];
+    longint      served [];
+    int          lost;
+    int          wrong;
+    int          taken_before;
+    int          taken_after;
+
+    addresses = new[24];
+    foreach (addresses[i])
+      addresses[i] = 6'h08;
+    configure();
+    clear_status();
+    host.post_limit = request_limit;
+    repeat (1500) @(posedge clk);
+    taken_before = completion.taken;
+    fork
+      ring_reset_pulse(30);
+      ring.reads_after_reset_served(addresses, values, served, lost);
+    join
+    taken_after = completion.taken;
+    repeat (2) @(negedge ring_clk);
+    if (lost > 0)
+      fail($sformatf("%0d reads lost after the ring reset", lost));
+    if (taken_after - taken_before < 20)
+      fail($sformatf("only %0d requests taken during the ring reset", taken_after - taken_before));
+    wrong = 0;
+    foreach (values[i]) begin
+      int low;
+      int high;
+      low = taken_at[(served[i] - 18) % 1024];
+      high = taken_at[served[i] % 1024];
+      if (values[i] < 48'(low) || values[i] > 48'(high)) begin
+        wrong++;
+        fail($sformatf("lookups reads %0d in ring_clk cycle %0d after the ring reset, expected %0d to %0d",
+                       values[i], i + 1, low, high));
+      end
+    end
+    $display("copy ring reset: %0d requests taken during the reset, %0d of %0d reads of lookups in range, first %0d",
+             taken_after - taken_before, values.size() - wrong, values.size(), values[0]);
+    status_baseline();
+
+    // enable = 0 arrives and the lookups in flight complete; then the rest of the run
+    repeat (16) @(posedge ring_clk);
+    while (completion.in_flight() != 0)
+      @(posedge clk);
+    check_counters();
+    configure();
+    drain();
+    finish_checks();
+  endtask
+
+  // A core reset of about 40 ring_clk cycles with every counter at rest. lookups is read in every ring_clk
+  // cycle from 18 cycles after the core reset window begins until past two cycles after it ends, and must
+  // read 0. The unexpected counter cleared from 1 sets status bit 0.
+  task automatic run_copy_core_reset();
+    logic [5:0]  addresses [];
+    logic [47:0] values [];
+    longint      served [];
+    longint      window_end;
+    int          lost;
+    int          wrong;
+
+    addresses = new[36];
+    foreach (addresses[i])
+      addresses[i] = 6'h08;
+    counted_start();
+    clear_status();
+    window_end = 0;
+    fork
+      core_reset(170);
+      begin
+        @(negedge rst_n);
+        repeat (3) @(posedge clk);
+        repeat (18) @(posedge ring_clk);
+        ring.reads(addresses, values, served, lost);
+      end
+      begin
+        @(posedge rst_n);
+        repeat (3) @(posedge clk);
+        window_end = ring.cycle;
+      end
+    join
+    if (lost > 0)
+      fail($sformatf("%0d reads lost during the core reset", lost));
+    if (window_end == 0 || served[served.size() - 1] < window_end + 2)
+      fail($sformatf("the reads ended at ring_clk edge %0d, before two cycles after the core reset (%0d)",
+                     served[served.size() - 1], window_end));
+    wrong = 0;
+    foreach (values[i]) begin
+      if (values[i] !== 48'h0) begin
+        wrong++;
+        fail($sformatf("lookups reads %0d at ring_clk edge %0d, %0d after the core reset window ended, expected 0",
+                       values[i], served[i], served[i] - window_end));
+      end
+    end
+    $display("copy core reset: %0d of %0d reads of lookups returned 0, from edge %0d to %0d, the window ended at %0d",
+             values.size() - wrong, values.size(), served[0], served[served.size() - 1], window_end);
+    repeat (40) @(posedge ring_clk);
+    ring.expect_register(6'h0E, 48'h0, "unexpected after the core reset");
+    ring.expect_register(6'h03, 48'h9, "status after the core reset cleared unexpected from 1");
+    clear_status();
+  endtask
+
+  // Both resets together, the ring reset the longer. A late response counted after the core reset must
+  // read 1 from the first cycle after the ring reset.
+  task automatic run_copy_both_resets();
+    logic [5:0]  addresses [];
+    logic [47:0] values [];
+    longint      served [];
+    int          lost;
+    int          wrong;
+    int          sent;
+
+    addresses = new[24];
+    foreach (addresses[i])
+      addresses[i] = 6'h0E;
+    reset_lookups = 20;
+    counted_start();
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        repeat (6) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+        sent = transport.unexpected_sent;
+        transport.unexpected_beats = 1;
+        while (transport.unexpected_sent == sent)
+          @(posedge clk);
+        repeat (30) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      ring.reads_after_reset_served(addresses, values, served, lost);
+    join
+    if (lost > 0)
+      fail($sformatf("%0d reads lost after the ring reset", lost));
+    if (transport.unexpected_count != 1)
+      fail($sformatf("%0d unexpected responses counted after the core reset, expected 1", transport.unexpected_count));
+    wrong = 0;
+    foreach (values[i]) begin
+      if (values[i] !== 48'h1) begin
+        wrong++;
+        fail($sformatf("unexpected reads %0d in ring_clk cycle %0d after the ring reset, expected 1", values[i],
+                       i + 1));
+      end
+    end
+    $display("copy both resets: %0d of %0d reads of unexpected returned 1", values.size() - wrong, values.size());
+  endtask
+
   // Contexts are reused in groups of 512, so the window spans whole groups after the first
   function automatic int window_last(input int start, input int count);
     return start + 512 + 512 * ((count - 2 * 512) / 512);
@@ -1587,6 +1764,9 @@ module lookup_engine_tb;
           run_ring_reset();
         ring_reset_cases();
       end
+      "copy_ring_reset": run_copy_ring_reset();
+      "copy_core_reset": run_copy_core_reset();
+      "copy_both_resets": run_copy_both_resets();
       "workload": run_workload();
       "fairness": run_fairness();
       "record_queue": run_record_queue();

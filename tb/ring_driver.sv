@@ -155,12 +155,13 @@ module ring_driver #(
     came_back = ring_out_valid;
   endtask
 
-  // Reads back to back from the first cycle after a ring reset ends, one a cycle
-  task automatic reads_after_reset(input logic [5:0] addresses [], output logic [47:0] values [], output int lost);
+  // Reads back to back from the next cycle, one a cycle. served[i] is the number of the ring_clk edge that
+  // served read i, counted as cycle counts them.
+  task automatic reads(input logic [5:0] addresses [], output logic [47:0] values [], output longint served [],
+                       output int lost);
     values = new[addresses.size()];
+    served = new[addresses.size()];
     lost = 0;
-    @(posedge ring_rst_n);
-    repeat (3) @(posedge ring_clk);
     for (int i = 0; i <= addresses.size(); i++) begin
       @(negedge ring_clk);
       if (i > 0) begin
@@ -168,9 +169,24 @@ module ring_driver #(
         if (!ring_out_valid)
           lost++;
       end
+      if (i < addresses.size())
+        served[i] = cycle + 1;
       ring_in_valid = i < addresses.size();
       ring_in_data = i < addresses.size() ? frame(NODE, 1'b0, 1'b0, addresses[i], 48'h0) : '0;
     end
+  endtask
+
+  // Reads back to back from the first cycle after a ring reset ends, one a cycle
+  task automatic reads_after_reset_served(input logic [5:0] addresses [], output logic [47:0] values [],
+                                          output longint served [], output int lost);
+    @(posedge ring_rst_n);
+    repeat (3) @(posedge ring_clk);
+    reads(addresses, values, served, lost);
+  endtask
+
+  task automatic reads_after_reset(input logic [5:0] addresses [], output logic [47:0] values [], output int lost);
+    longint served [];
+    reads_after_reset_served(addresses, values, served, lost);
   endtask
 
 endmodule
