@@ -80,9 +80,6 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=copy_ring_reset",
-      "+test=copy_core_reset",
-      "+test=copy_both_resets",
       "+test=workload",
       "+test=fairness",
       "+test=record_queue"

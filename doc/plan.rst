@@ -167,6 +167,17 @@ third signal, ``cfg_needed``, is a core level that a core reset sets and a full 
 ``ring_clk``, and the ring node sends the configuration while it is high. We use a level because a short core reset (three
 cycles, 2.8 ns) with the handshake idle may be missed by a synchronizer, and an idle handshake looks the same before and
 after the reset. Without the level the core would wait for a configuration that is never sent, with ``hreq_ready`` low.
+The configuration handshake waits three cycles after a ring reset, so that an acknowledge for a request that the reset
+cut short cannot pass for a new one.
+
+The counter handshake and the ring node's copies of the counters take no part in the ring reset, because the core's
+counters run on through it. A fourth signal, ``core_quiet``, is a core register that is high from the first cycle of a
+core reset until the 15 quiet cycles after it end, at least 18 ``clk`` cycles, so that its synchronizer in ``ring_clk``
+sees every core reset. While it is high the ring node clears its copies, ignores a capture (an acknowledge from before
+the reset may still arrive in its first cycles) and holds ``snap_req`` high, so that the first snapshot after the quiet
+period is taken as soon as the core answers. A copy cleared from a non-zero value sets its status bit, as a snapshot that
+differs from its copy does. At power-on ``core_quiet`` also brings the handshake and the copies out of their unknown
+state, while the ring reset holds ``status`` at 0.
 
 Throughput and latency
 ----------------------
@@ -215,7 +226,7 @@ Clocks, resets and test
 -----------------------
 
 Two clocks enter the block. ``clk`` (941 ps) drives everything but the ring node, and ``ring_clk`` (4 ns) is asynchronous to
-it. The only crossings are the two handshakes, ``cfg_needed`` and the reset synchronizers, each through ``sync_2ff`` or
+it. The only crossings are the two handshakes, ``cfg_needed``, ``core_quiet`` and the reset synchronizers, each through ``sync_2ff`` or
 ``reset_sync``. Every crossing is bounded in the constraints by a maximum delay with a written reason, never cut by a clock
 group.
 
@@ -740,11 +751,6 @@ Release 1.4 reserves fingerprint 0 for slots that the host's table writer has cl
 and bucket). The key's fingerprint becomes 1 where hash bits 63:50 are 0, and a slot holding 0 then never matches. The
 change sits in ``u_intake`` on the way from the context write register to the store's write data
 (``write_fingerprint == 0 ? 1 : write_fingerprint``), so the register and the CRC-64 cycle stay as they were.
-
-The same release keeps the ring node's counter copies through a ring reset. The copies are cleared only when a ring
-reset comes while the core asks for its configuration, which happens at power-on, when the core's counters restart at
-0 as well. After a ring reset alone a read returns the counters straight away, and the next snapshot is compared with
-the copies from before the reset, so a counter that changed sets its status bit.
 
 Release 1.4 is laid out anew from synthesis, with the kit's don't-use list in force in every session that sizes,
 buffers or repairs, and with the frozen outline set in the flow's configuration. The hold repair of the tree stage and

@@ -209,13 +209,15 @@ case's requests are posted).
      - 150 ± 50
      - ample
      - held low before the reset
-     - core reset in mid-traffic, then a three-cycle core reset when idle
+     - core reset in mid-traffic, a three-cycle core reset when idle, then counter reads through a long core
+       reset and after both resets
    * - ``ring_reset``
      - basic
      - 150 ± 50
      - ample
      - high
-     - four ring resets in mid-traffic with frames in flight, then reads and an event right after a ring reset
+     - four ring resets in mid-traffic with frames in flight, reads and an event right after a ring reset, then
+       counter reads after a ring reset in traffic
    * - ``workload``
      - workload
      - 2000 exactly
@@ -237,8 +239,9 @@ case's requests are posted).
      - misses held back and released back to back
 
 The four runs of fingerprint 0 play an older run's case first, and ``+test=basic``, ``retries``, ``errors`` and
-``mixed`` play that case alone with the same settings. ``+test=ring_reset_read`` and ``+test=ring_reset_event`` play
-the last two parts of ``ring_reset`` alone.
+``mixed`` play that case alone with the same settings. ``+test=ring_reset_read``, ``+test=ring_reset_event`` and
+``+test=ring_reset_traffic`` play the later parts of ``ring_reset`` alone, and ``+test=core_reset_long`` and
+``+test=both_resets`` the later parts of ``core_reset``.
 
 Core reset
 ^^^^^^^^^^
@@ -284,6 +287,38 @@ rises, which ends the reset window.
 On an RTL copy whose ring node clears its counter copies at every ring reset, the read round failed with ``lookups``
 reading 0 in the first six cycles, and the event rounds failed for *N* = 0, 1 and 2, where the response is counted
 before the node's first copy after the reset.
+
+Counter copies around resets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three parts check the rule that a read returns a value that the counter held within the previous 16 ``ring_clk``
+cycles, while the counters move during a ring reset or a core reset comes before or during one. Each starts with the
+power-on, the 40 hits and the unexpected response of the ring reset rounds above, and reads a counter in every
+``ring_clk`` cycle of a stretch, noting the edge that served each read.
+
+* Ring reset in traffic (last part of ``ring_reset``): 600 lookups of the same keys are posted without pause, every
+  third a miss in a bucket of its own, with round trips of 20 to 300 cycles, and after 1,500 ``clk`` cycles
+  ``ring_rst_n`` is held low for 30 ``ring_clk`` cycles. The core takes requests through the reset until the reset's
+  own configuration arrives, and the part fails unless it takes at least 20 or if the host runs out of requests.
+  ``lookups`` is read in each of the first 24 cycles after the reset window. The bench keeps its count of requests
+  taken at every falling edge of ``ring_clk``, and a read served at edge *E* must lie between the counts kept at
+  *E* - 18 and *E*: ``lookups`` counts a request a few ``clk`` cycles after it is taken, and the two extra cycles cover
+  that lag. The part then waits for the lookups in flight, checks the counters, configures the engine again, finishes
+  the lookups and checks counters and status.
+* Long core reset (second part of ``core_reset``): status is cleared and ``rst_n`` held low for 170 ``clk`` cycles
+  (about 40 ``ring_clk`` cycles). ``lookups`` is read in 36 consecutive cycles from the 18th ``ring_clk`` edge after
+  the core reset window begins, which reaches past two cycles after the window ends (the part fails if it does not),
+  and every read must return 0. Forty cycles later ``unexpected`` must read 0 and status 9: bit 3 for the reset and
+  bit 0 for the counter that it cleared from 1.
+* Both resets (last part of ``core_reset``, with 20 hits): ``rst_n`` and ``ring_rst_n`` fall together and ``rst_n``
+  rises six ``clk`` cycles later. Three cycles after that a one-beat response for a context with no READ outstanding
+  is sent, as a late response to a READ from before the reset, and ``ring_rst_n`` rises 30 ``ring_clk`` cycles after
+  it has been taken. ``unexpected`` must read 1 in each of the first 24 cycles after the ring reset window.
+
+On the ring node of commit 0e55829, which kept its copies through a ring reset but held the counter handshake in it
+and cleared the copies on a ring reset while the core asked for its configuration, the three parts failed:
+``lookups`` read 392 in the first cycle after the ring reset against 411 to 429, read 40 through the core reset, and
+``unexpected`` read 0, 0 and then 1.
 
 Workload figure
 ^^^^^^^^^^^^^^^

@@ -356,21 +356,12 @@ module lookup_engine_tb;
         ready_percent = 90;
         error_variants = 1'b1;
       end
-      "core_reset", "ring_reset", "ring_reset_read", "ring_reset_event": begin
+      "core_reset", "ring_reset", "ring_reset_read", "ring_reset_event", "ring_reset_traffic", "core_reset_long",
+      "both_resets": begin
         case_name = "basic";
         round_trip = 150;
         jitter = 50;
         host_gap = 10;
-      end
-      "copy_ring_reset": begin
-        case_name = "stress";
-        round_trip = 160;
-        jitter = 140;
-      end
-      "copy_core_reset", "copy_both_resets": begin
-        case_name = "basic";
-        round_trip = 150;
-        jitter = 50;
       end
       "workload": begin
         case_name = "workload";
@@ -442,9 +433,9 @@ module lookup_engine_tb;
       fail($sformatf("case %s has %0d requests", case_name, request_count));
     if (request_limit == 0 || request_limit > request_count)
       request_limit = request_count;
-    // Played alone, the ring reset cases and the core reset copy runs post only lookups of their own
-    if (test_name != "ring_reset_read" && test_name != "ring_reset_event" && test_name != "copy_core_reset"
-        && test_name != "copy_both_resets")
+    // Played alone, the parts of the reset runs after the first post only lookups of their own
+    if (test_name != "ring_reset_read" && test_name != "ring_reset_event" && test_name != "ring_reset_traffic"
+        && test_name != "core_reset_long" && test_name != "both_resets")
       host.load(folder);
     transport.load(folder);
     completion.load(folder);
@@ -1393,8 +1384,12 @@ module lookup_engine_tb;
     ring_edges_seen = ring.cycle;
   end
 
-  // A ring reset of 30 ring_clk cycles in mid-traffic. The core takes requests through it until the reset's
-  // own configuration arrives, and lookups is read in every cycle from the first after the reset.
+  // A ring reset of 30 ring_clk cycles in mid-traffic. After the power-on, the 40 hits and the unexpected response
+  // of counted_start, 600 lookups of the same keys are posted without pause, every third one a miss in a bucket of its
+  // own, with round trips of 20 to 300 cycles. The core takes requests through the reset until the reset's own
+  // configuration arrives, and lookups is read in every cycle from the first after the reset.
+  bit            miss_buckets_stored = 1'b0;
+
   task automatic run_copy_ring_reset();
     logic [5:0]  addresses [];
     logic [47:0] values [];
@@ -1407,9 +1402,31 @@ module lookup_engine_tb;
     addresses = new[24];
     foreach (addresses[i])
       addresses[i] = 6'h08;
-    configure();
-    clear_status();
-    host.post_limit = request_limit;
+    counted_start();
+    if (!miss_buckets_stored) begin
+      for (int n = 0; n < reset_lookups; n++) begin
+        logic [511:0] bucket;
+        logic [13:0]  other;
+        other = fingerprint_of(reset_keys[n]) == 14'h3FFF ? 14'h2 : fingerprint_of(reset_keys[n]) + 14'd1;
+        bucket = '0;
+        bucket[63:0] = slot_word(1'b1, other, reset_pointers[n]);
+        store_lines(reset_buckets[n] + 48'h800, 0, {1536'h0, bucket}, 1);
+      end
+      miss_buckets_stored = 1'b1;
+    end
+    transport.round_trip = 160;
+    transport.jitter = 140;
+    host.gap_percent = 0;
+    for (int i = 0; i < 600; i++) begin
+      int n;
+      n = i % reset_lookups;
+      if (i % 3 == 2)
+        post_lookup(reset_keys[n], reset_buckets[n] + 48'h800, 4'd1, '0, '0, 1, 0, reset_items[n], 1);
+      else
+        post_lookup(reset_keys[n], reset_buckets[n], 4'd0, reset_pointers[n], reset_versions[n], 1, 0, reset_items[n],
+                    1);
+    end
+    host.post_limit = host.request_count;
     repeat (1500) @(posedge clk);
     taken_before = completion.taken;
     fork
@@ -1422,6 +1439,8 @@ module lookup_engine_tb;
       fail($sformatf("%0d reads lost after the ring reset", lost));
     if (taken_after - taken_before < 20)
       fail($sformatf("only %0d requests taken during the ring reset", taken_after - taken_before));
+    if (host.taken_count >= host.post_limit)
+      fail("the host ran out of requests before the reads after the ring reset");
     wrong = 0;
     foreach (values[i]) begin
       int low;
@@ -1434,11 +1453,11 @@ module lookup_engine_tb;
                        values[i], i + 1, low, high));
       end
     end
-    $display("copy ring reset: %0d requests taken during the reset, %0d of %0d reads of lookups in range, first %0d",
+    $display("ring reset in traffic: %0d requests taken during the reset, %0d of %0d reads of lookups in range, first %0d",
              taken_after - taken_before, values.size() - wrong, values.size(), values[0]);
     status_baseline();
 
-    // enable = 0 arrives and the lookups in flight complete; then the rest of the run
+    // enable = 0 arrives and the lookups in flight complete; then the rest of the lookups
     repeat (16) @(posedge ring_clk);
     while (completion.in_flight() != 0)
       @(posedge clk);
@@ -1492,7 +1511,7 @@ module lookup_engine_tb;
                        values[i], served[i], served[i] - window_end));
       end
     end
-    $display("copy core reset: %0d of %0d reads of lookups returned 0, from edge %0d to %0d, the window ended at %0d",
+    $display("long core reset: %0d of %0d reads of lookups returned 0, from edge %0d to %0d, the window ended at %0d",
              values.size() - wrong, values.size(), served[0], served[served.size() - 1], window_end);
     repeat (40) @(posedge ring_clk);
     ring.expect_register(6'h0E, 48'h0, "unexpected after the core reset");
@@ -1544,7 +1563,7 @@ module lookup_engine_tb;
                        i + 1));
       end
     end
-    $display("copy both resets: %0d of %0d reads of unexpected returned 1", values.size() - wrong, values.size());
+    $display("both resets: %0d of %0d reads of unexpected returned 1", values.size() - wrong, values.size());
   endtask
 
   // Contexts are reused in groups of 512, so the window spans whole groups after the first
@@ -1758,15 +1777,21 @@ module lookup_engine_tb;
     power_on();
     case (test_name)
       "ring": run_ring();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_copy_core_reset();
+        run_copy_both_resets();
+      end
+      "core_reset_long": run_copy_core_reset();
+      "both_resets": run_copy_both_resets();
       "ring_reset", "ring_reset_read", "ring_reset_event": begin
         if (test_name == "ring_reset")
           run_ring_reset();
         ring_reset_cases();
+        if (test_name == "ring_reset")
+          run_copy_ring_reset();
       end
-      "copy_ring_reset": run_copy_ring_reset();
-      "copy_core_reset": run_copy_core_reset();
-      "copy_both_resets": run_copy_both_resets();
+      "ring_reset_traffic": run_copy_ring_reset();
       "workload": run_workload();
       "fairness": run_fairness();
       "record_queue": run_record_queue();

@@ -14,7 +14,7 @@ for entry in bench.get("plusargs", []):
     print(entry.replace("+test=", "", 1))
 ')
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(basic retries retry_zero errors mixed backpressure ring core_reset ring_reset copy_ring_reset copy_core_reset copy_both_resets workload fairness record_queue)
+  runs=(basic retries retry_zero errors mixed backpressure ring core_reset ring_reset workload fairness record_queue)
 fi
 
 # signoff takes kit cells from Liberty; for a plain build the clock gate gets this stand-in
