@@ -422,6 +422,12 @@ module lookup_engine_tb;
     $display("clk half period %0.4f ns", clk_half);
   endtask
 
+  // Played alone, the parts of the reset runs after the first post only lookups of their own
+  function automatic bit part_alone();
+    return test_name inside {"ring_reset_read", "ring_reset_event", "ring_reset_traffic", "core_reset_long",
+                             "both_resets"};
+  endfunction
+
   task automatic load_case();
     string folder;
     folder = {`CASES, "/", case_name};
@@ -433,9 +439,7 @@ module lookup_engine_tb;
       fail($sformatf("case %s has %0d requests", case_name, request_count));
     if (request_limit == 0 || request_limit > request_count)
       request_limit = request_count;
-    // Played alone, the parts of the reset runs after the first post only lookups of their own
-    if (test_name != "ring_reset_read" && test_name != "ring_reset_event" && test_name != "ring_reset_traffic"
-        && test_name != "core_reset_long" && test_name != "both_resets")
+    if (!part_alone())
       host.load(folder);
     transport.load(folder);
     completion.load(folder);
@@ -1771,9 +1775,18 @@ module lookup_engine_tb;
     $finish;
   endtask
 
+  // The settings and the case load in a process of their own, which keeps the run's process small ahead of its first
+  // fork: Verilator 5.046 with --coverage-line splits a larger one between a fork's declaration and its use.
+  bit settings_loaded = 1'b0;
+
   initial begin
     choose_settings();
     load_case();
+    settings_loaded = 1'b1;
+  end
+
+  initial begin
+    wait (settings_loaded);
     power_on();
     case (test_name)
       "ring": run_ring();
