@@ -104,7 +104,7 @@ which in practice means a buffer or register close to each pin.
 With the block's timing models, a budget becomes a delay at the block's pin by way of the mean clock arrival of the
 corner (``lookup_engine_CORNER.arrival`` beside each model). An input's delay at the pin is its budget plus the mean
 arrival, and an output's is its budget less the mean arrival. At TT, for example, ``hreq_data`` arrives at most
-425 + 183 = 608 ps after the edge of ``clk`` at the block's pin (the database of release 1.4, runs/063). The read-back of ``make views``
+425 + 184 = 609 ps after the edge of ``clk`` at the block's pin (the database of release 1.5, runs/064). The read-back of ``make views``
 times the models this way.
 
 Clock insertion
@@ -114,9 +114,10 @@ The parent balances ``clk`` at the block's pin against its own registers, using 
 block the pin drives one input, a ``BUFx24`` root buffer placed beside it, so the parent's driver sees a short wire and
 a small load.
 
-The figures below are those of the database of release 1.4 (runs/063), the views' columns from ``make views`` on it,
-with the tree described in Plan of the lookup engine, Clock tree (291.2 ps and 48.5 ps over every sink at SS,
-extracted). Release 1.3 (runs/060) had 248.8, 196.4 and 169.0 ps of mean arrival at sign-off and 230.0, 183.9 and
+The figures below are those of the database of release 1.5 (runs/064), the views' columns from ``make views`` on it,
+with the tree described in Plan of the lookup engine, Clock tree (297.8 ps and 53.0 ps over every sink at SS,
+extracted). Release 1.4 (runs/063) had 248.4, 195.2 and 167.3 ps of mean arrival at sign-off and 229.6, 182.7 and
+158.6 ps in its views, with clock tree paths of 201.5 to 257.9 ps at SS. Release 1.3 (runs/060) had 248.8, 196.4 and 169.0 ps of mean arrival at sign-off and 230.0, 183.9 and
 160.3 ps in its views, with clock tree paths of 200.8 to 253.0 ps at SS. Release 1.2 (runs/058) had 244.2, 192.9 and 166.4 ps of mean arrival at sign-off and 225.3, 180.4 and
 157.7 ps in its views. Release 1.1 (runs/055) had 240.3, 189.5 and 163.2 ps of mean arrival at sign-off and 221.4, 177.0 and
 154.6 ps in its views, release 1.0 (runs/051) 239.9, 191.9 and 167.7 ps at sign-off; runs/045, with the stock tree,
@@ -126,16 +127,16 @@ had 333 ps, 257 ps and 217 ps at sign-off.
 corner   mean arrival,         mean arrival,         clock tree paths of the       mean arrival of
          sign-off              views                 model, shortest to longest    ``ring_clk``, views
 =======  ====================  ====================  ============================  =====================
-SS       248.4 ps              229.6 ps              201.5 to 257.9 ps             77.5 ps
-TT       195.2 ps              182.7 ps              157.8 to 208.2 ps             62.7 ps
-FF       167.3 ps              158.6 ps              135.0 to 183.8 ps             55.5 ps
+SS       249.0 ps              230.1 ps              201.7 to 264.2 ps             77.1 ps
+TT       196.4 ps              183.9 ps              161.2 to 214.9 ps             62.0 ps
+FF       169.0 ps              160.3 ps              139.1 to 190.2 ps             54.6 ps
 =======  ====================  ====================  ============================  =====================
 
 Sign-off counts the ``BUFx4_ASAP7_75t_L`` that drives ``clk`` in the constraints, and the views leave it out, because
-``write_timing_model`` would add its delay to every arc. The difference between the two columns (18.8 ps at SS,
+``write_timing_model`` would add its delay to every arc. The difference between the two columns (18.9 ps at SS,
 12.5 ps at TT, 8.7 ps at FF) is that buffer, which drives only the root buffer's input. The model's range is its minimum and
 maximum clock tree path for a rising edge at the ``clk`` pin, and it is what a parent's tree builder sees of the block.
-Sign-off's mean arrival of ``ring_clk`` is 102.2, 78.6 and 66.8 ps.
+Sign-off's mean arrival of ``ring_clk`` is 101.6, 77.9 and 65.8 ps.
 
 Placement and supply
 --------------------
@@ -154,7 +155,7 @@ In release 1.0 each link's pins were spread in bus order over its half edge. Fro
 edge are in the order of the logic behind them (Plan of the lookup engine, Pins), three tracks (144 nm) apart and
 packed where that logic sits, so a bus is no longer in bit order along the edge and the handshake pins sit among their
 data pins (``hreq_valid`` at x = 54.30 um instead of 5.68 um). The sides, halves, layers and shapes stay. The abstract
-LEF of the release gives every position, and ``doc/pins.csv`` lists them, written from the LEF of runs/060 by
+LEF of the release gives every position, and ``doc/pins.csv`` lists them, written from the LEF of runs/064 by
 ``scripts/pin_table.py`` (``make pin-table``). The pin order changes again only with a new ``flow/pin_targets.tcl``,
 which is named in the release notes. Each port's buffer sits beside its pin, so the pin capacitance of an input is that
 of one ``BUFx2_ASAP7_75t_L`` input and the port net is about a micron long.
@@ -177,8 +178,8 @@ IR drop
 ^^^^^^^
 
 The block's share of the static IR drop is 3% of the supply per rail (21 mV at 0.70 V), counted from its M8 and M9 pins
-down. Sign-off measured 1.15% (8.05 mV) with the workload's activity, 180.8 mW in all, and the grid fed at the M9 pins
-(runs/055; 181.0 mW in runs/051). The drop in the parent's grid down to those pins adds to the block's, so the parent must hold its own share
+down. Sign-off measured 1.14% (7.98 mV) with the workload's activity, 179.0 mW in all, and the grid fed at the M9 pins
+(runs/064). The drop in the parent's grid down to those pins adds to the block's, so the parent must hold its own share
 separately.
 
 Test pins and scan chains
@@ -188,21 +189,21 @@ In functional operation ``scan_en`` and ``test_mode`` are held at 0. In scan shi
 with 4 ns budgets at every port. ``test_mode`` also bypasses the reset synchronizers, so the resets act directly during
 test. Every scan flop is an ``SDFH`` cell with only an inverted output, so a chain with an odd number of flops returns its
 pattern inverted. The chains of the final netlist, as traced and shifted by ``scripts/scan_shift_sim.sh`` on the release
-databases (runs/051 and runs/055, the same in both), are these. The 52 spare flops of release 1.1 are on no chain.
+database (runs/064), are these. The 48 spare flops are on no chain.
 
-========  ============  =====  ========
-chains    clock         flops  inverted
-========  ============  =====  ========
-0 to 13   ``clk``       758    no
-14        ``clk``       759    yes
-15        ``ring_clk``  413    yes
-========  ============  =====  ========
+===============  ============  =====  ========
+chains           clock         flops  inverted
+===============  ============  =====  ========
+0 to 6, 8 to 13  ``clk``       758    no
+7, 14            ``clk``       759    yes
+15               ``ring_clk``  417    yes
+===============  ============  =====  ========
 
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and the order of its flops is in the stitcher's report
 ``build/orfs/reports/asap7/lookup_engine/base/scan_chains.txt``. Each of the 32 scan ports has a ``BUFx2_ASAP7_75t_L`` of
 its own, placed by the stitcher on the core edge beside the pin, so no scan pin meets a flop directly. In runs/045,
 before these buffers, five ports met a flop directly, which sign-off's electrical check flagged. With them, the
-electrical check passes in the release run (runs/051).
+electrical check passes in the release run (runs/064).
 
 Views
 -----
@@ -371,11 +372,30 @@ The SRAM macros come with a typical view only. Every corner times them with that
 - the delay of every path into or out of a macro at every corner,
 - the load of the 32 macro clock pins on the tree (25 fF each), and with it the insertion delay and skew above,
 - the macros' power, from their typical view and the 2.5 mW (256x64, 128x64) or 4 mW (64x256) that sign-off adds to
-  each, 158.0 mW of the 181.0 mW measured in runs/051, and the IR drop that rests on it,
+  each, 157.9 mW of the 179.0 mW measured in runs/064, and the IR drop that rests on it,
 - the hold buffers at the macro inputs, sized against the typical view.
 
 The macros have no layout in the kit, so the GDS holds them as empty cells and the parent's DRC and LVS can't see
 inside them.
+
+Changes since release 1.4
+-------------------------
+
+Release 1.5 is commit 0f14b8c, from runs/064, laid out anew from synthesis. The ports, the outline, the pins
+(``doc/pins.csv``), the constraints and the port budgets are those of release 1.4. For a parent:
+
+- Function: a counter read returns a value that the counter held within the previous 16 ``ring_clk`` cycles during
+  and after a ring reset or a core reset of any length, also when the counters move during a ring reset (Interface of
+  the lookup engine, Registers). A counter that a core reset clears from a non-zero value sets its status bit, as
+  before. A write served less than 16 ``ring_clk`` cycles before a ring reset may not take effect (Interface of the
+  lookup engine, Ring reset).
+- Clock: the mean arrival of ``clk`` at sign-off is 0.6, 1.2 and 1.7 ps longer at SS, TT and FF than in release 1.4
+  (table above), and the model's clock tree paths span 201.7 to 264.2 ps at SS (release 1.4 201.5 to 257.9). A parent
+  balanced to release 1.4 should balance again with these figures.
+- Port slack (flat, ``make views``): inputs 17.8 ps setup and 28.0 ps hold at SS, 3.3 ps hold at FF, outputs
+  109.1 ps setup at SS and 43.9 ps hold at FF. No port of a model reads better than flat timing by more than 2 ps (at
+  most +0.2 ps at 1 and 20 fF).
+- Spare cells: 48 groups of 14 cells as in release 1.4, every logic cell within 44.3 um of a group.
 
 Changes since release 1.3
 -------------------------

@@ -591,7 +591,7 @@ global route of the experiment is a shift hop between two clones of one gate, in
 ``u_response_ingress.item_verify.data_term.partial[69]``, which that stage's repair left (``RSZ-0064``) and the repair
 on the routed database takes up.
 
-The picture below shows the tree of release 1.4 (runs/063) after the tree stage (``4_cts.odb``). Each register clock pin is a small
+The picture below shows the tree of release 1.5 (runs/064) after the tree stage (``4_cts.odb``). Each register clock pin is a small
 square and each macro clock pin a framed square, coloured by its arrival of ``clk`` at SS with the wires estimated from
 placement, as ``scripts/check_clock_tree.tcl`` times them. Tree cells and ports are black. A clock net is drawn as
 straight lines from its driver to its loads, dark where the load is another tree cell and light where it is a sink, so
@@ -602,7 +602,7 @@ and ``scripts/clock_tree_image.py``.
 .. figure:: clock_tree.png
    :width: 100%
 
-   Arrival of ``clk`` at SS at every register and macro clock pin, runs/063 after the tree stage
+   Arrival of ``clk`` at SS at every register and macro clock pin, runs/064 after the tree stage
 
 Stage timing
 ^^^^^^^^^^^^
@@ -760,5 +760,13 @@ gates, which full scan and clock gating place by name.
 
 Before this layout the change was made in metal on release 1.3's database, with 12 spare cells and 29 nets routed
 again (commit a537a6e, records 061 and 062). That fix left one corner-spacing marker and 22 registers that ``equiv``
-could not decide, and the ring node change above needs new cells in any case. Its scripts and patches stay in
-``eco/`` and run at that commit only.
+could not decide, and release 1.4's change to the ring node needed new cells in any case. Its scripts and patches
+stay in ``eco/`` and run at that commit only.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the ring node's counter copies as described under Ring node: the counter handshake and the copies
+take no part in the ring reset, and a core reset clears the copies through ``core_quiet``. The change adds a register
+in ``core_config`` and a synchronizer and three status registers in the ring node, so it needs new cells, and release
+1.5 is laid out anew from synthesis with release 1.4's flow, outline and pins.

@@ -471,8 +471,8 @@ while lookups are in flight, because the vectors hold one mask per case. Scan sh
 Surviving mutants
 -----------------
 
-The mutation check of sign-off leaves three mutants that we judge no test through the ports can catch. In the CI run on
-commit 60e5f37 it caught 29 of 30 over all modules and 18 of 20 in control logic.
+The mutation check of sign-off leaves three mutants that we judge no test through the ports can catch. In the sign-off
+run of release 1.5 (runs/064) it caught 29 of 30 over all modules and 18 of 20 in control logic.
 
 ``rtl/context_store.sv:251: u_context_store.drain_item[0] inverted in 'item_kind[i] <= drain_item[1];', in the logic of
 u_context_store.item_kind``
@@ -490,13 +490,13 @@ count, which the same edge clears, so the flag is 0 from the second reset cycle 
 reservation count are still held in reset. A difference would need an internal reset of one cycle, and ``rst_n`` must
 be held low for at least three.
 
-``rtl/ring_node.sv:115: u_ring_node.settled stuck at 1``
+``rtl/ring_node.sv:125: u_ring_node.settled stuck at 1``
 
-The ring node waits three ``ring_clk`` cycles after a ring reset before it starts a handshake, so that an acknowledge
-for a request cut short by the reset cannot pass for a new one. The core answers a request change within three
-``clk`` cycles (under 3 ns), inside one ``ring_clk`` cycle, so by the first cycle after even a one-cycle ring reset
-any such acknowledge has dropped or is still seen high, and the node starts only on a low acknowledge. Without the
-wait, the configuration and the counter copies start two cycles earlier, well inside the 16-cycle rules.
+The ring node waits three ``ring_clk`` cycles after a ring reset before it starts the configuration handshake, so that
+an acknowledge for a request cut short by the reset cannot pass for a new one. The core answers a request change
+within three ``clk`` cycles (under 3 ns), inside one ``ring_clk`` cycle, so by the first cycle after even a one-cycle
+ring reset any such acknowledge has dropped or is still seen high, and the node starts only on a low acknowledge.
+Without the wait, the configuration starts two cycles earlier, well inside the 16-cycle rule.
 
 Running
 -------

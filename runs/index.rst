@@ -62,6 +62,9 @@ CI       clean .ci/run on commit 60e5f37         placement    +1.5        0.0   
 063      release 1.4 laid out anew, tree         cts          +21.4       -            +10.0      -         -      -
 063      release 1.4 laid out anew, global rte   grt          +13.6       -            +5.0       -         -      -
 063      release 1.4 laid out anew, sign-off     final        +5.5        0.0          +1.1       -         0      -
+064      release 1.5 laid out anew, tree         cts          +19.7       -            +9.7       -         -      -
+064      release 1.5 laid out anew, global rte   grt          +28.1       -            +5.1       -         -      -
+064      release 1.5 laid out anew, sign-off     final        +13.6       0.0          +3.0       -         0      -
 =======  ======================================  ===========  ==========  ===========  =========  ========  =====  ============
 
 Runs 011, 012 and 021 used their own build folders and the flow scripts of their day, so their slack is not comparable
@@ -107,3 +110,4 @@ The records
 - 061: Trials of the fingerprint fix on release 1.3's database
 - 062: The clean run of release 1.4 in metal
 - 063: Release 1.4 laid out anew
+- 064: Release 1.5: counter copies through either reset

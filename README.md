@@ -4,12 +4,12 @@
 hashes it with CRC-64, reads the bucket of a hash table in remote memory with an RDMA READ, follows the fingerprint
 match or the overflow chain, reads the item, checks its CRC-32C, version and key, and returns the item on a 512-bit
 completion link. Up to 512 lookups are in flight at once, one in each context. The block is flat, in ASAP7 at
-1.0625 GHz (941 ps), with about 56,500 standard cells as placed (64,041 instances as routed in release 1.4, with the clock tree,
+1.0625 GHz (941 ps), with about 56,500 standard cells as placed (64,468 instances as routed in release 1.5, with the clock tree,
 hold buffers and 672 spare cells) and 24 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the floorplan of the routed block of release 1.4 (runs/063). The macros are filled by type
+The picture shows the floorplan of the routed block of release 1.5 (runs/064). The macros are filled by type
 (fakeram_256x64 yellow, fakeregfile_128x64 blue, fakeram7_64x256 green), the standard-cell rows are beige, and the
 signal wires of every layer are pale grey. The clock nets are drawn over them in the colour of their layer (M2 orange,
 M3 purple, M4 brown, M5 red, M6 blue, M7 green) and widened to 0.4 um, so that they show at this scale. The legend gives
@@ -23,25 +23,27 @@ placed design of the CI run on commit 60e5f37 is in `doc/placement.png` (`script
 
 ## Status
 
-Release 1.4 is commit e0eb424, the design and flow of runs/063. Its clean run passes sign-off with the release bars and
-every one of our own checks, so the block is signed off in our terms. The figures in this README come from runs/063
-unless a row names another run. Release 1.4 against release 1.3:
+Release 1.5 is commit 0f14b8c, the design and flow of runs/064. Its clean run passes sign-off with the release bars and
+every one of our own checks, so the block is signed off in our terms. The figures in this README come from runs/064
+unless a row names another run. Release 1.5 against release 1.4:
 
-- Function: fingerprint 0 is kept for slots that the host's table writer has claimed but not finished, so the key's
-  fingerprint is 1 where hash bits 63:50 are 0 (doc/interface.rst). The ring node keeps its counter copies through a
-  ring reset, so a read right after one returns the counters, and an event just after it sets its status bit. The
-  copies are cleared only by a ring reset while the core asks for its configuration, as at power-on.
-- Flow: the kit's don't-use list is in force in every session that sizes, buffers or repairs, so the hold repairs use
-  RVT `BUFx2` cells where release 1.3 had `HB4xp67` and `HB1xp67`, and each spare group's delay cell is an RVT `BUFx2`.
-  The only cells of the list in the netlist are the scan flops and clock gates that full scan and clock gating place by
-  name (`scripts/check_dont_use.tcl`). The frozen outline is set in `flow/config.mk`.
-- Layout: laid out anew from synthesis at the same outline and pins. The hold cells rose from 3,100 to 5,686, and the
-  worst setup at SS fell from +23.5 to +5.5 ps and the worst hold at FF from +4.2 to +1.1 ps (table below).
+- Function: the ring node's counter handshake and its copies of the counters take no part in the ring reset, and a
+  core reset clears the copies through `core_quiet`, a core register that is high from the reset until its quiet
+  period ends and is synchronized into `ring_clk` (doc/plan.rst, Ring node). A counter read thus returns a value that
+  the counter held within the previous 16 `ring_clk` cycles during and after a ring reset of any length, with
+  counters moving during it or a core reset before or during it, and during and after a core reset of any length. A
+  copy cleared from a non-zero value sets its status bit. Three new parts of the `ring_reset` and `core_reset` runs
+  play those cases and fail on release 1.4's ring node.
+- Specification: a write served less than 16 `ring_clk` cycles before a ring reset may not take effect (Interface,
+  Ring reset).
+- Layout: laid out anew from synthesis with release 1.4's flow, outline and pins. The worst setup at SS rose from
+  +5.5 to +13.6 ps and the worst hold at FF from +1.1 to +3.0 ps, with every macro input at +5.1 ps or more at FF
+  (table below).
 
-Release 1.3 stays at commit 0b94c0e (runs/060). Before this layout, release 1.4's function was made
-in metal on release 1.3's database (commit a537a6e, runs/062) and not signed off. Its patches and scripts stay in
-`eco/`, with `signoff/lookup_engine_eco1.toml`, `scripts/check_equiv_rest.sh` and `tests/cases/equiv_rest_bad`, and
-they run at that commit only: neither `make signoff` nor CI runs them now.
+Release 1.4 stays at commit e0eb424 (runs/063) and release 1.3 at commit 0b94c0e (runs/060). Before release 1.4's
+layout, its fingerprint change was made in metal on release 1.3's database (commit a537a6e, runs/062) and not signed
+off. Its patches and scripts stay in `eco/`, with `signoff/lookup_engine_eco1.toml`, `scripts/check_equiv_rest.sh`
+and `tests/cases/equiv_rest_bad`, and they run at that commit only: neither `make signoff` nor CI runs them now.
 
 ### Releases
 
@@ -59,57 +61,56 @@ check where the newer lock is present; everything else of it runs as it did.
 | 1.3 | 0b94c0e | runs/060 | `SIGNOFF PASS` (28 passed; 29 with `--release`); every own check passes (0 of 200 paths over 5%, skew 42.4 ps extracted at SS) |
 | 1.4 in metal, not released | a537a6e | runs/062 | release 1.3's configuration `SIGNOFF PASS`; the fix's configuration `SIGNOFF OPEN` (26 passed; open: equiv, routing, drc), `SIGNOFF FAIL` with `--release` |
 | 1.4 | e0eb424 | runs/063 | `SIGNOFF PASS` (27 passed, lock not applicable in the clone; 29 with `--release` and the lock); every own check passes (0 of 200 paths over 5%, skew 48.5 ps extracted at SS, no cell of the don't-use list but the scan flops and clock gates) |
+| 1.5 | 0f14b8c | runs/064 | `SIGNOFF PASS` (28 passed; 29 with `--release`); every own check passes (0 of 200 paths over 5%, skew 53.0 ps extracted at SS, no cell of the don't-use list but the scan flops and clock gates) |
 
-- runs/063 ran `make signoff SIGNOFF_FLAGS=--record` from a clean clone of e0eb424, `build/` on an empty folder, at 12
-  threads, in 2 h 18 min. The sign-off run ended
-  `SIGNOFF PASS lookup_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
-  because the clone lay outside the folder of the locked limits, and
-  `signoff run signoff/lookup_engine.toml --release --out build/signoff-release` on the same database and clone, with
-  the locked limits beside it, ended `SIGNOFF PASS lookup_engine: 29 passed; not applicable: frozen, antenna, rebuilt,
-  levels, faults`. `make signoff` ended `signoff: no sign-off run and no own check failed`.
-- Our own checks of that run: the clock tree passes on `4_cts.odb` (293.0 ps, 37.0 ps at SS) and on `6_final.odb`
-  (291.2 ps, 48.5 ps at SS; 193.3 ps, 42.5 ps at FF), SLVT is 4.04% of 64,041 instances, the correlation passes, the
-  floorplan (frozen outline), pin sides, chains and spare groups pass, every logic cell is within 44.7 um of a spare
+- runs/064 ran `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 0f14b8c, `build/` on an empty folder, at 12
+  threads, in 2 h 12 min. The sign-off run ended
+  `SIGNOFF PASS lookup_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and
+  `signoff run signoff/lookup_engine.toml --release --out build/signoff-release` on the same database and clone ended
+  `SIGNOFF PASS lookup_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `make signoff` ended `signoff: no sign-off run and no own check failed`.
+- Our own checks of that run: the clock tree passes on `4_cts.odb` (293.1 ps, 32.5 ps at SS) and on `6_final.odb`
+  (297.8 ps, 53.0 ps at SS; 199.9 ps, 43.4 ps at FF), SLVT is 4.16% of 64,468 instances, the correlation passes, the
+  floorplan (frozen outline), pin sides, chains and spare groups pass, every logic cell is within 44.3 um of a spare
   group, all 16 chains shift on the final netlist, and the final netlist holds no cell of the don't-use list but the
   scan flops and clock gates.
-- A development run of commit b47e07f (`make final`, then `make signoff-run`) built the same final DEF, byte for byte.
-  `make views` on its database built every view and read each back: no port of any corner's model reads better than
-  flat timing by more than 2 ps (0.0 ps at the constraints' load, at most +0.2 ps at 1 and 20 fF), and `doc/pins.csv`
-  from its abstract LEF lists every pin where release 1.3 put it. `make pictures` drew the two pictures from it.
-- The commits after e0eb424 change documents, the pictures, the pin table, the run record and `runs/signoff.csv` only.
-- `.ci/run` on a clean clone of e0eb424 with an empty HOME passed (`ci: 9 passed, 0 failed`) in 15 min 21 s, niced
-  beside the development run's repair stage, and on a clean clone of 8591eb6 in 9 min 2 s on an idle machine.
-- The clean runs of earlier releases are in their records (runs/051 to runs/062).
+- `make views` on the same database built every view and read each back: no port of any corner's model reads better
+  than flat timing by more than 2 ps (0.0 ps at the constraints' load, at most +0.2 ps at 1 and 20 fF), and
+  `doc/pins.csv` from its abstract LEF lists every pin where release 1.4 put it. `make pictures` drew the two pictures
+  from it.
+- The commits after 0f14b8c change documents, the pictures, the pin table, the run record and `runs/signoff.csv` only.
+- `.ci/run` on a clean clone of 0f14b8c with an empty HOME passed (`ci: 9 passed, 0 failed`) in 9 min 30 s, niced
+  beside the clean run's first stages.
+- The clean runs of earlier releases are in their records (runs/051 to runs/063).
 
-The table gives the figures of runs/063 (commit e0eb424), with release 1.3's (runs/060) where they differ.
+The table gives the figures of runs/064 (commit 0f14b8c), with release 1.4's (runs/063) where they differ.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup after extraction, SS | 941 ps, slack >= 0 | +5.5 ps (func, `u_response_ingress.port_member[6]` to `u_context_store.skid_item`; release 1.3 +23.5); +165.8 ps at TT, +227.7 ps at FF | runs/063 |
-| hold after extraction, both modes | slack >= 0 | +1.1 ps at FF (`u_intake.write_key[180]` into `u_context_store.banks[1].fields[2]`; release 1.3 +4.2 inside the ring node), +10.2 ps at TT, +20.9 ps at SS | runs/063 |
-| shift mode setup, SS, 10 ns | slack >= 0 | +4.98 ns | runs/063 |
-| insertion delay, skew (own check, every sink) | 350 ps, 80 ps | 293.0 ps, 37.0 ps at SS after the tree; 291.2 ps, 48.5 ps at SS and 193.3 ps, 42.5 ps at FF extracted (release 1.3: 286.0 ps, 42.4 ps at SS) | runs/063 |
-| skew aim (plan) | 60 ps | 48.5 ps extracted at SS, met | runs/063 |
-| clock pin slew at TT (signoff) | 60 ps (flow's aim 54) | 47.2 ps (release 1.3 45.2 ps) | runs/063 |
-| port registers from mean arrival (signoff) | 47 ps | all within (18.7 ps) | runs/063 |
-| slew and capacitance | limits of the cells, 320 ps at SS | no pin over (electrical check passes) | runs/063 |
-| lookup interval, workload run (3,000 first-bucket hits, two READs each, first beat 2,000 cycles after its READ) | at most 8.0 cycles | 7.882 cycles; the mixed workload of release 1.3's figure (1.9 READs a lookup) reads 7.850 in the `fairness` run | runs/063 |
+| core clock, setup after extraction, SS | 941 ps, slack >= 0 | +13.6 ps (func, `u_context_store.lookup_outstanding` into `u_context_store.banks[0].fields[5]` `wd_in[47]`; release 1.4 +5.5); +137.9 ps at TT, +197.9 ps at FF | runs/064 |
+| hold after extraction, both modes | slack >= 0 | +3.0 ps at FF (`u_context_store.queues[1].queue.entries[225]` to the scan input of `queues[0].queue.entries[400]`; release 1.4 +1.1 into a macro), +11.4 ps at TT, +19.8 ps at SS; every macro input +5.1 ps or more at FF | runs/064 |
+| shift mode setup, SS, 10 ns | slack >= 0 | +4.95 ns | runs/064 |
+| insertion delay, skew (own check, every sink) | 350 ps, 80 ps | 293.1 ps, 32.5 ps at SS after the tree; 297.8 ps, 53.0 ps at SS and 199.9 ps, 43.4 ps at FF extracted (release 1.4: 291.2 ps, 48.5 ps at SS) | runs/064 |
+| skew aim (plan) | 60 ps | 53.0 ps extracted at SS, met | runs/064 |
+| clock pin slew at TT (signoff) | 60 ps (flow's aim 54) | 45.0 ps (release 1.4 47.2 ps) | runs/064 |
+| port registers from mean arrival (signoff) | 47 ps | all within (25.2 ps) | runs/064 |
+| slew and capacitance | limits of the cells, 320 ps at SS | no pin over (electrical check passes) | runs/064 |
+| lookup interval, workload run (3,000 first-bucket hits, two READs each, first beat 2,000 cycles after its READ) | at most 8.0 cycles | 7.882 cycles; the mixed workload of release 1.3's figure (1.9 READs a lookup) reads 7.850 in the `fairness` run | runs/064 |
 | contexts | 512 | 512 | RTL |
-| cells at synthesis | about 56,500 as placed | 53,469 | runs/063 |
-| cells as routed | about 67,000 with the tree and hold buffers | 64,041 placed instances, 11,831 registers (48 of them spare flops); 5,686 hold cells in `6_final.odb` (release 1.3 3,100); 672 spare cells in 48 groups, 48 of them delay cells | runs/063 |
-| cells of the don't-use list (own check) | none but the scan flops and clock gates | none; 12,514 scan flops and clock gates (release 1.3 had 3,094 `HB4xp67` hold cells and 48 spare `HB4xp67`) | runs/063 |
-| spare cells within reach (plan) | every logic cell within 50 um of a group | 44.7 um at most | runs/063 |
-| outline (locked) | die area 48,070 to 48,071 um2 | core 266.112 x 166.320 um, die 274.752 x 174.960 um (48,070.6 um2), from `FLOORPLAN_OUTLINE` | runs/063 |
-| SLVT share | at most 28% of instances | 4.04% | runs/063 |
-| DRC (router and deck), LVS | clean | 0 router violations, 0 deck violations beyond a stock block's, LVS passes | runs/063 |
-| static IR drop, workload activity | 3% per rail | 1.14% (7.99 mV) | runs/063 |
-| power, workload | | 179.7 mW, 157.9 mW of it in the macros | runs/063 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20; the three survivors are in doc/testbench.rst | runs/063 |
-| coverage | 90% lines and branches | 100% lines, 99.3% branches | runs/063, CI |
-| scan chains | 16, chain 15 on ring_clk | 16 chains hold all 11,783 registers, a buffer at each of the 32 ports; all 16 shift on the final netlist | runs/063 |
-| RC fit and correlation | 5% per layer and on 200 paths, 25 ps WNS | layers within 5%; 0 of 200 paths over 5% (largest 4.87%, mean +0.58%); WNS +14.9 ps estimated against +5.5 ps at sign-off | runs/063 |
-| timing models against flat timing | no port better by more than 2 ps | 0.0 ps worst at SS, TT and FF at the constraints' load, at most +0.2 ps at 1 and 20 fF | runs/063 |
-| port hold, own reading one corner a session | at or above 3 ps | inputs 29.7, 15.9 and 3.3 ps at SS, TT and FF (`ring_in_data[15]` at FF), outputs 45.5 ps at FF | runs/063 |
+| cells at synthesis | about 56,500 as placed | 54,107 (release 1.4 53,469) | runs/064 |
+| cells as routed | about 67,000 with the tree and hold buffers | 64,468 placed instances, 11,837 registers (48 of them spare flops); 5,655 hold cells in `6_final.odb` (release 1.4 5,686); 672 spare cells in 48 groups, 48 of them delay cells | runs/064 |
+| cells of the don't-use list (own check) | none but the scan flops and clock gates | none; 12,433 scan flops and clock gates | runs/064 |
+| spare cells within reach (plan) | every logic cell within 50 um of a group | 44.3 um at most | runs/064 |
+| outline (locked) | die area 48,070 to 48,071 um2 | core 266.112 x 166.320 um, die 274.752 x 174.960 um (48,070.6 um2), from `FLOORPLAN_OUTLINE` | runs/064 |
+| SLVT share | at most 28% of instances | 4.16% | runs/064 |
+| DRC (router and deck), LVS | clean | 0 router violations, 0 deck violations beyond a stock block's, LVS passes | runs/064 |
+| static IR drop, workload activity | 3% per rail | 1.14% (7.98 mV) | runs/064 |
+| power, workload | | 179.0 mW, 157.9 mW of it in the macros | runs/064 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20; the three survivors are in doc/testbench.rst | runs/064 |
+| coverage | 90% lines and branches | 100% lines, 99.3% branches | runs/064, CI |
+| scan chains | 16, chain 15 on ring_clk | 16 chains hold all 11,789 registers, a buffer at each of the 32 ports; all 16 shift on the final netlist | runs/064 |
+| RC fit and correlation | 5% per layer and on 200 paths, 25 ps WNS | layers within 5%; 0 of 200 paths over 5% (largest 3.97%, mean -0.91%); WNS +32.8 ps estimated against +13.6 ps at sign-off | runs/064 |
+| timing models against flat timing | no port better by more than 2 ps | 0.0 ps worst at SS, TT and FF at the constraints' load, at most +0.2 ps at 1 and 20 fF | runs/064 |
+| port hold, own reading one corner a session | at or above 3 ps | inputs 28.2, 16.0 and 3.4 ps at SS, TT and FF (`scan_in[8]` at FF), outputs 43.9 ps at FF | runs/064 |
 
 The placed design holds more cells than the first estimate of about 48,000, before the tree and hold buffers. About
 8,000 of them are inverters that restore the polarity of flops, because every ASAP7 flop with a scan twin has only a QN
@@ -126,22 +127,16 @@ buffered ports, the four-state reset simulation, the static IR drop, DRC and LVS
 correlation of estimate and extraction, the hand-off views with timing models read back at SS, TT and FF, pins by data
 flow, spare cells within reach with delay cells, the reset synchronizers at their pins, stage sessions that read their
 wires before the constraints, the planned fanout and driver sizes before routing, port hold read one corner a session
-in the final stage, and releases 1.0 to 1.4 with their sign-off runs.
+in the final stage, and releases 1.0 to 1.5 with their sign-off runs.
 
 What is open:
 
-- Hold into the macros at FF is +1.1 ps at sign-off (`u_intake.write_key[180]` into `u_context_store.banks[1].fields[2]`
-  `wd_in[52]`), under the 5 ps that the repair stage aims to leave at every macro input (release 1.3 +5.4 ps). The
-  repair stage's second round left no macro input under 5 ps in its own reading, with the nets that it changed
-  estimated, and routing its 433 nets again and the final extraction then took this input to +1.1 ps, which the final
-  stage reads as sign-off does. The SRAM models are typical-only and derated, so the margin stands
-  for their unknown fast corner (record 063).
-- Setup at SS has 5.5 ps to spare, against 23.5 in release 1.3: the 5,686 hold cells in RVT `BUFx2` (release 1.3 had
-  3,100 `HB4xp67`) take more room and wire. The correlation WNS estimate reads +14.9 ps, 9.4 ps above sign-off, within
-  the 25 ps bar.
+- Setup at SS has 13.6 ps to spare, against 5.5 in release 1.4 and 23.5 in release 1.3, with the same flow and about
+  the same number of hold cells as release 1.4. The differences between the three layouts have not been traced path
+  by path. The correlation WNS estimate reads +32.8 ps, 19.2 ps above sign-off, within the 25 ps bar.
 - Review F1's same-pointer case (a resume slot claimed again with the failed item's pointer) has no directed run.
 - The tree stage's estimate puts every clock net on M5, so it reads the leaf nets of the clock gates, which route on
-  M2 to M4, low. Extraction added 11.5 ps of skew at SS in runs/063; estimating the clock nets from their global routes
+  M2 to M4, low. Extraction added 20.5 ps of skew at SS in runs/064; estimating the clock nets from their global routes
   is not built (review T1).
 - The balance and the touch-up aim at SS only (review T2), and the touch-up slows branches above macro buffers as well
   (review T3).
@@ -151,7 +146,8 @@ What is open:
 
 RTL changes after the freeze (36ff547) need a reason from a report, a review or a failing test. Release 1.4 has two:
 the reserved fingerprint (specification) and the ring node's counter copies (two directed runs that fail on release
-1.3's ring node). The outline is in the locked limits and in `flow/config.mk`.
+1.3's ring node). Release 1.5 has one: the counter copies through either reset (three testbench parts that fail on
+release 1.4's ring node). The outline is in the locked limits and in `flow/config.mk`.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -192,10 +188,10 @@ fingerprint change into spare cells of release 1.3's `6_final.odb`, `eco/route_t
 scratch copy that held every other wire, and `signoff/lookup_engine_eco1.toml` signed it off. The Makefile of later
 commits has no such targets, and the patches of `eco/` no longer apply, because the RTL carries the change.
 
-At 12 threads on a machine of 15 cores and 47 GB, runs/060 took 17 minutes to the tree, 7 minutes
-of global routing and its repair, 30 minutes of detailed routing (29.6 GB), 23 and 2 minutes for the two rounds of the
-repair stage (the second found nothing to repair), 7 minutes for the final stage, 15 minutes for the sign-off run and
-11 minutes for our own checks, 1 h 52 min in all (runs/058 the same). The machine of runs/055, which took 3 h 8 min for the same stages,
+At 12 threads on a machine of 15 cores and 47 GB, runs/064 took 17 minutes to the tree, 6 minutes
+of global routing and its repair, 35 minutes of detailed routing (30.4 GB), 26 and 22 minutes for the two rounds of the
+repair stage, 6 minutes for the final stage and 20 minutes for the sign-off run and our own checks, 2 h 12 min in all
+(runs/063 2 h 18 min, runs/060 1 h 52 min, when the repair stage's second round found nothing to repair). The machine of runs/055, which took 3 h 8 min for the same stages,
 was about half as fast. A machine for the block needs at least 40 GB.
 `tests/cases/targets_bad/run.sh` shows each own check failing on a bad input; it needs the routed database.
 `scripts/fit_rc.tcl` fits `flow/layer_rc.tcl` to a routed database.
