@@ -29,11 +29,12 @@ unless a row names another run. Release 1.5 against release 1.4:
 
 - Function: the ring node's counter handshake and its copies of the counters take no part in the ring reset, and a
   core reset clears the copies through `core_quiet`, a core register that is high from the reset until its quiet
-  period ends and is synchronized into `ring_clk` (doc/plan.rst, Ring node). A counter read thus returns a value that
-  the counter held within the previous 16 `ring_clk` cycles during and after a ring reset of any length, with
-  counters moving during it or a core reset before or during it, and during and after a core reset of any length. A
-  copy cleared from a non-zero value sets its status bit. Three new parts of the `ring_reset` and `core_reset` runs
-  play those cases and fail on release 1.4's ring node.
+  period ends and is synchronized into `ring_clk` (doc/plan.rst, Ring node), so that a counter read meets the rule of
+  a value held within the previous 16 `ring_clk` cycles during and after either reset. A copy cleared from a non-zero
+  value sets its status bit. Three new parts of the `ring_reset` and `core_reset` runs check the rule in a 30-cycle
+  ring reset in traffic, a core reset of 170 `clk` cycles, and both resets with a response counted between them; they
+  fail on release 1.4's ring node (doc/testbench.rst). Other timings of the resets rest on the design's
+  reasoning in doc/plan.rst, not on a run.
 - Specification: a write served less than 16 `ring_clk` cycles before a ring reset may not take effect (Interface,
   Ring reset).
 - Layout: laid out anew from synthesis with release 1.4's flow, outline and pins. The worst setup at SS rose from
@@ -79,7 +80,8 @@ check where the newer lock is present; everything else of it runs as it did.
   from it.
 - The commits after 0f14b8c change documents, the pictures, the pin table, the run record and `runs/signoff.csv` only.
 - `.ci/run` on a clean clone of 0f14b8c with an empty HOME passed (`ci: 9 passed, 0 failed`) in 9 min 30 s, niced
-  beside the clean run's first stages.
+  beside the clean run's first stages, and on a clean clone of 215a891 (release documents) in 10 min 3 s on an idle
+  machine.
 - The clean runs of earlier releases are in their records (runs/051 to runs/063).
 
 The table gives the figures of runs/064 (commit 0f14b8c), with release 1.4's (runs/063) where they differ.
