@@ -144,7 +144,7 @@ What is open:
   (review T3).
 - One run did not repeat: runs/050, from a commit whose flow is release 1.0's, on an earlier machine with other jobs
   beside it; none of its files survive, so its cause is not known (runs/053). Every later clean run up to runs/063
-  repeated the development run before it; runs/064 was the only run of release 1.5 and has not been repeated.
+  repeated its predecessor; runs/064 was the only run of release 1.5 and has not been repeated.
 - The counter copy rule is checked in three reset cases and after power-on; other lengths and phases of the resets
   rest on the reasoning in doc/plan.rst (Ring node), with no run or proof (runs/064).
 
